@@ -1,0 +1,233 @@
+.. ----------------------------------------------------------------------------
+.. interface.rst  Douala-PEQ ports, registers and orderings
+.. ----------------------------------------------------------------------------
+
+==================================
+Douala-PEQ interface specification
+==================================
+
+1 Ports
+=======
+
+Every port is registered in the block, with no logic between the pin and its
+flop, except ``coef_ready`` (section 2.2). The table below lists the ports.
+
+.. table::
+
+   ==========================  ===  =====  =========  =======================================================
+   Port                        Dir  Width  Clock      Meaning
+   ==========================  ===  =====  =========  =======================================================
+   ``clk``                     in   1                 core clock, 122.88 MHz
+   ``rst_n``                   in   1                 core reset, asynchronous, active low
+   ``reg_clk``                 in   1                 register clock, 50 MHz
+   ``reg_rst_n``               in   1                 register port reset, asynchronous, active low
+   ``sym_valid``               in   1      clk        symbol offered
+   ``sym_ready``               out  1      clk        symbol can be accepted
+   ``sym_data``                in   32     clk        I in 31:16, Q in 15:0, two's complement
+   ``sym_tag``                 in   12     clk        modem tag, constant within a burst
+   ``sym_first``               in   1      clk        first symbol of a burst
+   ``sym_last``                in   1      clk        last symbol of a burst
+   ``sym_chan``                in   3      clk        upstream channel of the burst
+   ``coef_valid``              out  1      clk        beat offered
+   ``coef_ready``              in   1      clk        beat can be accepted
+   ``coef_data``               out  64     clk        beat k: tap 2k in 31:0, tap 2k+1 in 63:32
+   ``coef_tag``                out  12     clk        modem tag of the set, always below 512
+   ``coef_last``               out  1      clk        beat 11 of 12
+   ``reg_req``                 in   1      reg_clk    request, four-phase
+   ``reg_ack``                 out  1      reg_clk    acknowledge
+   ``reg_write``               in   1      reg_clk    1 for a write
+   ``reg_addr``                in   12     reg_clk    register address
+   ``reg_wdata``               in   32     reg_clk    write data
+   ``reg_rdata``               out  32     reg_clk    read data, valid while ``reg_ack`` is high
+   ``test_mode``               in   1                 test mode, 0 in func and bist
+   ``scan_en``                 in   1                 scan shift enable, 0 in func and bist
+   ``scan_in``                 in   8      clk        chain inputs, chain 7 on reg_clk
+   ``scan_out``                out  8      clk        chain outputs, chain 7 on reg_clk
+   ==========================  ===  =====  =========  =======================================================
+
+A set tap is 32 bits, 16-bit I in bits 31:16 and 16-bit Q in bits 15:0, with
+1.0 at 0x2000.
+
+2 Streams
+=========
+
+2.1 Symbol stream
+-----------------
+
+A symbol is transferred at a rising edge of ``clk`` at which ``sym_valid`` and
+``sym_ready`` are both high. ``sym_ready`` is a register output and may be
+high while ``sym_valid`` is low. A burst holds the stream from ``sym_first``
+to ``sym_last`` and never interleaves with another burst. ``sym_tag`` and
+``sym_chan`` are read at the first symbol. A burst may be one symbol long.
+The demodulator cluster buffers each burst and forwards it whole at up to one
+symbol per cycle. Two lanes keep pace with the stream only because of that,
+since a burst offered at the channel rate of one symbol per 24 cycles would
+hold the stream for its whole length while the other lane idles.
+
+A burst whose tag is 512 or more, or whose modem is busy, is accepted and
+discarded, and it is counted in ``DROPS_TAG`` or ``DROPS_BUSY``. A modem is
+busy from the transfer of its burst's first symbol until the transfer of the
+``coef_last`` beat of that burst's set. A first symbol transferred at the same
+edge as the modem's ``coef_last`` beat or later starts a kept burst. Bursts
+transmitted before the modem applied its new set must not be forwarded, since
+their correction would be applied twice.
+
+``sym_ready`` is low while ``rst_n`` is asserted, during the store
+initialization that follows every core reset (about 520 cycles), and from the
+end of the current burst until a requested initialization or BIST has ended.
+It also falls when the lane that the next symbol goes to has no room. A burst
+that is not ended by ``sym_last`` before the next ``sym_first`` leaves the
+block's outputs undefined until the next core reset.
+
+2.2 Coefficient stream
+----------------------
+
+A beat is transferred at a rising edge of ``clk`` at which ``coef_valid`` and
+``coef_ready`` are both high. Once ``coef_valid`` is high, the beat stays on
+``coef_data``, ``coef_tag`` and ``coef_last`` until it is transferred. A set
+is 12 beats in tap order, with ``coef_last`` on beat 11. Sets leave in the
+order in which the lanes finish their bursts.
+
+``coef_ready`` is not registered at the pin. It enables the output register
+in the same cycle, because a registered ready cannot drive a valid/ready
+output without repeating or losing a beat. It has the 4.1 ns input budget of
+the other ``coef_*`` ports.
+
+2.3 Throughput
+--------------
+
+A lane takes one symbol every 24 cycles with no turnaround between bursts. A
+merge takes about 500 cycles, under the 699-cycle limit. With back-to-back
+bursts of 48 to 80 symbols on both lanes the block sustains 24.25 cycles per
+symbol or fewer.
+
+3 Register port
+===============
+
+3.1 Transfers
+-------------
+
+The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then
+raises ``reg_req``, holding all of them until ``reg_ack`` is high. The port
+performs the access in the core and raises ``reg_ack`` with ``reg_rdata``
+valid. The master then lowers ``reg_req``, the port lowers ``reg_ack``, and
+the master raises ``reg_req`` again only after ``reg_ack`` is low. For a
+write, ``reg_rdata`` is 0. A transfer starts at a rising edge of ``reg_req``
+seen by the port, so the first transfer after ``reg_rst_n`` is released needs
+``reg_req`` to rise after the release.
+
+A register access takes a few cycles of each clock to cross. A store access
+also waits while another owner has the store, at most one merge of about 500
+``clk`` cycles in traffic, 512 cycles during an initialization, and about
+5,700 cycles during BIST and its initialization.
+
+3.2 Registers
+-------------
+
+Each address holds one 32-bit register. Unlisted addresses read 0 and ignore
+writes, and unlisted bits read 0. Every register is reset by ``rst_n``.
+
+.. table::
+
+   =======  ==============  ======  =============  ==========================================================
+   Address  Name            Access  Reset          Fields
+   =======  ==============  ======  =============  ==========================================================
+   0x000    ``ID``          R       0x5045_5112    31:8 0x504551, 7:4 version 1, 3:0 ``NUM_LANES``
+   0x001    ``CONFIG``      RW      0x0100_0507    4:0 ``MAIN_TAP``, 11:8 ``MU_SHIFT``, 24:16 ``REF_LEVEL``
+   0x002    ``CONTROL``     RW      0x0000_0000    0 ``INIT``, 1 ``BIST``
+   0x003    ``STATUS``      R       see text       0 ``IDLE``, 1 ``INIT_BUSY``, 2 ``BIST_BUSY``,
+                                                   3 ``BIST_DONE``, 4 ``BIST_PASS``
+   0x004    ``BIST_FAIL``   R       0x0000_0000    bit b for bank b (0 to 11), bit 12+l for lane l's buffer
+   0x005    ``BURSTS``      R       0x0000_0000    15:0 kept bursts, wrapping
+   0x006    ``SETS``        R       0x0000_0000    15:0 sets sent (``coef_last`` transferred), wrapping
+   0x007    ``DROPS_TAG``   R       0x0000_0000    15:0 bursts dropped for a tag of 512 or more, wrapping
+   0x008    ``DROPS_BUSY``  R       0x0000_0000    15:0 bursts dropped for a busy modem, wrapping
+   0x009    ``DROP_LAST``   R       0x0000_0000    11:0 tag, 14:12 channel, 16 reason (1 busy), 31 valid
+   0x010    ``STORE_SEL``   RW      0x0000_0000    8:0 modem, 20:16 tap
+   0x011    ``STORE_DATA``  RW      none           read or write of the selected tap
+   =======  ==============  ======  =============  ==========================================================
+
+``MAIN_TAP`` takes values 0 to 23, and a written value above 23 is stored as
+23. ``MU_SHIFT`` is the step size as a right shift, and ``REF_LEVEL`` the QPSK
+reference level in lane units. The lanes sample ``CONFIG`` when a burst's
+first pass starts and the post-processor when a merge starts, so software
+changes it only while ``STATUS.IDLE`` is set. Stored sets keep the main tap
+with which they were made, so a change of ``MAIN_TAP`` is followed by
+``CONTROL.INIT``.
+
+Writing 1 to ``CONTROL.INIT`` or ``CONTROL.BIST`` requests that sequence, and
+writing 0 does nothing. A bit reads 1 from the request until its sequence has
+ended. ``STATUS.IDLE`` is 1 when no symbol, burst, set or beat is in the block
+and no sequence is running. ``INIT_BUSY`` and ``BIST_BUSY`` are 1 from the
+request, drain included, to the end. ``BIST_DONE`` is set at the end of a BIST
+run and cleared by the next BIST request. ``BIST_PASS`` is 1 when
+``BIST_DONE`` is set and ``BIST_FAIL`` is zero. After a core reset ``STATUS``
+reads ``INIT_BUSY`` until the first initialization ends.
+
+A read of ``STORE_DATA`` reads tap ``STORE_SEL.tap`` of modem
+``STORE_SEL.modem`` from the store, and a write writes that tap. A tap above
+23 reads 0 and ignores writes.
+
+4 Requests that meet
+====================
+
+The table below gives the outcome wherever requests can meet on one address
+or resource. "Free" means that the block may take either order, and both
+outcomes are correct.
+
+.. table::
+
+   ===================================================  ==============================================================
+   Case                                                 Outcome
+   ===================================================  ==============================================================
+   Merge and store access ready in one cycle            the merge goes first, the access waits for its last write
+   Store access to a modem with no burst in flight      its data is the stored set, whatever merges run
+   Store write to a modem whose burst is in flight      lands before that merge reads the store or after it writes
+                                                        the set back; free. The sent set and the store agree with
+                                                        the order taken
+   Store read of a modem whose burst is in flight       returns the set before or after that merge; free
+   Store access during initialization                   waits until the initialization ends, then sees unity sets
+   Store access during BIST                             waits until BIST and its initialization end
+   BIST or INIT request during a burst                  the burst is accepted to its end, then the block drains
+   BIST and INIT requested together or during the other one sequence, BIST first, then one initialization
+   BIST request during BIST                             ignored
+   Second burst of a busy modem                         dropped and counted (section 2.1)
+   Burst with a tag of 512 or more                      dropped and counted
+   Register write during the register's own update      counters and status are updated by the core every cycle,
+                                                        so a write to a read-only register is ignored
+   ===================================================  ==============================================================
+
+5 Resets
+========
+
+``rst_n`` and ``reg_rst_n`` are asserted asynchronously. The minimum length
+is 4 ``clk`` periods for ``rst_n`` and 4 ``reg_clk`` periods for
+``reg_rst_n``. They may be asserted in any order and overlap. No port accepts
+a transfer while the logic behind it is in reset.
+
+The table below states what a reset of one domain alone does.
+
+.. table::
+
+   ==============================  ========================================  ===========================================
+   Item                            ``rst_n`` alone                           ``reg_rst_n`` alone
+   ==============================  ========================================  ===========================================
+   ``sym_ready``                   low at once, high after the store         unaffected
+                                   initialization (about 520 cycles)
+   Bursts in flight                lost, with their sets; symbols of a       unaffected
+                                   cut burst are discarded until the next
+                                   ``sym_first``
+   ``coef_valid``                  low at once; a cut set is never           unaffected
+                                   completed, and the MAC discards a set
+                                   without its ``coef_last``
+   Registers and counters          back to their reset values                unaffected
+   Tap store                       initialized to unity sets                 unaffected
+   ``reg_ack``, ``reg_rdata``      unaffected                                low and 0 at once
+   Transfer not yet acknowledged   performed after the core is ready and     abandoned: performed once or not at all,
+                                   then acknowledged once; what it did       never acknowledged. The master is reset
+                                   before the reset is cleared by the reset  with the port and holds ``reg_req`` low
+   Transfer already acknowledged   not performed again                       the port waits for ``reg_req`` low
+   ==============================  ========================================  ===========================================
+
+A request made in the first cycle after either reset is released waits until
+both sides are ready and is then performed once.

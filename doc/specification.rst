@@ -1,0 +1,471 @@
+.. ----------------------------------------------------------------------------
+.. specification.rst  Douala-PEQ block specification
+.. ----------------------------------------------------------------------------
+
+==================================
+Douala-PEQ block specification
+==================================
+
+1 Design
+========
+
+Douala-PEQ trains the upstream pre-equalizers of an eight-channel cable burst
+receiver. Ranging bursts arrive from the demodulator cluster as one symbol
+stream and queue to LMS lanes. Each lane adapts a 24-tap, symbol-spaced
+complex equalizer over its burst. A shared post-processor normalizes the
+adapted set to a unity main tap, convolves it with the modem's stored set,
+writes the result back to a banked tap store and sends it to the MAC.
+
+The block is one flat level, ``douala_peq``, in IHP SG13G2. The core clock
+``clk`` runs at 122.88 MHz (8.138 ns), 24 times the 5.12 Msym/s symbol rate.
+The register port runs on its own clock ``reg_clk`` at 50 MHz (20 ns),
+asynchronous to the core.
+
+The table below lists the units. Instance counts are the planned split.
+
+.. table::
+
+   ===================  =====================  =========  ================================================
+   Unit                 Module                 Instances  Function
+   ===================  =====================  =========  ================================================
+   Burst capture        ``peq_capture``        600        rounding, tag check, lane choice, symbol buffers
+   LMS lane (x2)        ``peq_lane``           10,000     filter, slicer and error, tap update
+   Post-processor       ``peq_post``           9,000      normalization, convolution, write-back, send
+   Tap store            ``peq_tap_store``      1,500      12 banks, read capture, tap select, write bus
+   Sequencer            ``peq_sequencer``      400        hand-off order, store ownership, maintenance
+   Register port        ``peq_regs``           1,000      handshake, crossings, registers, store access
+   Memory BIST          ``peq_mbist``          500        March C- on all 14 macros
+   ===================  =====================  =========  ================================================
+
+SRAMs, clock gates and synchronizers sit behind the wrappers
+``peq_sram_1p512x64``, ``peq_sram_2p256x32``, ``peq_clock_gate``,
+``peq_sync`` and ``peq_reset_sync``.
+
+2 Parameters and names
+======================
+
+The parameter ``NUM_LANES`` sets the number of LMS lanes and symbol buffers.
+It is 2, and 1 to 3 are allowed. The modes are ``func``, ``shift`` and
+``bist``. The ports and registers are specified in the Douala-PEQ interface
+specification.
+
+3 Number formats
+================
+
+Every value is a two's-complement integer. A complex value has an I (real)
+and a Q (imaginary) part of the same width, and every operation below applies
+to each part unless the text says otherwise. The block rounds and saturates
+with the two functions below.
+
+.. table::
+
+   ==============  ===========================================================
+   Function        Definition
+   ==============  ===========================================================
+   ``rnd(v, s)``   floor((v + 2^(s-1)) / 2^s) for s >= 1, and v for s = 0
+   ``sat(v, n)``   v limited to the range -2^(n-1) to 2^(n-1) - 1
+   ==============  ===========================================================
+
+``rnd`` rounds halves toward positive infinity, so it is an arithmetic shift
+right after adding half an output step. Products and sums are exact before
+they are rounded.
+
+The table below gives each quantity's format. The scale is the value of 1.0.
+
+.. table::
+
+   ==================  =====  =======  =========================================
+   Quantity            Bits   Scale    Where
+   ==================  =====  =======  =========================================
+   Input symbol        16     any      ``sym_data``
+   Lane symbol x       10     any      symbol buffers
+   Lane tap w          20     2^17     tap ring
+   Filter output y     11     x        slicer
+   Error e             8      x        tap update
+   Set tap c, s, o     16     2^13     hand-off, tap store, ``coef_data``
+   Reciprocal r        19     2^15     post-processor, unsigned
+   Factor g            20     2^15     post-processor
+   Convolution q       20     2^13     post-processor
+   ==================  =====  =======  =========================================
+
+A set tap is one 32-bit word with I in bits 31:16 and Q in bits 15:0.
+
+4 Function
+==========
+
+4.1 Burst capture
+-----------------
+
+Capture rounds each part of an accepted symbol to the lane format,
+x = sat(rnd(d, 6), 10), where d is the 16-bit part.
+
+A burst starts with ``sym_first`` and ends with ``sym_last`` (both may be set
+on one symbol). When the first symbol of a burst is accepted, capture drops
+the burst if its tag is 512 or more, or if the modem is busy. A modem is busy
+from the acceptance of its burst's first symbol until the acceptance of the
+``coef_last`` beat of that burst's set. The drop decision sees every
+``coef_last`` beat accepted at the same clock edge as the first symbol or
+earlier, so a burst whose first symbol is accepted at the same edge as the
+modem's ``coef_last`` beat is kept. A dropped burst is counted, and all its
+symbols are accepted and discarded. Symbols accepted outside a burst are
+discarded.
+
+A kept burst is assigned to the lane with the fewer unread symbols, and to the
+lower lane number on a tie. Unread symbols are those written to a lane's
+buffer, or in flight to it, that have not yet started a filter pass. All
+symbols of a burst go to its lane's buffer in order.
+
+4.2 LMS lane
+------------
+
+A lane processes its bursts in the order of their first symbols. The
+parameters m (``MAIN_TAP``), mu (``MU_SHIFT``) and R (``REF_LEVEL``) are
+sampled when a burst's first pass starts. For a burst of N symbols
+x(0) to x(N-1), with x(i) = 0 for i < 0, the lane computes the following.
+
+.. code-block:: none
+
+   w(k)   = unity(k) for k = 0..23        unity(m) = 2^17, zero elsewhere
+   for n = 0 .. N-1
+       a    = sum over k = 0..23 of w(k) * x(n-k)
+       y    = sat(rnd(a, 17), 11)
+       d    = (+R if y >= 0, else -R) for each part
+       e(n) = sat(d - y, 8)  if n >= m, else 0
+       if n >= 1
+           w(k) = sat(w(k) + v(k, n-1), 20) for k = 0..23
+   w(k) = sat(w(k) + v(k, N-1), 20) for k = 0..23
+   c(k) = sat(rnd(w(k), 4), 16)
+
+   v(k, i) = rnd(e(i) * conj(x(i-k)), mu)
+           I part: e.I * x.I + e.Q * x.Q
+           Q part: e.Q * x.I - e.I * x.Q
+
+The update with e(n-1) is applied after symbol n has been filtered, because
+the hardware adds it while the next pass reads the ring. The error is held at
+zero until x(n - m) is a symbol of the burst, so the first passes of a burst
+do not train on the zeros ahead of it.
+
+The filter pass for symbol n takes 24 cycles. In cycle k it multiplies tap
+w(k) at the head of the tap ring by x(n-k), read from port B of the lane's
+symbol buffer and captured in a flop beside the macro. The complex
+accumulator closes in one cycle. After product 23 the sum is rounded, sliced
+and turned into the error, which reaches the update multiplier within 8 cycles
+of product 23. The tap ring holds 24 taps of 20 bits per part and rotates one
+place per pass cycle. Its update point lies D places behind the head, with D
+from the loop latency minus one up to 23, and it adds and saturates in one
+cycle. The update for symbol n's error runs during symbol n+1's pass, and for
+taps 24-D to 23 during the first D cycles of the pass after. The symbol x(i-k)
+that the update needs is the filter's own buffer read of D-1 cycles earlier,
+except for tap 23, which takes x(i-23) from a two-deep register loaded in the
+last cycle of each pass. The update takes the raw buffer word and applies the
+zero rule of its own burst, because near a burst boundary the filter's read
+belongs to the other burst. Every pass therefore reads all 24 words, and a
+lane's keep pointer covers the previous burst's last 24 symbols until its
+last update is done.
+
+The first pass of a burst takes the unity set directly, so it starts in the
+cycle after the last pass of the previous burst, and a lane has no
+turnaround. As each tap leaves the update point for the last time in a burst,
+it is rounded to 16 bits, handed to the post-processor and replaced by its
+unity value. The hand-off of a burst therefore runs in tap order 0 to 23 from
+cycle D of the pass after its last pass. Without a following burst the lane
+runs that pass with the filter idle.
+
+A lane advances only when its next pass can run. A pass waits for its symbol
+x(n) to be written to the buffer, and the pass in which a hand-off starts
+waits for the sequencer's grant of the post-processor's input buffer. While
+a lane waits, its filter, ring and update point hold their state.
+
+4.3 Post-processor
+------------------
+
+The post-processor takes one lane's set, one tap per cycle, into an input
+buffer that holds one set beside the set being merged. For a set c with tag t,
+stored set s (the 24 taps of modem t) and main tap m (``MAIN_TAP``, sampled
+when the merge starts), it computes the following.
+
+.. code-block:: none
+
+   h    = c(m)
+   P    = h.I^2 + h.Q^2                                   unsigned
+   r    = 2^19 - 1 if P = 0, else min(floor(2^41 / P), 2^19 - 1)
+   g.I  = sat(rnd( h.I * r, 13), 20)
+   g.Q  = sat(rnd(-h.Q * r, 13), 20)
+   p(k) = sum over j = max(0, k+m-23) .. min(23, k+m) of c(j) * s(k+m-j)
+   q(k) = sat(rnd(p(k), 13), 20)
+   o(k) = sat(rnd(q(k) * g, 15), 16)                      k = 0..23
+
+The set o is written to the tap store at modem t and then sent as 12 beats.
+The reciprocal r is computed by a restoring divider while the convolution
+runs. One complex multiply-accumulate of 20-bit operands runs per cycle, so a
+merge takes the convolution's products (412 for m = 7, at most 432), one
+product for g, 24 scalings, 12 store writes and 12 beats, about 500 cycles in
+all.
+
+The merge writes all 12 words to the store whatever ``coef_ready`` does,
+releases the store, and then sends the beats from its result buffer. The next
+merge reads the store only once every beat of the previous set has been
+accepted, so the result buffer is never overwritten. A stalled MAC therefore
+blocks new merges but never the store.
+
+4.4 Tap store
+-------------
+
+Bank b (0 to 11) holds taps 2b and 2b+1 of every modem at word address
+t = tag[8:0], tap 2b in bits 31:0 and tap 2b+1 in bits 63:32, so one read
+returns a whole set. Read data is captured in flops beside each bank, because
+the bank's clock-to-output is about 6.5 ns at the slow corner. A first tap
+select in each bank channel sends one 32-bit tap per cycle towards the
+post-processor, so the 768 read bits never leave the channels. Writes use one
+64-bit bus to all banks, with a write enable per bank and a bit mask.
+
+The store has one owner at a time. The owners are the store initialization,
+a merge (from its store read to its last write), the register port's indirect
+access and the memory BIST. The interface specification gives the outcome of
+each pair that can meet.
+
+After every core reset, after every BIST run and on request, the store is
+initialized. Every word of every bank is written with the unity set for the
+current ``MAIN_TAP`` m, which is 0x2000_0000 at tap m and zero elsewhere. This
+takes 512 cycles, and ``sym_ready`` stays low until it ends. A modem's first
+set is therefore the lane's set merged with the unity set, which is the
+normalized lane set.
+
+4.5 Sequencer
+-------------
+
+The sequencer grants the post-processor's input buffer to lanes in the order
+in which they ask, lower lane first on a tie, and holds the grant until the
+24th tap has been written. It also grants the store to one owner at a time
+and runs the maintenance sequence of section 4.7.
+
+4.6 Register port
+-----------------
+
+The register port answers requests in the ``reg_clk`` domain. A request
+crosses to ``clk`` as a toggle through ``peq_sync``, the core performs the
+access and returns a done toggle through ``peq_sync``, and ``reg_ack`` then
+rises and stays high until ``reg_req`` falls. Address, write data and read
+data are held stable across the crossing and are qualified by the toggles.
+Every configuration and status register sits in the ``clk`` domain.
+
+Each side also sends a ready flag to the other through ``peq_sync``. A side
+is ready once it has left reset and its toggle agrees with the other side's.
+While the core is not ready, the port holds its request toggle at zero. A
+request that was not yet acknowledged when the core entered reset is issued
+again once the core is ready. While the port is not ready, the core holds its
+done toggle at zero. No request is started while the other side is not ready,
+and a done toggle from before a reset is never taken for a later request.
+
+4.7 Maintenance: initialization and memory BIST
+-----------------------------------------------
+
+Writing 1 to ``CONTROL.INIT`` or ``CONTROL.BIST`` requests maintenance. The
+block first drains. Capture accepts the current burst up to its ``sym_last``
+and then lowers ``sym_ready``. Because ``sym_ready`` is registered, one symbol
+of a following burst may be accepted in the cycle after ``sym_last``. Capture
+holds that symbol, outside the drain condition, until maintenance ends. The
+lanes finish their queued bursts, the post-processor merges every set and the
+output sends every beat. The drain therefore waits for ``coef_ready``.
+
+Once drained, a BIST request runs March C- on all 14 macros through their BIST
+ports: up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up r0,
+with solid data and every mask bit set. A symbol buffer is written and read on
+port A, and its last element reads on port B. Every functional and BIST
+enable of a macro is held at 0 for one cycle on each side of a change of its
+BIST enable. BIST reports done, a pass flag and a fail flag per macro. It
+runs about 5,200 cycles. The store is then initialized, because March C-
+leaves it without valid sets. An INIT request alone only initializes the
+store. Finally ``sym_ready`` rises again and capture releases a held symbol.
+
+5 Clocks, resets and test
+=========================
+
+5.1 Clocks
+----------
+
+.. table::
+
+   ============  =========  =========  ================================
+   Clock         func, bist shift      Loads
+   ============  =========  =========  ================================
+   ``clk``       8.138 ns   40 ns      core, SRAM clock and BIST clock pins
+   ``reg_clk``   20 ns      40 ns      register port
+   ============  =========  =========  ================================
+
+Clock gates with a scan enable (``peq_clock_gate`` around sg13g2_slgcp_1)
+cover each register group that has an enable: the tap rings, the
+post-processor's set registers, the store capture registers and the
+configuration registers. The store capture flops are clocked no earlier than
+their bank.
+
+5.2 Resets
+----------
+
+``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
+Each is asserted asynchronously and released through a two-stage
+``peq_reset_sync`` in its own domain. The minimum length of ``rst_n`` is 4
+``clk`` periods and of ``reg_rst_n`` 4 ``reg_clk`` periods. The handshakes
+between the domains do not need longer resets, because each side waits for
+the other's ready flag. The interface specification states what a reset of one
+domain alone does.
+
+5.3 Test
+--------
+
+Scan is full, with eight chains stitched by location after the first global
+placement. Seven chains are on ``clk`` and one on ``reg_clk``. No chain ends
+on a synchronizer's first stage. In ``test_mode`` the reset synchronizers are
+bypassed and the clock gates are opened by ``scan_en``. While ``scan_en`` is
+high, every macro enable is held at 0, so shifting does not disturb the
+memories. The ``bist`` mode runs the clocks as in ``func`` with the memory
+BIST running.
+
+6 Unit boundaries
+=================
+
+6.1 Capture and lanes
+---------------------
+
+Capture owns each lane's symbol buffer and writes it on port A. Lane l reads
+port B. A buffer word holds one symbol and its burst data.
+
+.. table::
+
+   =======  ======================================
+   Bits     Field
+   =======  ======================================
+   31       first symbol of a burst
+   30       last symbol of a burst
+   29:21    tag[8:0]
+   20       0
+   19:10    x.I
+   9:0      x.Q
+   =======  ======================================
+
+Pointers are 9 bits, an 8-bit word address and a wrap bit. Capture publishes
+each buffer's write pointer. Each lane publishes its read pointer, the word of
+its next pass's symbol x(n), and its keep pointer, the oldest word it still
+reads. A buffer's free space is 256 minus the write pointer plus the keep
+pointer, and its unread count is the write pointer minus the read pointer.
+
+6.2 Lanes, sequencer and post-processor
+---------------------------------------
+
+A lane that has finished a burst's last pass asks for the input buffer and
+starts the next pass only when granted. It then sends taps 0 to 23 in order,
+each with a valid, its index and the burst's tag, and releases the request
+with the last one. Taps may be spaced by lane waits.
+
+6.3 Store clients
+-----------------
+
+The store has one command port for each client (initialization, merge,
+register port) and the BIST ports. The sequencer selects the owner. A merge
+reads all banks at once into the capture flops and then selects one tap a
+cycle by index, with a fixed latency. The register port reads or writes one
+tap by modem and index, writing with the mask of that half of the word.
+
+7 Floorplan
+===========
+
+The outline is an L with the notch at the north-east corner, a third of the
+bounding box's width and half its height. The notch holds the demodulator
+cluster, so it has no rows and carries placement and routing blockages on
+every layer. Symbol pins sit on the notch's inner edges near the inner
+corner, coefficient pins on the south edge below the post-processor, and the
+register, clock, reset and test pins on the west edge.
+
+The table below gives the regions, which follow the data flow.
+
+.. table::
+
+   ==========================  =====================================================
+   Region                      Contents
+   ==========================  =====================================================
+   West leg, lower 1,450 um    tap store in two columns of six banks, post-processor
+                               in a vertical channel of about 300 um between the
+                               columns reaching the south edge, 80 um link channel
+                               on the east side
+   West leg, upper part        lane 0 and its buffer beside the notch's west edge,
+                               register port at the west edge, sequencer and BIST
+                               between them
+   South leg                   lane 1 and its buffer, burst capture at the inner
+                               corner
+   Notch                       no rows, blockages on every layer
+   ==========================  =====================================================
+
+Banks pair up across three horizontal channels. The bank above a channel is
+placed R0 and the bank below it MX, so both face the channel with their pins.
+Each channel holds its four banks' capture flops, BIST comparators and first
+tap-select stage. Every macro has a halo of at least 20 um.
+
+The macros cover 1.994 mm2. Utilization is macro and cell area over the area
+of the L, and it starts at 52%. The outline derived from the first synthesis
+is given in section 7.1.
+
+7.1 Outline
+-----------
+
+The first outline, from the planned 0.85 mm2 of cells with scan, the tree and
+repair, is 3,045 x 2,156 um with a notch of 1,015 x 1,078 um. Two bank
+columns, four 20 um halos and the 300 um channel take 1,949 um, and the 80 um
+link channel makes the west leg 2,030 um wide.
+
+8 Power grid
+============
+
+Signals use Metal1 to Metal5. Power uses Metal5, TopMetal1 and TopMetal2 above
+the Metal1 rails.
+
+.. table::
+
+   ===========  ==========  ==================================================
+   Layer        Direction   Use
+   ===========  ==========  ==================================================
+   Metal1       horizontal  cell rails
+   Metal5       horizontal  straps over every macro, crossing its Metal4 pins
+   TopMetal1    vertical    straps over the L, stacked to rails and Metal5
+   TopMetal2    horizontal  straps with the chip's five VDD and five VSS taps
+   ===========  ==========  ==================================================
+
+Three tap pairs sit on the north edge of the west leg, at a sixth, a half and
+five sixths of its width, and two on the east edge of the south leg, at a
+quarter and three quarters of its height. They are the only feeds. The grid
+stays out of the notch, and a TopMetal2 line wider than 5 um keeps 5 um from
+a neighbour that runs beside it for over 50 um. Every stack from the rails up
+is a cut array sized for 70% of the cut layers' current limit.
+
+9 Budgets and targets
+=====================
+
+Port delays count from the mean clock arrival at the registers. Every input
+is driven by sg13g2_buf_4 and every output drives 10 fF.
+
+.. table::
+
+   ==============  ============  =========================  =========================
+   Ports           Modes         Input delay                Output delay
+   ==============  ============  =========================  =========================
+   ``sym_*``       func, bist    0 to 3.0 ns                0 to 3.0 ns
+   ``coef_*``      func, bist    0 to 4.1 ns                0 to 4.1 ns
+   ``reg_*``       func, bist    0 to 9.0 ns                0 to 9.0 ns
+   ``scan_*``      func, bist    0 to 25% of the period     0 to 25% of the period
+   every port      shift         0 to 10 ns                 0 to 10 ns
+   ==============  ============  =========================  =========================
+
+Timing is closed for setup and hold at slow_1p08V_125C and for hold at
+fast_1p32V_m40C, in every mode, with 0.25 ns setup and 0.05 ns hold
+uncertainty and 5% OCV.
+
+.. table::
+
+   ==============================================  ==============  ===============================
+   Target                                          Limit           Measured by
+   ==============================================  ==============  ===============================
+   Lane cycles per symbol, back-to-back bursts     24.25 at most   workload run
+   Post-processor cycles per modem, saturated      699 at most     post_rate run
+   Static IR drop per rail at peak                 1.6%            sign-off, and own report at 1.25x
+   Current density on supply wires and vias        70% of limit    own report at 1.25 times peak
+   Synthesized logic cells                         99,000 at most  sign-off
+   ==============================================  ==============  ===============================
