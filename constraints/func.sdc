@@ -1,0 +1,25 @@
+# ----------------------------------------------------------------------------
+# func.sdc  Functional mode constraints
+# ----------------------------------------------------------------------------
+
+# Clocks
+set core_period     8.138
+set register_period 20.0
+source constraints/clocks.tcl
+
+# Test controls
+# test_mode is low in mission mode, so every reset is released through its synchronizer.
+set_case_analysis 0 [get_ports test_mode]
+# scan_en is low in mission mode, so flops capture and clock gates follow their enables.
+set_case_analysis 0 [get_ports scan_en]
+
+# Port budgets
+set symbol_budget      3.0
+set coefficient_budget 4.1
+set register_budget    9.0
+set test_share         0.25
+source constraints/ports.tcl
+
+# Resets and crossings
+source constraints/resets.tcl
+source constraints/crossings.tcl
