@@ -163,13 +163,22 @@ belongs to the other burst. Every pass therefore reads all 24 words, and a
 lane's keep pointer covers the previous burst's last 24 symbols until its
 last update is done.
 
+The lane is built with D = 6. The filter output is registered in cycle 2 of
+the next pass and the error in cycle 3, 4 cycles after product 23, so the
+loop has 4 cycles to spare. Each 20 x 10 product is split at symbol bit 5
+into two stages, and the accumulator is the third. A buffer read is issued
+3 cycles ahead of the ring (address register, macro read, word flop), so a
+wait in the read issue reaches the ring in step. The keep pointer is always
+the read pointer minus 24, so a buffer holds at most 232 unread words.
+
 The first pass of a burst takes the unity set directly, so it starts in the
 cycle after the last pass of the previous burst, and a lane has no
 turnaround. As each tap leaves the update point for the last time in a burst,
 it is rounded to 16 bits, handed to the post-processor and replaced by its
 unity value. The hand-off of a burst therefore runs in tap order 0 to 23 from
 cycle D of the pass after its last pass. Without a following burst the lane
-runs that pass with the filter idle.
+runs that pass and one more with the filter idle, and a burst that arrives
+meanwhile waits for the end of the idle pass.
 
 A lane advances only when its next pass can run. A pass waits for its symbol
 x(n) to be written to the buffer, and the pass in which a hand-off starts
@@ -199,8 +208,10 @@ The set o is written to the tap store at modem t and then sent as 12 beats.
 The reciprocal r is computed by a restoring divider while the convolution
 runs. One complex multiply-accumulate of 20-bit operands runs per cycle, so a
 merge takes the convolution's products (412 for m = 7, at most 432), one
-product for g, 24 scalings, 12 store writes and 12 beats, about 500 cycles in
-all.
+product each for P and g, and 24 scalings. The store writes overlap the
+scalings. The merge takes 465 cycles between first beats at m = 7 and 485 at
+m = 11. The multiply-accumulate has six stages, each 20 x 21 product split
+at bit 10.
 
 The merge writes all 12 words to the store whatever ``coef_ready`` does,
 releases the store, and then sends the beats from its result buffer. The next

@@ -1,0 +1,93 @@
+{
+  "top": "douala_peq",
+  "files": [
+    "rtl/peq_clock_gate.sv",
+    "rtl/peq_sync.sv",
+    "rtl/peq_reset_sync.sv",
+    "rtl/peq_sram_1p512x64.sv",
+    "rtl/peq_sram_2p256x32.sv",
+    "rtl/peq_lane_filter.sv",
+    "rtl/peq_slicer.sv",
+    "rtl/peq_tap_ring.sv",
+    "rtl/peq_lane.sv",
+    "rtl/peq_post_mac.sv",
+    "rtl/peq_post_divider.sv",
+    "rtl/peq_post.sv",
+    "rtl/peq_store_channel.sv",
+    "rtl/peq_tap_store.sv",
+    "rtl/peq_capture_round.sv",
+    "rtl/peq_capture.sv",
+    "rtl/peq_sequencer.sv",
+    "rtl/peq_regs.sv",
+    "rtl/peq_mbist.sv",
+    "rtl/douala_peq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "clk",
+      "period_ns": 8.138,
+      "target_ns": 8.138
+    },
+    {
+      "port": "reg_clk",
+      "period_ns": 20.0,
+      "target_ns": 20.0
+    }
+  ],
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "reg_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "douala_peq_tb",
+    "files": [
+      "tb/douala_peq_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 10,
+    "plusargs": [
+      "+test=workload",
+      "+test=post_rate",
+      "+test=lanes",
+      "+test=registers",
+      "+test=tags",
+      "+test=store_access",
+      "+test=backpressure",
+      "+test=bist",
+      "+test=resets"
+    ]
+  },
+  "spec": "doc/specification.rst",
+  "model": "model/peq_model.py",
+  "macros": [
+    "RM_IHPSG13_1P_512x64_c2_bm_bist",
+    "RM_IHPSG13_2P_256x32_c2_bm_bist"
+  ],
+  "platform": "ihp-sg13g2",
+  "flow": {
+    "config": "flow/settings.tcl",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_cycles_per_symbol",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

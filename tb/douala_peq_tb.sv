@@ -1,0 +1,1577 @@
+// ----------------------------------------------------------------------------
+// douala_peq_tb.sv  Self-checking top-level testbench of Douala-PEQ
+// ----------------------------------------------------------------------------
+
+`timescale 1ns/1ps
+
+module douala_peq_tb;
+
+  // ==========================================================================
+  // Sizes, script operations and register addresses
+  // ==========================================================================
+
+  localparam int POOL_WORDS   = 32768;
+  localparam int SCRIPT_WORDS = 4096;
+  localparam int MAX_SETS     = 2048;
+  localparam int AUX_WORDS    = 8192;
+  localparam int NUM_MODEMS   = 512;
+
+  localparam int OP_BURST       = 1;
+  localparam int OP_DROP_TAG    = 2;
+  localparam int OP_DROP_BUSY   = 3;
+  localparam int OP_BURST_ALT   = 4;
+  localparam int OP_STRAY       = 5;
+  localparam int OP_WRITE       = 8;
+  localparam int OP_READ        = 9;
+  localparam int OP_READ_ALT    = 10;
+  localparam int OP_DRAIN       = 11;
+  localparam int OP_WAIT        = 12;
+  localparam int OP_WAIT_SENT   = 13;
+  localparam int OP_WAIT_SET    = 14;
+  localparam int OP_CALL        = 15;
+  localparam int OP_PARAM       = 16;
+  localparam int OP_STORE_CHECK = 17;
+  localparam int OP_POLL        = 18;
+  localparam int OP_DELTA       = 19;
+  localparam int OP_END         = 63;
+
+  localparam int CALL_CORE_RESET_TRAFFIC = 1;
+  localparam int CALL_REG_RESET_TRAFFIC  = 2;
+  localparam int CALL_RESET_SWEEP        = 3;
+  localparam int CALL_RESET_FIRST_ACCESS = 4;
+  localparam int CALL_MAINTENANCE_BURST  = 5;
+  localparam int CALL_POST_RESET_STATUS  = 6;
+
+  localparam int READY_HIGH      = 0;
+  localparam int READY_RANDOM    = 1;
+  localparam int READY_STALLS    = 2;
+  localparam int READY_LOW       = 3;
+  localparam int READY_HOLD_LAST = 4;
+
+  localparam logic [11:0] ADDR_ID         = 12'h000;
+  localparam logic [11:0] ADDR_CONFIG     = 12'h001;
+  localparam logic [11:0] ADDR_CONTROL    = 12'h002;
+  localparam logic [11:0] ADDR_STATUS     = 12'h003;
+  localparam logic [11:0] ADDR_BIST_FAIL  = 12'h004;
+  localparam logic [11:0] ADDR_BURSTS     = 12'h005;
+  localparam logic [11:0] ADDR_SETS       = 12'h006;
+  localparam logic [11:0] ADDR_STORE_SEL  = 12'h010;
+  localparam logic [11:0] ADDR_STORE_DATA = 12'h011;
+
+  localparam logic [31:0] CONFIG_RESET = 32'h0100_0507;
+  localparam logic [31:0] UNITY_TAP    = 32'h2000_0000;
+
+  // ==========================================================================
+  // Clocks, resets and ports
+  // ==========================================================================
+
+  real clk_period     = 8.138;
+  real reg_clk_period = 20.0;
+
+  logic        clk        = 1'b0;
+  logic        reg_clk    = 1'b0;
+  logic        rst_n      = 1'b1;
+  logic        reg_rst_n  = 1'b1;
+
+  logic        sym_valid  = 1'b0;
+  wire         sym_ready;
+  logic [31:0] sym_data   = '0;
+  logic [11:0] sym_tag    = '0;
+  logic        sym_first  = 1'b0;
+  logic        sym_last   = 1'b0;
+  logic [2:0]  sym_chan   = '0;
+
+  wire         coef_valid;
+  logic        coef_ready = 1'b0;
+  wire  [63:0] coef_data;
+  wire  [11:0] coef_tag;
+  wire         coef_last;
+
+  logic        reg_req    = 1'b0;
+  wire         reg_ack;
+  logic        reg_write  = 1'b0;
+  logic [11:0] reg_addr   = '0;
+  logic [31:0] reg_wdata  = '0;
+  wire  [31:0] reg_rdata;
+
+  logic        test_mode  = 1'b0;
+  logic        scan_en    = 1'b0;
+  logic [7:0]  scan_in    = '0;
+  wire  [7:0]  scan_out;
+
+  douala_peq dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .reg_clk    (reg_clk),
+    .reg_rst_n  (reg_rst_n),
+    .sym_valid  (sym_valid),
+    .sym_ready  (sym_ready),
+    .sym_data   (sym_data),
+    .sym_tag    (sym_tag),
+    .sym_first  (sym_first),
+    .sym_last   (sym_last),
+    .sym_chan   (sym_chan),
+    .coef_valid (coef_valid),
+    .coef_ready (coef_ready),
+    .coef_data  (coef_data),
+    .coef_tag   (coef_tag),
+    .coef_last  (coef_last),
+    .reg_req    (reg_req),
+    .reg_ack    (reg_ack),
+    .reg_write  (reg_write),
+    .reg_addr   (reg_addr),
+    .reg_wdata  (reg_wdata),
+    .reg_rdata  (reg_rdata),
+    .test_mode  (test_mode),
+    .scan_en    (scan_en),
+    .scan_in    (scan_in),
+    .scan_out   (scan_out)
+  );
+
+  // ==========================================================================
+  // Case data
+  // ==========================================================================
+
+  logic [31:0] pool   [POOL_WORDS];
+  logic [63:0] script [SCRIPT_WORDS];
+  logic [63:0] sets   [MAX_SETS * 12];
+  logic [31:0] aux    [AUX_WORDS];
+
+  string test_name;
+  int    num_lanes   = 0;
+  int    main_tap    = 7;
+
+  // ==========================================================================
+  // Bench state
+  // ==========================================================================
+
+  longint cycle          = 0;
+  bit     bench_running  = 1'b0;
+  int     errors         = 0;
+  int     script_entry   = 0;
+  real    reg_timeout_ns = 120000.0;
+
+  // per script entry
+  bit     burst_sent     [SCRIPT_WORDS];
+  bit     set_done       [SCRIPT_WORDS];
+  int     set_alt        [SCRIPT_WORDS];
+  longint set_first_beat [SCRIPT_WORDS];
+  longint set_last_beat  [SCRIPT_WORDS];
+  int     set_order[$];
+
+  // modem expectations
+  int     expect_entry [NUM_MODEMS];
+  int     expect_count   = 0;
+
+  // symbol driver
+  int     drive_queue[$];
+  int     drive_entry    = -1;
+  int     drive_position = 0;
+  bit     drive_present  = 1'b0;
+  int     drive_gap      = 0;
+  int     sym_pct        = 100;
+  int     gap_max        = 0;
+  bit     idle_junk      = 1'b1;
+  longint symbols_accepted = 0;
+  longint sym_ready_fall = -1;
+  bit     sym_ready_seen_high = 1'b0;
+  bit     sym_ready_before    = 1'b0;
+
+  // coefficient monitor
+  int     ready_mode     = READY_HIGH;
+  int     ready_pct      = 100;
+  int     stall_max      = 0;
+  int     stall_left     = 0;
+  bit     ready_now      = 1'b0;
+  int     beat_index     = 0;
+  int     beat_entry     = -1;
+  int     beat_tag       = 0;
+  bit     beat_match0    = 1'b0;
+  bit     beat_match1    = 1'b0;
+  bit     beat_reported  = 1'b0;
+  bit     beat_held      = 1'b0;
+  logic [63:0] held_data = '0;
+  logic [11:0] held_tag  = '0;
+  logic        held_last = 1'b0;
+  longint beats_transferred = 0;
+  int     sets_received  = 0;
+
+  // register master and monitor
+  bit     ack_before     = 1'b0;
+  logic [31:0] rdata_before = '0;
+  bit     req_acked      = 1'b0;
+  bit     req_before     = 1'b0;
+  realtime ack_exact_time  = 0.0;
+  int     ack_exact_count = 0;
+  bit     low_watch      = 1'b0;
+  longint low_run        = 0;
+  longint longest_low    = 0;
+
+  // ==========================================================================
+  // Reporting
+  // ==========================================================================
+
+  function automatic void fail(string message);
+    errors++;
+    $display("BENCH FAIL %s at %0.3f ns, cycle %0d: %s", test_name, $realtime, cycle, message);
+    if (errors >= 20) begin
+      $display("BENCH FAIL %s: stopped after %0d errors", test_name, errors);
+      $finish;
+    end
+  endfunction
+
+  task automatic finish_run();
+    if (expect_count != 0) begin
+      fail($sformatf("%0d sets still expected at the end of the run", expect_count));
+    end
+    if (beat_index != 0) begin
+      fail($sformatf("set for modem %0d ended after %0d beats", beat_tag, beat_index));
+    end
+    $display("%s: %0d sets checked, %0d beats, %0d symbols, %0d cycles, %0d errors",
+             test_name, sets_received, beats_transferred, symbols_accepted, cycle, errors);
+    if (errors == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL %s: %0d errors", test_name, errors);
+    end
+    $finish;
+  endtask
+
+  // ==========================================================================
+  // Script fields
+  // ==========================================================================
+
+  function automatic int op_of(int entry);
+    return int'(script[entry][63:58]);
+  endfunction
+
+  function automatic int burst_offset(int entry);
+    return int'(script[entry][15:0]);
+  endfunction
+
+  function automatic int burst_length(int entry);
+    return int'(script[entry][27:16]);
+  endfunction
+
+  function automatic int burst_tag(int entry);
+    return int'(script[entry][39:28]);
+  endfunction
+
+  function automatic int burst_chan(int entry);
+    return int'(script[entry][42:40]);
+  endfunction
+
+  function automatic bit burst_waits(int entry);
+    return script[entry][43];
+  endfunction
+
+  function automatic bit burst_unity(int entry);
+    return script[entry][44];
+  endfunction
+
+  function automatic int burst_sync(int entry);
+    return int'(script[entry][46:45]);
+  endfunction
+
+  function automatic int burst_set(int entry);
+    return int'(script[entry][57:47]);
+  endfunction
+
+  function automatic bit is_kept(int entry);
+    return op_of(entry) == OP_BURST || op_of(entry) == OP_BURST_ALT;
+  endfunction
+
+  // ==========================================================================
+  // Clock step: coef_ready, symbol driver and beat monitor
+  // ==========================================================================
+
+  // Inputs are driven and transfers are judged at the falling edge of clk,
+  // where the registered outputs are settled and the inputs for the next
+  // rising edge are known.
+
+  function automatic void choose_ready();
+    case (ready_mode)
+      READY_HIGH: ready_now = 1'b1;
+      READY_RANDOM: ready_now = ($urandom_range(99, 0) < ready_pct);
+      READY_STALLS: begin
+        if (stall_left > 0) begin
+          stall_left--;
+          ready_now = 1'b0;
+        end else begin
+          ready_now = ($urandom_range(99, 0) < ready_pct);
+          if ($urandom_range(9999, 0) < 2) begin
+            stall_left = $urandom_range(stall_max, 1);
+          end
+        end
+      end
+      READY_LOW: ready_now = 1'b0;
+      READY_HOLD_LAST: ready_now = !(coef_valid && coef_last);
+      default: ready_now = 1'b1;
+    endcase
+  endfunction
+
+  function automatic void drive_idle();
+    sym_valid = 1'b0;
+    if (idle_junk) begin
+      sym_data  = $urandom;
+      sym_tag   = 12'($urandom);
+      sym_first = 1'($urandom);
+      sym_last  = 1'($urandom);
+      sym_chan  = 3'($urandom);
+    end
+  endfunction
+
+  function automatic void drive_offer();
+    int entry;
+    int sync;
+
+    if (drive_entry < 0 && drive_gap > 0) begin
+      drive_gap--;
+    end else if (drive_entry < 0 && drive_queue.size() > 0) begin
+      entry = drive_queue[0];
+      if (!(burst_waits(entry) && burst_tag(entry) < NUM_MODEMS && expect_entry[burst_tag(entry)] >= 0)) begin
+        void'(drive_queue.pop_front());
+        drive_entry    = entry;
+        drive_position = 0;
+        drive_present  = 1'b0;
+      end
+    end
+
+    if (drive_entry < 0) begin
+      drive_idle();
+      return;
+    end
+
+    entry = drive_entry;
+    sync  = burst_sync(entry);
+    if (!drive_present) begin
+      if (drive_position == 0 && sync == 1) begin
+        if (coef_valid && coef_last && coef_tag == 12'(burst_tag(entry)) && sym_ready && rst_n) begin
+          drive_present = 1'b1;
+          ready_now     = 1'b1;
+          ready_mode    = READY_HIGH;
+        end
+      end else if (drive_position == 0 && sync == 2) begin
+        if (coef_valid && coef_last && coef_tag == 12'(burst_tag(entry)) && sym_ready && rst_n) begin
+          drive_present = 1'b1;
+          ready_now     = 1'b0;
+          ready_mode    = READY_HIGH;
+        end
+      end else begin
+        drive_present = (sym_pct >= 100) || ($urandom_range(99, 0) < sym_pct);
+      end
+    end
+
+    if (!drive_present) begin
+      drive_idle();
+      return;
+    end
+    sym_valid = 1'b1;
+    sym_data  = pool[burst_offset(entry) + drive_position];
+    sym_tag   = 12'(burst_tag(entry));
+    sym_chan  = 3'(burst_chan(entry));
+    if (op_of(entry) == OP_STRAY) begin
+      sym_first = 1'b0;
+      sym_last  = 1'(drive_position % 3 == 1);
+    end else begin
+      sym_first = (drive_position == 0);
+      sym_last  = (drive_position == burst_length(entry) - 1);
+    end
+  endfunction
+
+  function automatic void symbol_accepted(int entry, int position);
+    int tag;
+    int op;
+
+    tag = burst_tag(entry);
+    op  = op_of(entry);
+    symbols_accepted++;
+    if (position == 0 && op != OP_STRAY) begin
+      if (op == OP_DROP_TAG && tag < NUM_MODEMS) begin
+        fail($sformatf("script entry %0d: tag %0d is not a dropped tag", entry, tag));
+      end
+      if (op == OP_DROP_BUSY && (tag >= NUM_MODEMS || expect_entry[tag] < 0)) begin
+        fail($sformatf("scenario: burst %0d of modem %0d was to be dropped as busy, but no set is in flight", entry, tag));
+      end
+      if (op == OP_BURST || op == OP_BURST_ALT) begin
+        if (expect_entry[tag] >= 0) begin
+          fail($sformatf("scenario: burst %0d of modem %0d starts while burst %0d is in flight", entry, tag, expect_entry[tag]));
+        end else begin
+          expect_entry[tag] = entry;
+          expect_count++;
+        end
+      end
+    end
+    if (position == burst_length(entry) - 1) begin
+      burst_sent[entry] = 1'b1;
+    end
+  endfunction
+
+  function automatic void drive_accept();
+    if (drive_entry >= 0 && drive_present && sym_ready) begin
+      symbol_accepted(drive_entry, drive_position);
+      drive_position++;
+      drive_present = 1'b0;
+      if (drive_position >= burst_length(drive_entry)) begin
+        drive_entry = -1;
+        drive_gap   = (gap_max > 0) ? $urandom_range(gap_max, 0) : 0;
+      end
+    end
+  endfunction
+
+  function automatic logic [31:0] unity_word(int tap);
+    return (tap == main_tap) ? UNITY_TAP : 32'h0;
+  endfunction
+
+  function automatic void set_complete();
+    int entry;
+
+    entry = beat_entry;
+    if (entry >= 0) begin
+      set_done[entry]      = 1'b1;
+      set_alt[entry]       = beat_match0 ? 0 : 1;
+      set_last_beat[entry] = cycle + 1;
+      set_order.push_back(entry);
+      expect_entry[beat_tag] = -1;
+      expect_count--;
+    end
+    sets_received++;
+    beat_index = 0;
+    beat_entry = -1;
+  endfunction
+
+  function automatic void monitor_beats();
+    bit          transfer;
+    logic [63:0] expected0;
+    logic [63:0] expected1;
+    logic [63:0] unity_beat;
+    int          set0;
+
+    transfer = coef_valid && coef_ready;
+
+    // held beat stays on the outputs
+    if (beat_held) begin
+      if (!coef_valid) begin
+        fail("coef_valid fell before its beat was transferred");
+      end else if (coef_data !== held_data || coef_tag !== held_tag || coef_last !== held_last) begin
+        fail($sformatf("beat changed while coef_ready was low: %016h tag %0d -> %016h tag %0d",
+                       held_data, held_tag, coef_data, coef_tag));
+      end
+    end
+    beat_held = coef_valid && !coef_ready;
+    held_data = coef_data;
+    held_tag  = coef_tag;
+    held_last = coef_last;
+
+    if (!transfer) begin
+      return;
+    end
+    beats_transferred++;
+
+    if (beat_index == 0) begin
+      beat_tag      = int'(coef_tag);
+      beat_reported = 1'b0;
+      beat_entry    = -1;
+      if (coef_tag >= 12'(NUM_MODEMS)) begin
+        fail($sformatf("coef_tag %0d is not below 512", coef_tag));
+        beat_reported = 1'b1;
+      end else begin
+        beat_entry = expect_entry[beat_tag];
+        if (beat_entry < 0) begin
+          fail($sformatf("set for modem %0d, which has no kept burst in flight", beat_tag));
+          beat_reported = 1'b1;
+        end else begin
+          set_first_beat[beat_entry] = cycle + 1;
+        end
+      end
+      beat_match0 = 1'b1;
+      beat_match1 = (beat_entry >= 0) && (op_of(beat_entry) == OP_BURST_ALT);
+    end else if (int'(coef_tag) != beat_tag) begin
+      fail($sformatf("coef_tag changed within a set: %0d then %0d at beat %0d", beat_tag, coef_tag, beat_index));
+    end
+
+    if (coef_last !== (beat_index == 11)) begin
+      fail($sformatf("coef_last is %0d on beat %0d of modem %0d", coef_last, beat_index, beat_tag));
+    end
+
+    if (beat_entry >= 0) begin
+      set0      = burst_set(beat_entry);
+      expected0 = sets[set0 * 12 + beat_index];
+      expected1 = sets[(set0 + 1) * 12 + beat_index];
+      if (coef_data !== expected0) beat_match0 = 1'b0;
+      if (coef_data !== expected1) beat_match1 = 1'b0;
+      if (!beat_match0 && !beat_match1 && !beat_reported) begin
+        beat_reported = 1'b1;
+        if (op_of(beat_entry) == OP_BURST_ALT) begin
+          fail($sformatf("modem %0d (script entry %0d) beat %0d: got %016h, expected %016h or %016h",
+                         beat_tag, beat_entry, beat_index, coef_data, expected0, expected1));
+        end else begin
+          fail($sformatf("modem %0d (script entry %0d) beat %0d: got %016h, expected %016h",
+                         beat_tag, beat_entry, beat_index, coef_data, expected0));
+        end
+      end
+      if (burst_unity(beat_entry)) begin
+        unity_beat = {unity_word(2 * beat_index + 1), unity_word(2 * beat_index)};
+        if (coef_data !== unity_beat) begin
+          fail($sformatf("modem %0d beat %0d: got %016h, a clean burst must leave the unity set %016h",
+                         beat_tag, beat_index, coef_data, unity_beat));
+        end
+      end
+    end
+
+    beat_index++;
+    if (beat_index == 12) begin
+      set_complete();
+    end
+  endfunction
+
+  function automatic void clock_step();
+    if (!rst_n) begin
+      if (sym_ready !== 1'b0) fail("sym_ready is high while rst_n is asserted");
+      if (coef_valid !== 1'b0) fail("coef_valid is high while rst_n is asserted");
+    end
+    if (sym_ready && rst_n) begin
+      sym_ready_seen_high = 1'b1;
+    end
+    if (sym_ready_before && !sym_ready && rst_n && sym_ready_seen_high && sym_ready_fall < 0) begin
+      sym_ready_fall = cycle;
+    end
+    sym_ready_before = sym_ready;
+
+    choose_ready();
+    drive_offer();
+    coef_ready = ready_now;
+    monitor_beats();
+    drive_accept();
+  endfunction
+
+  always @(posedge clk) begin
+    cycle = cycle + 1;
+  end
+
+  always @(negedge clk) begin
+    if (bench_running) begin
+      clock_step();
+    end
+  end
+
+  // ==========================================================================
+  // Register port master and monitor
+  // ==========================================================================
+
+  task automatic reg_access(input bit write, input logic [11:0] address, input logic [31:0] data,
+                            output logic [31:0] rdata, output bit ok);
+    realtime start;
+
+    ok    = 1'b0;
+    rdata = '0;
+    @(negedge reg_clk);
+    if (!reg_rst_n) return;
+    reg_write = write;
+    reg_addr  = address;
+    reg_wdata = data;
+    reg_req   = 1'b1;
+    start     = $realtime;
+
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) begin
+        reg_req = 1'b0;
+        return;
+      end
+      if (reg_ack) break;
+      if ($realtime - start > reg_timeout_ns) begin
+        fail($sformatf("no reg_ack within %0.0f ns for %s of address %03h", reg_timeout_ns,
+                       write ? "a write" : "a read", address));
+        reg_req = 1'b0;
+        return;
+      end
+    end
+
+    rdata = reg_rdata;
+    if (write && rdata !== 32'h0) begin
+      fail($sformatf("reg_rdata is %08h for a write of address %03h", rdata, address));
+    end
+    reg_req = 1'b0;
+    start   = $realtime;
+    if (idle_junk) begin
+      reg_write = 1'($urandom);
+      reg_addr  = 12'($urandom);
+      reg_wdata = $urandom;
+    end
+
+    forever begin
+      @(negedge reg_clk);
+      if (!reg_rst_n) return;
+      if (!reg_ack) break;
+      if ($realtime - start > reg_timeout_ns) begin
+        fail($sformatf("reg_ack stays high after reg_req fell, address %03h", address));
+        return;
+      end
+    end
+    ok = 1'b1;
+  endtask
+
+  task automatic reg_read(input logic [11:0] address, output logic [31:0] data);
+    bit ok;
+    reg_access(1'b0, address, 32'h0, data, ok);
+    if (!ok) fail($sformatf("read of address %03h did not complete", address));
+  endtask
+
+  task automatic reg_write_data(input logic [11:0] address, input logic [31:0] data);
+    logic [31:0] rdata;
+    bit ok;
+    reg_access(1'b1, address, data, rdata, ok);
+    if (!ok) fail($sformatf("write of address %03h did not complete", address));
+    if (ok && address == ADDR_CONFIG) begin
+      main_tap = (data[4:0] > 5'd23) ? 23 : int'(data[4:0]);
+    end
+  endtask
+
+  task automatic reg_expect(input logic [11:0] address, input logic [31:0] expected);
+    logic [31:0] data;
+    reg_read(address, data);
+    if (data !== expected) begin
+      fail($sformatf("register %03h reads %08h, expected %08h", address, data, expected));
+    end
+  endtask
+
+  always @(posedge reg_ack) begin
+    ack_exact_time = $realtime;
+    ack_exact_count++;
+  end
+
+  // Sampled shortly after the falling edge. req_before is the request that
+  // the port saw at the rising edge just passed, since the master may have
+  // moved reg_req at this falling edge.
+  always @(negedge reg_clk) begin
+    #0.5;
+    if (bench_running) begin
+      if (!reg_rst_n) begin
+        if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
+          fail("reg_ack or reg_rdata not 0 while reg_rst_n is asserted");
+        end
+        req_acked = 1'b0;
+      end else begin
+        if (reg_ack && !ack_before) begin
+          if (!req_before) begin
+            fail("reg_ack rose without a request");
+          end else if (req_acked) begin
+            fail("second acknowledge for one request");
+          end
+          req_acked = 1'b1;
+        end
+        if (ack_before && reg_ack && reg_rdata !== rdata_before) begin
+          fail("reg_rdata changed while reg_ack was high");
+        end
+        if (ack_before && !reg_ack && req_before) begin
+          fail("reg_ack fell while reg_req was still high");
+        end
+        if (!req_before && !reg_ack) begin
+          req_acked = 1'b0;
+        end
+      end
+    end
+    ack_before   = reg_ack;
+    rdata_before = reg_rdata;
+    req_before   = reg_req;
+  end
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  // A core reset loses every burst and set in flight, so the bench forgets
+  // their expectations and the bursts still queued for the driver.
+  function automatic void forget_traffic();
+    for (int tag = 0; tag < NUM_MODEMS; tag++) begin
+      expect_entry[tag] = -1;
+    end
+    expect_count = 0;
+    beat_index   = 0;
+    beat_entry   = -1;
+    beat_held    = 1'b0;
+    drive_queue.delete();
+    if (drive_entry >= 0 && drive_position == 0) begin
+      drive_entry   = -1;
+      drive_present = 1'b0;
+    end
+  endfunction
+
+  task automatic core_reset(input real length_ns);
+    rst_n = 1'b0;
+    forget_traffic();
+    main_tap = 7;
+    #0.1;
+    if (sym_ready !== 1'b0) fail("sym_ready did not fall at once with rst_n");
+    if (coef_valid !== 1'b0) fail("coef_valid did not fall at once with rst_n");
+    #(length_ns - 0.1);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic reg_reset(input real length_ns);
+    reg_rst_n = 1'b0;
+    reg_req   = 1'b0;
+    #0.1;
+    if (reg_ack !== 1'b0 || reg_rdata !== 32'h0) begin
+      fail("reg_ack and reg_rdata did not fall at once with reg_rst_n");
+    end
+    #(length_ns - 0.1);
+    reg_rst_n = 1'b1;
+  endtask
+
+  task automatic wait_clk(input int count);
+    repeat (count) @(negedge clk);
+  endtask
+
+  task automatic wait_init_done(input string context_text);
+    logic [31:0] status;
+    int polls;
+
+    polls = 0;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (!status[1] && !status[2]) break;
+      polls++;
+      if (polls > 2000) begin
+        fail($sformatf("%s: STATUS stays %08h", context_text, status));
+        finish_run();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Script operations
+  // ==========================================================================
+
+  // Waits fail after 60,000 cycles without a symbol or a beat transferred.
+  longint progress_cycle = 0;
+  longint progress_mark  = 0;
+
+  function automatic bit stalled();
+    if (symbols_accepted + beats_transferred != progress_mark) begin
+      progress_mark  = symbols_accepted + beats_transferred;
+      progress_cycle = cycle;
+    end
+    return cycle - progress_cycle > 60000;
+  endfunction
+
+  function automatic void list_missing();
+    for (int tag = 0; tag < NUM_MODEMS; tag++) begin
+      if (expect_entry[tag] >= 0) begin
+        $display("  missing set of modem %0d, script entry %0d", tag, expect_entry[tag]);
+      end
+    end
+  endfunction
+
+  task automatic wait_until_sent(input int entry);
+    void'(stalled());
+    progress_cycle = cycle;
+    while (!burst_sent[entry]) begin
+      @(negedge clk);
+      if (stalled()) begin
+        fail($sformatf("burst %0d (modem %0d) not accepted", entry, burst_tag(entry)));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_until_set(input int entry);
+    void'(stalled());
+    progress_cycle = cycle;
+    while (!set_done[entry]) begin
+      @(negedge clk);
+      if (stalled()) begin
+        fail($sformatf("no set for burst %0d (modem %0d)", entry, burst_tag(entry)));
+        list_missing();
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic drain(input string context_text);
+    logic [31:0] status;
+    int polls;
+
+    void'(stalled());
+    progress_cycle = cycle;
+    while (drive_queue.size() > 0 || drive_entry >= 0 || expect_count > 0 || beat_index != 0) begin
+      @(negedge clk);
+      if (stalled()) begin
+        fail($sformatf("%s: traffic does not drain, %0d sets missing", context_text, expect_count));
+        list_missing();
+        finish_run();
+      end
+    end
+
+    polls = 0;
+    forever begin
+      reg_read(ADDR_STATUS, status);
+      if (status[0]) break;
+      polls++;
+      if (polls > 400) begin
+        fail($sformatf("%s: STATUS.IDLE stays 0 after every set was sent (STATUS %08h)", context_text, status));
+        break;
+      end
+    end
+  endtask
+
+  task automatic store_check(input int modem, input int base, input int entry);
+    logic [31:0] data;
+    int alt;
+
+    alt = 0;
+    if (entry != 16'hFFFF) begin
+      if (!set_done[entry]) begin
+        fail($sformatf("store check of modem %0d before the set of burst %0d", modem, entry));
+      end
+      alt = set_alt[entry];
+    end
+    for (int tap = 0; tap < 24; tap++) begin
+      reg_write_data(ADDR_STORE_SEL, 32'(tap) << 16 | 32'(modem));
+      reg_read(ADDR_STORE_DATA, data);
+      if (data !== aux[base + 24 * alt + tap]) begin
+        fail($sformatf("store modem %0d tap %0d reads %08h, expected %08h", modem, tap, data,
+                       aux[base + 24 * alt + tap]));
+      end
+    end
+  endtask
+
+  task automatic poll_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+    logic [31:0] data;
+    realtime start;
+
+    start = $realtime;
+    forever begin
+      reg_read(address, data);
+      if ((data & mask) == value) break;
+      if ($realtime - start > 400000.0) begin
+        fail($sformatf("register %03h reads %08h, waiting for %08h under mask %08h", address, data, value, mask));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic run_script();
+    int entry;
+    int op;
+    logic [63:0] word;
+    logic [31:0] data;
+
+    entry = 0;
+    forever begin
+      script_entry = entry;
+      word = script[entry];
+      op   = int'(word[63:58]);
+      case (op)
+        OP_BURST, OP_DROP_TAG, OP_DROP_BUSY, OP_BURST_ALT, OP_STRAY: begin
+          drive_queue.push_back(entry);
+        end
+        OP_WRITE: begin
+          reg_write_data(word[43:32], word[31:0]);
+        end
+        OP_READ: begin
+          reg_expect(word[43:32], word[31:0]);
+        end
+        OP_READ_ALT: begin
+          reg_read(word[43:32], data);
+          if (data !== aux[word[15:0]] && data !== aux[int'(word[15:0]) + 1]) begin
+            fail($sformatf("register %03h reads %08h, expected %08h or %08h", word[43:32], data,
+                           aux[word[15:0]], aux[int'(word[15:0]) + 1]));
+          end
+        end
+        OP_DRAIN: begin
+          drain($sformatf("script entry %0d", entry));
+        end
+        OP_WAIT: begin
+          wait_clk(int'(word[31:0]));
+        end
+        OP_WAIT_SENT: begin
+          wait_until_sent(int'(word[15:0]));
+        end
+        OP_WAIT_SET: begin
+          wait_until_set(int'(word[15:0]));
+        end
+        OP_CALL: begin
+          run_call(int'(word[31:0]), int'(word[47:32]));
+        end
+        OP_PARAM: begin
+          sym_pct    = int'(word[7:0]);
+          ready_pct  = int'(word[15:8]);
+          stall_max  = int'(word[31:16]);
+          ready_mode = int'(word[34:32]);
+          gap_max    = int'(word[47:36]);
+          idle_junk  = word[48];
+          if (word[57:49] != 0) reg_timeout_ns = real'(word[57:49]) * 1000.0;
+        end
+        OP_STORE_CHECK: begin
+          store_check(int'(word[40:32]), int'(word[15:0]), int'(word[31:16]));
+        end
+        OP_POLL: begin
+          poll_register(word[43:32], 32'(word[15:0]), 32'(word[31:16]));
+        end
+        OP_DELTA: begin
+          check_delta(int'(word[15:0]), int'(word[31:16]), int'(word[57:32]));
+        end
+        OP_END: begin
+          return;
+        end
+        default: begin
+          fail($sformatf("script entry %0d: unknown operation %0d", entry, op));
+          finish_run();
+        end
+      endcase
+      entry++;
+      if (entry >= SCRIPT_WORDS) begin
+        fail("script has no end");
+        finish_run();
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // Lane timing
+  // ==========================================================================
+
+  // Two bursts queued on one lane, each merged by an idle post-processor: a
+  // lane without turnaround sends the second set exactly 24 cycles per symbol
+  // of the second burst after the first.
+  task automatic check_delta(input int first, input int second, input int expected);
+    longint delta;
+
+    wait_until_set(first);
+    wait_until_set(second);
+    delta = set_first_beat[second] - set_first_beat[first];
+    $display("%s: first beats of bursts %0d and %0d are %0d cycles apart, %0d expected",
+             test_name, first, second, delta, expected);
+    if (delta != expected) begin
+      fail($sformatf("first beats of bursts %0d and %0d are %0d cycles apart, expected %0d (24 per symbol, no turnaround)",
+                     first, second, delta, expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // Resets in traffic
+  // ==========================================================================
+
+  // rst_n at its minimum length while a set is half sent and a burst is half
+  // accepted. The cut burst's remaining symbols are offered afterwards and
+  // must be discarded.
+  task automatic core_reset_in_traffic(input int sets_before);
+    longint start;
+    longint released;
+    logic [31:0] status;
+    int target;
+
+    start  = cycle;
+    target = sets_received + sets_before;
+    while (!(sets_received >= target && beat_index >= 4 && beat_index <= 8 && drive_entry >= 0 && drive_position > 0)) begin
+      @(negedge clk);
+      if (cycle - start > 300000) begin
+        fail("no half-sent set during a half-accepted burst for the core reset");
+        finish_run();
+      end
+    end
+    $display("%s: rst_n at beat %0d of modem %0d, symbol %0d of burst %0d", test_name, beat_index,
+             beat_tag, drive_position, drive_entry);
+    #1.3;
+    core_reset(4.0 * clk_period);
+    released = cycle;
+
+    // sym_ready stays low through the store initialization
+    while (!sym_ready) begin
+      @(negedge clk);
+      if (!rst_n) break;
+      if (cycle - released > 5000) begin
+        fail("sym_ready does not rise after a core reset");
+        break;
+      end
+    end
+    if (cycle - released < 512) begin
+      fail($sformatf("sym_ready rose %0d cycles after rst_n, before the store initialization could end", cycle - released));
+    end
+    reg_read(ADDR_STATUS, status);
+    if (status[1]) fail($sformatf("STATUS %08h shows INIT_BUSY after sym_ready rose", status));
+  endtask
+
+  // reg_rst_n alone in the middle of a read while bursts flow: the read is
+  // abandoned, the traffic and the core registers are unaffected, and an
+  // access in the first reg_clk cycle after the release is performed.
+  task automatic reg_reset_in_traffic(input int sets_before);
+    logic [31:0] data;
+    logic [31:0] config_value;
+    bit ok;
+    int received;
+    int target;
+    longint start;
+
+    start  = cycle;
+    target = sets_received + sets_before;
+    while (sets_received < target) begin
+      @(negedge clk);
+      if (cycle - start > 300000) begin
+        fail("traffic stopped before the register reset");
+        finish_run();
+      end
+    end
+    reg_read(ADDR_CONFIG, config_value);
+
+    fork
+      begin
+        reg_access(1'b0, ADDR_BURSTS, 32'h0, data, ok);
+        if (ok) fail("a read cut by reg_rst_n was acknowledged");
+      end
+      begin
+        wait (reg_req == 1'b1);
+        repeat (2) @(negedge reg_clk);
+        #3.1;
+        received = sets_received;
+        reg_reset(4.0 * reg_clk_period);
+      end
+    join
+
+    reg_expect(ADDR_CONFIG, config_value);
+    if (sets_received == received && expect_count > 0) begin
+      wait_clk(2000);
+      if (sets_received == received) fail("no set was sent after reg_rst_n");
+    end
+  endtask
+
+  // ==========================================================================
+  // Reset sweeps over a register transfer
+  // ==========================================================================
+
+  function automatic logic [31:0] sweep_value(int index);
+    logic [31:0] value;
+    value = {7'h0, 9'((index * 37 + 11) % 512), 4'h0, 4'(index % 16), 3'h0, 5'(index % 24)};
+    return value;
+  endfunction
+
+  // Span of an undisturbed write in clk and reg_clk cycles.
+  task automatic measure_transfer(output int span_clk, output int span_reg);
+    logic [31:0] rdata;
+    bit ok;
+    realtime start;
+    realtime stop;
+
+    fork
+      reg_access(1'b1, ADDR_CONFIG, sweep_value(0), rdata, ok);
+      begin
+        wait (reg_req == 1'b1);
+        start = $realtime;
+        wait (reg_req == 1'b0);
+        wait (reg_ack == 1'b0);
+        stop = $realtime;
+      end
+    join
+    span_clk = int'((stop - start) / clk_period) + 2;
+    span_reg = int'((stop - start) / reg_clk_period) + 2;
+    $display("%s: a register write spans %0.1f ns, swept over %0d clk and %0d reg_clk cycles",
+             test_name, stop - start, span_clk, span_reg);
+  endtask
+
+  // After a transfer cut by a reset, the next accesses must be answered in
+  // order: a write and its read-back.
+  task automatic sweep_followup(input int index);
+    logic [31:0] value;
+    value = sweep_value(index + 100) | 32'h0000_0300;
+    reg_write_data(ADDR_CONFIG, value);
+    reg_expect(ADDR_CONFIG, value & 32'h01FF_0F1F);
+  endtask
+
+  task automatic sweep_core_reset(input int offset, input int index);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] data;
+    bit ok;
+    int acks;
+    realtime reset_time;
+    realtime acked_at;
+
+    value = sweep_value(index);
+    acks  = ack_exact_count;
+    fork
+      begin
+        reg_access(1'b1, ADDR_CONFIG, value, rdata, ok);
+        if (!ok) fail($sformatf("write cut by rst_n at clk cycle %0d was not acknowledged", offset));
+        acked_at = ack_exact_time;
+      end
+      begin
+        wait (reg_req == 1'b1);
+        repeat (offset) @(negedge clk);
+        #0.7;
+        reset_time = $realtime;
+        core_reset(4.0 * clk_period);
+      end
+    join
+    if (ack_exact_count - acks != 1) begin
+      fail($sformatf("rst_n at clk cycle %0d: %0d acknowledges for one write", offset, ack_exact_count - acks));
+    end
+
+    // Acknowledged before the reset: not performed again, so the reset value
+    // stays. Acknowledged after it: performed once the core is ready. An
+    // acknowledge within three reg_clk cycles of the reset may come from a
+    // done toggle already in the synchronizer, so either value is accepted there.
+    reg_read(ADDR_CONFIG, data);
+    if (acked_at < reset_time) begin
+      if (data !== CONFIG_RESET) begin
+        fail($sformatf("rst_n at clk cycle %0d after an acknowledged write: CONFIG %08h, expected the reset value", offset, data));
+      end
+    end else if (acked_at - reset_time <= 3.0 * reg_clk_period) begin
+      if (data !== CONFIG_RESET && data !== (value & 32'h01FF_0F1F)) begin
+        fail($sformatf("rst_n at clk cycle %0d: CONFIG %08h, expected %08h or the reset value", offset, data, value));
+      end
+    end else begin
+      if (data !== (value & 32'h01FF_0F1F)) begin
+        fail($sformatf("rst_n at clk cycle %0d: CONFIG %08h, the write acknowledged after the reset must have been performed (%08h)",
+                       offset, data, value));
+      end
+    end
+    sweep_followup(index);
+  endtask
+
+  // core_order: 0 reg_rst_n alone, 1 both together, 2 rst_n one clk period
+  // earlier, 3 rst_n one clk period later
+  task automatic sweep_reg_reset(input int offset, input int index, input int core_order);
+    logic [31:0] rdata;
+    logic [31:0] value;
+    logic [31:0] previous;
+    logic [31:0] data;
+    bit ok;
+    bit acked;
+    int acks;
+
+    value = sweep_value(index);
+    reg_read(ADDR_CONFIG, previous);
+    acks = ack_exact_count;
+    fork
+      reg_access(1'b1, ADDR_CONFIG, value, rdata, ok);
+      begin
+        wait (reg_req == 1'b1);
+        repeat (offset) @(negedge reg_clk);
+        #3.3;
+        acked = (ack_exact_count != acks);
+        fork
+          begin
+            if (core_order == 2) #(clk_period);
+            reg_reset(4.0 * reg_clk_period);
+          end
+          if (core_order != 0) begin
+            if (core_order == 3) #(clk_period);
+            core_reset(4.0 * clk_period);
+          end
+        join
+      end
+    join
+    if (!acked && ack_exact_count != acks) begin
+      fail($sformatf("reg_rst_n at reg_clk cycle %0d: the abandoned write was acknowledged", offset));
+    end
+
+    // access in the first reg_clk cycle after the release
+    reg_read(ADDR_CONFIG, data);
+    if (core_order != 0) begin
+      if (data !== CONFIG_RESET) begin
+        fail($sformatf("both resets at reg_clk cycle %0d: CONFIG %08h, expected the reset value", offset, data));
+      end
+    end else if (acked) begin
+      if (data !== (value & 32'h01FF_0F1F)) begin
+        fail($sformatf("reg_rst_n after an acknowledged write: CONFIG %08h, expected %08h", data, value));
+      end
+    end else if (data !== (value & 32'h01FF_0F1F) && data !== previous) begin
+      fail($sformatf("reg_rst_n at reg_clk cycle %0d: CONFIG %08h, expected %08h or %08h", offset, data, value, previous));
+    end
+    sweep_followup(index);
+  endtask
+
+  task automatic reset_sweep();
+    int span_clk;
+    int span_reg;
+    int index;
+
+    measure_transfer(span_clk, span_reg);
+    index = 1;
+    for (int offset = 0; offset <= span_clk; offset++) begin
+      sweep_core_reset(offset, index);
+      index++;
+    end
+    for (int offset = 0; offset <= span_reg; offset++) begin
+      sweep_reg_reset(offset, index, 0);
+      index++;
+    end
+    for (int offset = 0; offset <= span_reg; offset++) begin
+      sweep_reg_reset(offset, index, 1 + offset % 3);
+      index++;
+    end
+    $display("%s: reset sweep done, %0d transfers", test_name, index - 1);
+  endtask
+
+  // An access raised in the first reg_clk cycle after each reset ends.
+  task automatic first_access_after_reset();
+    logic [31:0] value;
+
+    for (int phase = 0; phase < 6; phase++) begin
+      value = sweep_value(200 + phase) | 32'h0000_0200;
+
+      // rst_n alone: the core registers return to their reset values
+      reg_write_data(ADDR_CONFIG, value);
+      @(negedge reg_clk);
+      #(phase * 3.1);
+      core_reset(4.0 * clk_period);
+      reg_expect(ADDR_CONFIG, CONFIG_RESET);
+      reg_write_data(ADDR_STORE_SEL, 32'h0003_0005 + phase);
+      reg_expect(ADDR_STORE_SEL, 32'h0003_0005 + phase);
+
+      // reg_rst_n alone: the core registers are kept
+      reg_write_data(ADDR_CONFIG, value);
+      @(negedge reg_clk);
+      #(phase * 1.7);
+      reg_reset(4.0 * reg_clk_period);
+      reg_expect(ADDR_CONFIG, value & 32'h01FF_0F1F);
+
+      // both, overlapping in either order
+      @(negedge reg_clk);
+      #(phase * 2.3);
+      fork
+        begin
+          if (phase % 2 == 1) #(phase * clk_period);
+          reg_reset(4.0 * reg_clk_period);
+        end
+        begin
+          if (phase % 2 == 0) #(phase * clk_period);
+          core_reset(4.0 * clk_period);
+        end
+      join
+      reg_expect(ADDR_CONFIG, CONFIG_RESET);
+    end
+  endtask
+
+  // ==========================================================================
+  // Maintenance in mid-burst
+  // ==========================================================================
+
+  // INIT or BIST requested while a burst is half accepted. The burst must
+  // complete, sym_ready stays low through the sequence, and every set before
+  // and after is checked, so a held symbol lost or taken twice shows.
+  task automatic maintenance_in_burst(input int control);
+    longint start;
+    logic [31:0] data;
+    logic [31:0] status;
+
+    start = cycle;
+    while (!(drive_entry >= 0 && drive_position >= 8 && drive_position + 20 < burst_length(drive_entry))) begin
+      @(negedge clk);
+      if (cycle - start > 200000) begin
+        fail("no burst in progress for the maintenance request");
+        finish_run();
+      end
+    end
+    $display("%s: CONTROL %0d written at symbol %0d of burst %0d", test_name, control, drive_position, drive_entry);
+    longest_low = 0;
+    low_run     = 0;
+    low_watch   = 1'b1;
+    reg_write_data(ADDR_CONTROL, 32'(control));
+    reg_read(ADDR_CONTROL, data);
+    if (data[1:0] != 2'(control) || data[31:2] != 0) begin
+      fail($sformatf("CONTROL reads %08h after a request of %0d", data, control));
+    end
+    reg_read(ADDR_STATUS, status);
+    if ((control & 2) != 0 && !status[2]) fail($sformatf("STATUS %08h without BIST_BUSY after a BIST request", status));
+    if ((control & 1) != 0 && !status[1]) fail($sformatf("STATUS %08h without INIT_BUSY after an INIT request", status));
+    if (status[0]) fail($sformatf("STATUS %08h shows IDLE during a maintenance request", status));
+
+    start = cycle;
+    forever begin
+      reg_read(ADDR_CONTROL, data);
+      if (data == 0) break;
+      if (cycle - start > 100000) begin
+        fail($sformatf("maintenance does not end, CONTROL reads %08h", data));
+        finish_run();
+      end
+    end
+    start = cycle;
+    while (low_run > 0 && cycle - start < 200) @(negedge clk);
+    low_watch = 1'b0;
+
+    $display("%s: sym_ready low for %0d cycles for CONTROL %0d", test_name, longest_low, control);
+    if ((control & 2) != 0) begin
+      if (longest_low < 5000) fail($sformatf("sym_ready low for only %0d cycles around a BIST run", longest_low));
+    end else begin
+      if (longest_low < 512) fail($sformatf("sym_ready low for only %0d cycles around an initialization", longest_low));
+    end
+    reg_read(ADDR_STATUS, status);
+    if (status[2:1] != 2'b00) fail($sformatf("STATUS %08h after the sequence ended", status));
+    if ((control & 2) != 0 && status[4:3] != 2'b11) fail($sformatf("STATUS %08h without BIST_DONE and BIST_PASS", status));
+  endtask
+
+  always @(negedge clk) begin
+    if (low_watch) begin
+      if (!sym_ready) begin
+        low_run++;
+      end else begin
+        if (low_run > longest_low) longest_low = low_run;
+        low_run = 0;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Calls from the scripts
+  // ==========================================================================
+
+  task automatic post_reset_status();
+    logic [31:0] status;
+    reg_read(ADDR_STATUS, status);
+    if (status !== 32'h0000_0002) begin
+      fail($sformatf("STATUS reads %08h right after the core reset, expected INIT_BUSY alone", status));
+    end
+  endtask
+
+  task automatic run_call(input int code, input int argument);
+    case (code)
+      CALL_CORE_RESET_TRAFFIC: core_reset_in_traffic(argument);
+      CALL_REG_RESET_TRAFFIC:  reg_reset_in_traffic(argument);
+      CALL_RESET_SWEEP:        reset_sweep();
+      CALL_RESET_FIRST_ACCESS: first_access_after_reset();
+      CALL_MAINTENANCE_BURST:  maintenance_in_burst(argument);
+      CALL_POST_RESET_STATUS:  post_reset_status();
+      default: begin
+        fail($sformatf("unknown call %0d", code));
+        finish_run();
+      end
+    endcase
+  endtask
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  // Lane count times the cycles from the last beat of the first set after
+  // sym_ready first fell to the last beat of the run's last set, over the
+  // symbols of the bursts whose sets left in between.
+  task automatic figure_cycles_per_symbol();
+    int     first;
+    longint start;
+    longint stop;
+    longint symbols;
+    real    value;
+
+    first = -1;
+    foreach (set_order[i]) begin
+      if (first < 0 && sym_ready_fall >= 0 && set_last_beat[set_order[i]] > sym_ready_fall) first = i;
+    end
+    if (first < 0 || first >= set_order.size() - 1) begin
+      fail("cycles_per_symbol: sym_ready never fell before the last sets");
+      return;
+    end
+    start   = set_last_beat[set_order[first]];
+    stop    = set_last_beat[set_order[set_order.size() - 1]];
+    symbols = 0;
+    for (int i = first + 1; i < set_order.size(); i++) begin
+      symbols += burst_length(set_order[i]);
+    end
+    value = real'(num_lanes) * real'(stop - start) / real'(symbols);
+    $display("%s: %0d sets from cycle %0d to %0d, %0d symbols, %0d lanes", test_name,
+             set_order.size() - first - 1, start, stop, symbols, num_lanes);
+    $display("FIGURE cycles_per_symbol %0.4f", value);
+  endtask
+
+  // Longest interval between first beats of consecutive sets while the
+  // post-processor is saturated: at the earlier first beat, at least one more
+  // set than the lanes and the input buffer can hold is still to come.
+  task automatic figure_post_cycles();
+    longint interval;
+    longint longest;
+    int     counted;
+    int     total;
+
+    longest = 0;
+    counted = 0;
+    total   = set_order.size();
+    for (int i = 1; i < total; i++) begin
+      if (total - i >= num_lanes + 1) begin
+        interval = set_first_beat[set_order[i]] - set_first_beat[set_order[i - 1]];
+        if (interval > longest) longest = interval;
+        counted++;
+      end
+    end
+    if (counted < 8) begin
+      fail($sformatf("post_cycles: only %0d saturated intervals", counted));
+      return;
+    end
+    $display("%s: %0d intervals between first beats while lanes wait", test_name, counted);
+    $display("FIGURE post_cycles %0d", longest);
+  endtask
+
+  // ==========================================================================
+  // Start-up
+  // ==========================================================================
+
+  // Random inputs before the first reset, so the reset starts from a state
+  // that no earlier reset has cleaned.
+  task automatic random_start();
+    repeat (48) begin
+      @(negedge clk);
+      sym_valid  = 1'($urandom);
+      sym_data   = $urandom;
+      sym_tag    = 12'($urandom);
+      sym_first  = 1'($urandom);
+      sym_last   = 1'($urandom);
+      sym_chan   = 3'($urandom);
+      coef_ready = 1'($urandom);
+      reg_req    = 1'($urandom);
+      reg_write  = 1'($urandom);
+      reg_addr   = 12'($urandom);
+      reg_wdata  = $urandom;
+      scan_en    = 1'($urandom);
+      scan_in    = 8'($urandom);
+    end
+  endtask
+
+  task automatic quiet_inputs();
+    sym_valid  = 1'b0;
+    coef_ready = 1'b0;
+    reg_req    = 1'b0;
+    scan_en    = 1'b0;
+    scan_in    = '0;
+    test_mode  = 1'b0;
+  endtask
+
+  task automatic first_reset(input bit minimum);
+    if (minimum) begin
+      random_start();
+      #(($urandom_range(997, 0)) * 0.01);
+      if ($urandom_range(1, 0)) begin
+        rst_n = 1'b0;
+        #(clk_period * 1.5);
+        reg_rst_n = 1'b0;
+      end else begin
+        reg_rst_n = 1'b0;
+        #(clk_period * 1.5);
+        rst_n = 1'b0;
+      end
+      quiet_inputs();
+      #(4.0 * reg_clk_period);
+      if ($urandom_range(1, 0)) begin
+        rst_n = 1'b1;
+        #(clk_period * 2.3);
+        reg_rst_n = 1'b1;
+      end else begin
+        reg_rst_n = 1'b1;
+        #(clk_period * 2.3);
+        rst_n = 1'b1;
+      end
+    end else begin
+      quiet_inputs();
+      rst_n     = 1'b0;
+      reg_rst_n = 1'b0;
+      #(8.0 * reg_clk_period + 0.3);
+      reg_rst_n = 1'b1;
+      #(3.0 * clk_period);
+      rst_n = 1'b1;
+    end
+  endtask
+
+  function automatic longint watchdog_ns(string name);
+    case (name)
+      "workload":     return 3_000_000;
+      "post_rate":    return 1_000_000;
+      "bist":         return 2_000_000;
+      "resets":       return 2_000_000;
+      "backpressure": return 4_000_000;
+      default:        return 2_000_000;
+    endcase
+  endfunction
+
+  function automatic void load_cases();
+    string base;
+
+    for (int i = 0; i < SCRIPT_WORDS; i++) script[i] = '1;
+    for (int i = 0; i < MAX_SETS * 12; i++) sets[i] = '0;
+    for (int i = 0; i < AUX_WORDS; i++) aux[i] = '0;
+    for (int i = 0; i < POOL_WORDS; i++) pool[i] = '0;
+    base = {"tests/cases/", test_name};
+    $readmemh("tests/cases/symbols.hex", pool);
+    $readmemh({base, "_script.hex"}, script);
+    $readmemh({base, "_sets.hex"}, sets);
+    $readmemh({base, "_aux.hex"}, aux);
+  endfunction
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    logic [31:0] id_value;
+    bit found;
+    longint limit;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "none";
+      fail("no +test= given");
+      finish_run();
+    end
+    void'($value$plusargs("period_ns=%f", clk_period));
+    if (clk_period < 1.0 || clk_period > 100.0) begin
+      fail($sformatf("period_ns %0.3f out of range", clk_period));
+      finish_run();
+    end
+
+    for (int i = 0; i < SCRIPT_WORDS; i++) begin
+      burst_sent[i]     = 1'b0;
+      set_done[i]       = 1'b0;
+      set_alt[i]        = 0;
+      set_first_beat[i] = 0;
+      set_last_beat[i]  = 0;
+    end
+    for (int tag = 0; tag < NUM_MODEMS; tag++) begin
+      expect_entry[tag] = -1;
+    end
+
+    load_cases();
+    found = 0;
+    for (int i = 0; i < SCRIPT_WORDS; i++) begin
+      if (script[i][63:58] == 6'(OP_END)) found = 1;
+      if (script[i] === '1) break;
+    end
+    if (!found) begin
+      fail($sformatf("no script for test %s in tests/cases", test_name));
+      finish_run();
+    end
+
+    fork
+      forever #(clk_period / 2.0) clk = ~clk;
+      forever #(reg_clk_period / 2.0) reg_clk = ~reg_clk;
+    join_none
+
+    limit = watchdog_ns(test_name);
+    fork
+      begin
+        #(real'(limit));
+        fail($sformatf("watchdog: the run did not end within %0d ns, script at entry %0d", limit, script_entry));
+        finish_run();
+      end
+    join_none
+
+    first_reset(test_name == "resets");
+    bench_running = 1'b1;
+    post_reset_status();
+
+    reg_read(ADDR_ID, id_value);
+    if (id_value[31:4] !== 28'h5045511) begin
+      fail($sformatf("ID reads %08h", id_value));
+    end
+    num_lanes = int'(id_value[3:0]);
+    if (num_lanes < 1 || num_lanes > 3) begin
+      fail($sformatf("ID gives %0d lanes", num_lanes));
+      num_lanes = 2;
+    end
+    wait_init_done("initialization after reset");
+
+    run_script();
+
+    if (test_name == "workload") figure_cycles_per_symbol();
+    if (test_name == "post_rate") figure_post_cycles();
+    finish_run();
+  end
+
+endmodule
