@@ -259,6 +259,9 @@ module peq_lane (
   logic [8:0] burst_reference;
   logic [8:0] burst_tag;
 
+  logic [4:0] main_tap_q;
+  logic [3:0] mu_shift_q;
+  logic [8:0] ref_level_q;
   logic [4:0] main_tap_now;
   logic [4:0] index_now;
   logic       use_unity;
@@ -266,6 +269,21 @@ module peq_lane (
   logic [4:0] next_index;
   logic       next_symbol_zero;
   logic       next_unity_hit;
+
+  // Local copies of CONFIG
+  // CONFIG comes from the register file across the die and changes only
+  // while the block is idle, so the lane reads it through one register.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      main_tap_q  <= 5'd0;
+      mu_shift_q  <= 4'd0;
+      ref_level_q <= 9'd0;
+    end else begin
+      main_tap_q  <= main_tap;
+      mu_shift_q  <= mu_shift;
+      ref_level_q <= ref_level;
+    end
+  end
 
   assign pass_start  = (ring_cycle == 5'd0);
   assign first_now   = ring_symbol & word_first;
@@ -275,7 +293,7 @@ module peq_lane (
 
   // MAIN_TAP is read straight from the input in cycle 0 of a first pass,
   // before the burst register holds it.
-  assign main_tap_now = (pass_start & first_now) ? main_tap : burst_main_tap;
+  assign main_tap_now = (pass_start & first_now) ? main_tap_q : burst_main_tap;
   assign use_unity    = pass_start ? first_now : current_first;
 
   // Operand flags of the next ring cycle
@@ -347,9 +365,9 @@ module peq_lane (
       burst_reference <= 9'd0;
       burst_tag       <= 9'd0;
     end else begin
-      burst_main_tap  <= main_tap;
-      burst_shift     <= mu_shift;
-      burst_reference <= ref_level;
+      burst_main_tap  <= main_tap_q;
+      burst_shift     <= mu_shift_q;
+      burst_reference <= ref_level_q;
       burst_tag       <= word_tag;
     end
   end
@@ -379,7 +397,7 @@ module peq_lane (
     .tap_i            (head_i),
     .tap_q            (head_q),
     .use_unity        (use_unity),
-    .first_unity_hit  (main_tap == 5'd0),
+    .first_unity_hit  (main_tap_q == 5'd0),
     .next_unity_hit   (next_unity_hit),
     .symbol_i         (symbol_i),
     .symbol_q         (symbol_q),
