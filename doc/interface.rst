@@ -189,8 +189,9 @@ outcomes are correct.
    Store access during initialization                   waits until the initialization ends, then sees unity sets
    Store access during BIST                             waits until BIST and its initialization end
    BIST or INIT request during a burst                  the burst is accepted to its end, then the block drains
-   BIST and INIT requested together or during the other one sequence, BIST first, then one initialization
-   BIST request during BIST                             ignored
+   BIST and INIT requested together or while draining   one sequence, BIST first, then one initialization
+   BIST or INIT request during a running initialization a further sequence follows it
+   BIST request during a BIST sequence                  ignored
    Second burst of a busy modem                         dropped and counted (section 2.1)
    Burst with a tag of 512 or more                      dropped and counted
    Register write during the register's own update      counters and status are updated by the core every cycle,
@@ -230,4 +231,17 @@ The table below states what a reset of one domain alone does.
    ==============================  ========================================  ===========================================
 
 A request made in the first cycle after either reset is released waits until
-both sides are ready and is then performed once.
+both sides are ready and is then performed once. A transfer whose done toggle
+is already crossing to the port when ``rst_n`` is asserted, within about 3
+``reg_clk`` periods of ``reg_ack``, is acknowledged with its result from
+before the reset, and the reset then clears what it did.
+
+After ``reg_rst_n`` the port starts a transfer only on a rising edge of
+``reg_req``. A request that stays high through the port's reset waits until
+``reg_req`` has been low.
+
+The register port's crossings use three synchronizer stages for the request
+and done toggles and two for the ready flags, so a toggle cleared by a reset
+never arrives before the ready flag that announces the reset. A plain register
+read takes 10 ``reg_clk`` cycles from the edge before ``reg_req`` rises to
+``reg_ack``.

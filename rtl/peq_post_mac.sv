@@ -102,15 +102,17 @@ module peq_post_mac (
   // Stage 2: partial products
   // --------------------------------------------------------------------------
 
-  // Each 20 x 21 product is split at bit 10 of y, so a stage holds a
-  // 20 x 11 multiplier and the halves are added in the next stage.
-  logic signed [30:0] partial_high_q [3];
-  logic signed [30:0] partial_low_q  [3];
+  // Each 20 x 21 product is split at bits 7 and 14 of y, so a stage holds
+  // three 20 x 8 multipliers and the thirds are added in the next stage.
+  logic signed [27:0] partial_high_q [3];
+  logic signed [27:0] partial_mid_q  [3];
+  logic signed [27:0] partial_low_q  [3];
 
   always_ff @(posedge clk) begin
     for (int n = 0; n < 3; n++) begin
-      partial_high_q[n] <= 31'(factor_x_q[n] * $signed(factor_y_q[n][20:10]));
-      partial_low_q[n]  <= 31'(factor_x_q[n] * $signed({1'b0, factor_y_q[n][9:0]}));
+      partial_high_q[n] <= 28'(factor_x_q[n] * $signed(factor_y_q[n][20:14]));
+      partial_mid_q[n]  <= 28'(factor_x_q[n] * $signed({1'b0, factor_y_q[n][13:7]}));
+      partial_low_q[n]  <= 28'(factor_x_q[n] * $signed({1'b0, factor_y_q[n][6:0]}));
     end
   end
 
@@ -124,7 +126,7 @@ module peq_post_mac (
 
   always_comb begin
     for (int n = 0; n < 3; n++) begin
-      term[n] = (42'(partial_high_q[n]) <<< 10) + 42'(partial_low_q[n]);
+      term[n] = (42'(partial_high_q[n]) <<< 14) + (42'(partial_mid_q[n]) <<< 7) + 42'(partial_low_q[n]);
     end
   end
 
