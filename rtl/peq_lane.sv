@@ -241,6 +241,8 @@ module peq_lane (
   logic       config_load;
   logic       pass_clk;
   logic       config_clk;
+  logic       pass_enable;
+  logic       config_enable;
 
   logic       current_symbol;
   logic       current_first;
@@ -314,16 +316,21 @@ module peq_lane (
     end
   end
 
+  // Open the gates during reset too, so that a reset held from power-up
+  // reaches these registers in simulation as well.
+  assign pass_enable   = pass_load | ~rst_n;
+  assign config_enable = config_load | ~rst_n;
+
   peq_clock_gate u_pass_gate (
     .clk       (clk),
-    .enable    (pass_load),
+    .enable    (pass_enable),
     .scan_en   (scan_en),
     .gated_clk (pass_clk)
   );
 
   peq_clock_gate u_config_gate (
     .clk       (clk),
-    .enable    (config_load),
+    .enable    (config_enable),
     .scan_en   (scan_en),
     .gated_clk (config_clk)
   );

@@ -27,10 +27,15 @@ module peq_lane_filter (
   localparam logic signed [19:0] UNITY = 20'sd131072;
 
   logic filter_clk;
+  logic filter_enable;
+
+  // Open the gate during reset too, so that a reset held from power-up
+  // reaches the flags below in simulation as well.
+  assign filter_enable = advance | ~rst_n;
 
   peq_clock_gate u_filter_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (filter_enable),
     .scan_en   (scan_en),
     .gated_clk (filter_clk)
   );

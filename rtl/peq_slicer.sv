@@ -34,6 +34,11 @@ module peq_slicer (
 
   logic output_clk;
   logic error_clk;
+  logic error_enable;
+
+  // Open the error gate during reset too, so that a reset held from power-up
+  // reaches the error registers in simulation as well.
+  assign error_enable = error_load | ~rst_n;
 
   peq_clock_gate u_output_gate (
     .clk       (clk),
@@ -44,7 +49,7 @@ module peq_slicer (
 
   peq_clock_gate u_error_gate (
     .clk       (clk),
-    .enable    (error_load),
+    .enable    (error_enable),
     .scan_en   (scan_en),
     .gated_clk (error_clk)
   );

@@ -58,15 +58,23 @@ module peq_tap_ring (
   logic tap23_clk;
   logic handoff_clk;
   logic output_clk;
+  logic ring_enable;
   logic tap23_load;
   logic handoff_load;
+  logic handoff_enable;
   logic handoff_valid;
+  logic output_enable;
 
-  assign tap23_load   = advance & (ring_cycle == 5'd23);
+  // Open the gates of registers with a reset during reset too, so that a
+  // reset held from power-up reaches them in simulation as well.
+  assign ring_enable    = advance | ~rst_n;
+  assign tap23_load     = advance & (ring_cycle == 5'd23);
+  assign handoff_enable = handoff_load | ~rst_n;
+  assign output_enable  = handoff_valid | ~rst_n;
 
   peq_clock_gate u_ring_gate (
     .clk       (clk),
-    .enable    (advance),
+    .enable    (ring_enable),
     .scan_en   (scan_en),
     .gated_clk (ring_clk)
   );
@@ -80,14 +88,14 @@ module peq_tap_ring (
 
   peq_clock_gate u_handoff_gate (
     .clk       (clk),
-    .enable    (handoff_load),
+    .enable    (handoff_enable),
     .scan_en   (scan_en),
     .gated_clk (handoff_clk)
   );
 
   peq_clock_gate u_output_gate (
     .clk       (clk),
-    .enable    (handoff_valid),
+    .enable    (output_enable),
     .scan_en   (scan_en),
     .gated_clk (output_clk)
   );
