@@ -31,7 +31,7 @@ module peq_post_mac (
   localparam logic [1:0] KIND_CONV   = 2'd0;
   localparam logic [1:0] KIND_SCALE  = 2'd3;
 
-  localparam int STAGES = 6;
+  localparam int STAGES = 7;
 
   // --------------------------------------------------------------------------
   // Control pipeline
@@ -117,26 +117,31 @@ module peq_post_mac (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 3: complex product
+  // Stage 3: real products
   // --------------------------------------------------------------------------
 
-  logic signed [41:0] term [3];
-  logic signed [41:0] product_re_q;
-  logic signed [41:0] product_im_q;
+  logic signed [41:0] term_q [3];
 
-  always_comb begin
+  always_ff @(posedge clk) begin
     for (int n = 0; n < 3; n++) begin
-      term[n] = (42'(partial_high_q[n]) <<< 14) + (42'(partial_mid_q[n]) <<< 7) + 42'(partial_low_q[n]);
+      term_q[n] <= (42'(partial_high_q[n]) <<< 14) + (42'(partial_mid_q[n]) <<< 7) + 42'(partial_low_q[n]);
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Stage 4: complex product
+  // --------------------------------------------------------------------------
+
+  logic signed [41:0] product_re_q;
+  logic signed [41:0] product_im_q;
+
   always_ff @(posedge clk) begin
-    product_re_q <= term[0] - term[2];
-    product_im_q <= term[0] + term[1];
+    product_re_q <= term_q[0] - term_q[2];
+    product_im_q <= term_q[0] + term_q[1];
   end
 
   // --------------------------------------------------------------------------
-  // Stage 4: accumulator
+  // Stage 5: accumulator
   // --------------------------------------------------------------------------
 
   // Only a convolution product that is not the first of its sum adds to the
@@ -145,10 +150,10 @@ module peq_post_mac (
   logic signed [41:0] sum_re_q;
   logic signed [41:0] sum_im_q;
 
-  assign accumulate = (kind_q[3] == KIND_CONV) && !first_q[3];
+  assign accumulate = (kind_q[4] == KIND_CONV) && !first_q[4];
 
   always_ff @(posedge clk) begin
-    if (valid_q[3]) begin
+    if (valid_q[4]) begin
       if (accumulate) begin
         sum_re_q <= sum_re_q + product_re_q;
         sum_im_q <= sum_im_q + product_im_q;
@@ -160,7 +165,7 @@ module peq_post_mac (
   end
 
   // --------------------------------------------------------------------------
-  // Stage 5: rounding and saturation
+  // Stage 6: rounding and saturation
   // --------------------------------------------------------------------------
 
   logic signed [28:0] narrow_re;
@@ -195,7 +200,7 @@ module peq_post_mac (
   endfunction
 
   always_comb begin
-    if (kind_q[4] == KIND_SCALE) begin
+    if (kind_q[5] == KIND_SCALE) begin
       round_re = saturate_16(scaled_re);
       round_im = saturate_16(scaled_im);
     end else begin
@@ -208,7 +213,7 @@ module peq_post_mac (
     if (!rst_n) begin
       result_valid <= 1'b0;
     end else begin
-      result_valid <= valid_q[4] && ((kind_q[4] != KIND_CONV) || last_q[4]);
+      result_valid <= valid_q[5] && ((kind_q[5] != KIND_CONV) || last_q[5]);
     end
   end
 
@@ -218,7 +223,7 @@ module peq_post_mac (
     result_power <= sum_re_q[31:0];
   end
 
-  assign result_kind  = kind_q[5];
-  assign result_index = index_q[5];
+  assign result_kind  = kind_q[6];
+  assign result_index = index_q[6];
 
 endmodule
