@@ -209,9 +209,10 @@ The reciprocal r is computed by a restoring divider while the convolution
 runs. One complex multiply-accumulate of 20-bit operands runs per cycle, so a
 merge takes the convolution's products (412 for m = 7, at most 432), one
 product each for P and g, and 24 scalings. The store writes overlap the
-scalings. The merge takes 465 cycles between first beats at m = 7 and 485 at
-m = 11. The multiply-accumulate has six stages, and each 20 x 21 product is
-split at bits 7 and 14 of one operand into three 20 x 8 products.
+scalings. The merge takes 466 cycles between first beats at m = 7 and 486 at
+m = 11. The multiply-accumulate has seven stages. Each 20 x 21 product is split
+at bits 7 and 14 of one operand into three 20 x 8 products, which are
+summed in the next stage.
 
 The merge writes all 12 words to the store whatever ``coef_ready`` does,
 releases the store, and then sends the beats from its result buffer. The next
