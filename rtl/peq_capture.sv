@@ -310,23 +310,25 @@ module peq_capture #(
   // --------------------------------------------------------------------------
 
   // sym_ready is set one edge ahead, so it must leave room for a symbol
-  // taken at the coming edge and one more at the edge after.
+  // taken at the coming edge and one more at the edge after. A symbol that
+  // starts a burst goes to the chosen lane, which has the fewest unread and
+  // so also the fewest used words, and a later choice can only have more.
   logic stop_closed;
   logic ready_next;
-  logic room_all_one;
-  logic room_all_next;
+  logic room_start_one;
+  logic room_start_next;
 
-  assign stop_closed   = stop_stream & ~in_burst_next;
-  assign room_all_one  = &room_one;
-  assign room_all_next = sym_ready ? (&room_two) : (&room_one);
+  assign stop_closed     = stop_stream & ~in_burst_next;
+  assign room_start_one  = room_one[chosen_lane];
+  assign room_start_next = sym_ready ? room_two[chosen_lane] : room_one[chosen_lane];
 
   always_comb begin
     if (held_valid_q || stop_closed) begin
       ready_next = 1'b0;
     end else if (in_burst_next && burst_keep_next) begin
-      ready_next = room_all_one & (sym_ready ? room_two[burst_lane_next] : room_one[burst_lane_next]);
+      ready_next = room_start_one & (sym_ready ? room_two[burst_lane_next] : room_one[burst_lane_next]);
     end else begin
-      ready_next = room_all_next;
+      ready_next = room_start_next;
     end
   end
 
