@@ -66,7 +66,9 @@
       "+test=store_access",
       "+test=backpressure",
       "+test=bist",
-      "+test=resets"
+      "+test=resets",
+      "+test=busy",
+      "+test=ready_room"
     ]
   },
   "spec": "doc/specification.rst",

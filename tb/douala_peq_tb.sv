@@ -41,6 +41,8 @@ module douala_peq_tb;
   localparam int CALL_RESET_FIRST_ACCESS = 4;
   localparam int CALL_MAINTENANCE_BURST  = 5;
   localparam int CALL_POST_RESET_STATUS  = 6;
+  localparam int CALL_TEST_MODE_RESET    = 7;
+  localparam int CALL_READY_IN_BURST     = 8;
 
   localparam int READY_HIGH      = 0;
   localparam int READY_RANDOM    = 1;
@@ -1246,6 +1248,75 @@ module douala_peq_tb;
   endtask
 
   // ==========================================================================
+  // Reset synchronizer bypass
+  // ==========================================================================
+
+  // rst_n is released between clock edges, and the cycles until sym_ready
+  // rises after the store initialization are counted at the falling edges.
+  task automatic reset_release_cycles(input bit bypass, output int cycles);
+    @(negedge clk);
+    test_mode = bypass;
+    #(0.25 * clk_period);
+    core_reset(4.0 * clk_period);
+    cycles = 0;
+    while (!sym_ready) begin
+      @(negedge clk);
+      cycles++;
+      if (cycles > 5000) begin
+        fail($sformatf("sym_ready does not rise after a core reset with test_mode %0d", bypass));
+        break;
+      end
+    end
+    test_mode = 1'b0;
+  endtask
+
+  // In test_mode the two-stage reset synchronizer is bypassed, so the core
+  // leaves reset two clk edges sooner than in func mode.
+  task automatic test_mode_reset();
+    int normal;
+    int bypassed;
+
+    reset_release_cycles(1'b0, normal);
+    reset_release_cycles(1'b1, bypassed);
+    $display("%s: sym_ready rises %0d cycles after rst_n in func mode, %0d in test_mode", test_name,
+             normal, bypassed);
+    if (normal - bypassed != 2) begin
+      fail($sformatf("sym_ready rises %0d cycles after rst_n in func mode and %0d in test_mode, expected two fewer with the reset synchronizer bypassed",
+                     normal, bypassed));
+    end
+  endtask
+
+  // ==========================================================================
+  // sym_ready within a burst
+  // ==========================================================================
+
+  // The script queues a burst that goes to a lane with room for all of it.
+  // From its first symbol to its last, sym_ready may then not fall, even
+  // while another lane's buffer is full.
+  task automatic ready_in_burst(input int entry);
+    longint start;
+    int low;
+
+    start = cycle;
+    while (!(drive_entry == entry && drive_position > 0)) begin
+      @(negedge clk);
+      if (cycle - start > 100000) begin
+        fail($sformatf("burst %0d does not start", entry));
+        finish_run();
+      end
+    end
+    low = 0;
+    while (!burst_sent[entry]) begin
+      if (!sym_ready) low++;
+      @(negedge clk);
+    end
+    $display("%s: sym_ready low for %0d cycles within burst %0d", test_name, low, entry);
+    if (low != 0) begin
+      fail($sformatf("sym_ready low for %0d cycles within burst %0d, whose lane has room", low, entry));
+    end
+  endtask
+
+  // ==========================================================================
   // Maintenance in mid-burst
   // ==========================================================================
 
@@ -1334,6 +1405,8 @@ module douala_peq_tb;
       CALL_RESET_FIRST_ACCESS: first_access_after_reset();
       CALL_MAINTENANCE_BURST:  maintenance_in_burst(argument);
       CALL_POST_RESET_STATUS:  post_reset_status();
+      CALL_TEST_MODE_RESET:    test_mode_reset();
+      CALL_READY_IN_BURST:     ready_in_burst(argument);
       default: begin
         fail($sformatf("unknown call %0d", code));
         finish_run();
@@ -1478,6 +1551,7 @@ module douala_peq_tb;
       "bist":         return 2_000_000;
       "resets":       return 2_000_000;
       "backpressure": return 4_000_000;
+      "busy":         return 6_000_000;
       default:        return 2_000_000;
     endcase
   endfunction

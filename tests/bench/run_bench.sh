@@ -8,7 +8,7 @@ set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
 OUT=$ROOT/build/bench
-RUNS=${*:-"workload post_rate lanes registers tags store_access backpressure bist resets"}
+RUNS=${*:-"workload post_rate lanes registers tags store_access backpressure bist resets busy ready_room"}
 PERIOD_NS=${PERIOD_NS:-8.138}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAMS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog

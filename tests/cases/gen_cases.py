@@ -44,6 +44,8 @@ CALL_REG_RESET_TRAFFIC = 2
 CALL_RESET_SWEEP = 3
 CALL_RESET_FIRST_ACCESS = 4
 CALL_MAINTENANCE_BURST = 5
+CALL_TEST_MODE_RESET = 7
+CALL_READY_IN_BURST = 8
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -834,6 +836,20 @@ def bist(pool, traffic):
         case.burst(modem, modem % 8, traffic.window(rng.randint(30, 60)))
     case.drain()
     case.counters()
+
+    # store accesses made during a sequence wait for its end and see unity sets
+    for control, written in ((1, 300), (2, 20)):
+        case.store_write(509, 8, 0x0123_4567)
+        case.store_write(5, 8, 0x0456_0789)
+        case.write(pm.ADDR_CONTROL, control)
+        for modem in (509, 5):
+            case.store_read(modem, 8)
+        case.store_write(written, 3, 0x7654_3210 + control)
+        case.read(pm.ADDR_STORE_DATA)
+        case.poll(pm.ADDR_CONTROL, 0x3, 0)
+        case.store_check(written)
+        case.store_check(509)
+    case.read(pm.ADDR_STATUS, pm.STATUS_IDLE | pm.STATUS_BIST_DONE | pm.STATUS_BIST_PASS)
     return case
 
 
@@ -877,6 +893,12 @@ def resets(pool, traffic):
     case.model.reset()
     case.poll(pm.ADDR_STATUS, 0x3, 0x1)
 
+    # the reset synchronizer bypass of test_mode
+    case.call(CALL_TEST_MODE_RESET)
+    case.model.reset()
+    case.poll(pm.ADDR_STATUS, 0x3, 0x1)
+    case.read(pm.ADDR_CONFIG)
+
     # traffic after the resets starts from unity sets
     case.store_check(60)
     for index in range(8):
@@ -884,6 +906,62 @@ def resets(pool, traffic):
     case.drain()
     case.counters()
     case.read(pm.ADDR_STATUS, pm.STATUS_IDLE)
+    return case
+
+
+def busy(pool, traffic):
+    case = Case("busy", pool, 20)
+    rng = case.rng
+    case.param(sym_pct=100, junk=False)
+
+    # shortest merges at MAIN_TAP 0
+    case.write(pm.ADDR_CONFIG, pm.CONFIG_RESET & ~0x1F)
+    case.write(pm.ADDR_CONTROL, 1)
+    case.poll(pm.ADDR_CONTROL, 0x3, 0)
+
+    # Every modem is busy while another modem's set leaves, so a set that
+    # clears the wrong busy flag lets a second burst through. The partners
+    # differ in tag bit 4, and each takes both roles.
+    for block in range(16):
+        for low in range(16):
+            first = block * 32 + low
+            second = first + 16
+            if block % 2:
+                first, second = second, first
+            entry = case.burst(first, low % 8, traffic.window(1), expect="kept")
+            other = case.burst(second, (low + 1) % 8, traffic.window(10), expect="kept")
+            case.wait_set(entry)
+            case.model.set_sent(first)
+            case.burst(second, (low + 2) % 8, traffic.window(1), expect="busy")
+            again = case.burst(first, (low + 3) % 8, traffic.window(1), expect="kept")
+            case.wait_set(other)
+            case.model.set_sent(second)
+            case.burst(first, (low + 4) % 8, traffic.window(rng.randint(1, 3)), expect="busy")
+            case.wait_set(again)
+            case.model.set_sent(first)
+        case.counters()
+
+    case.write(pm.ADDR_CONFIG, pm.CONFIG_RESET)
+    case.write(pm.ADDR_CONTROL, 1)
+    case.poll(pm.ADDR_CONTROL, 0x3, 0)
+    case.store_check(0)
+    case.store_check(511)
+    case.read(pm.ADDR_STATUS, pm.STATUS_IDLE)
+    return case
+
+
+def ready_room(pool, traffic):
+    case = Case("ready_room", pool, 21)
+    rng = case.rng
+    case.param(sym_pct=100, ready_mode=READY_HIGH, junk=False)
+
+    # a burst to the empty lane right after a long one has filled the other
+    for index in range(3):
+        case.burst(100 + 2 * index, 1, channel_symbols(rng, 300))
+        entry = case.burst(101 + 2 * index, 2, channel_symbols(rng, 100 + 20 * index))
+        case.call(CALL_READY_IN_BURST, entry)
+        case.drain()
+    case.counters()
     return case
 
 
@@ -897,7 +975,8 @@ def main():
     traffic = Traffic(pool, 7)
     cases = [workload(pool, traffic), post_rate(pool, traffic), lanes(pool, traffic),
              registers(pool, traffic), tags_run(pool, traffic), store_access(pool, traffic),
-             backpressure(pool, traffic), bist(pool, traffic), resets(pool, traffic)]
+             backpressure(pool, traffic), bist(pool, traffic), resets(pool, traffic),
+             busy(pool, traffic), ready_room(pool, traffic)]
     for case in cases:
         case.write_files()
         print("%-13s %4d operations %4d sets %5d aux words" % (case.name, len(case.ops),
