@@ -132,7 +132,7 @@ writes, and unlisted bits read 0. Every register is reset by ``rst_n``.
    =======  ==============  ======  =============  ==========================================================
    Address  Name            Access  Reset          Fields
    =======  ==============  ======  =============  ==========================================================
-   0x000    ``ID``          R       0x5045_5112    31:8 0x504551, 7:4 version 1, 3:0 ``NUM_LANES``
+   0x000    ``ID``          R       0x5045_5111    31:8 0x504551, 7:4 version 1, 3:0 ``NUM_LANES``
    0x001    ``CONFIG``      RW      0x0100_0507    4:0 ``MAIN_TAP``, 11:8 ``MU_SHIFT``, 24:16 ``REF_LEVEL``
    0x002    ``CONTROL``     RW      0x0000_0000    0 ``INIT``, 1 ``BIST``
    0x003    ``STATUS``      R       see text       0 ``IDLE``, 1 ``INIT_BUSY``, 2 ``BIST_BUSY``,

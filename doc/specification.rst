@@ -29,7 +29,7 @@ The table below lists the units. Instance counts are the planned split.
    Unit                 Module                 Instances  Function
    ===================  =====================  =========  ================================================
    Burst capture        ``peq_capture``        600        rounding, tag check, lane choice, symbol buffers
-   LMS lane (x2)        ``peq_lane``           10,000     filter, slicer and error, tap update
+   LMS lane (x1)        ``peq_lane``           10,000     filter, slicer and error, tap update
    Post-processor       ``peq_post``           9,000      normalization, convolution, write-back, send
    Tap store            ``peq_tap_store``      1,500      12 banks, read capture, tap select, write bus
    Sequencer            ``peq_sequencer``      400        hand-off order, store ownership, maintenance
@@ -45,7 +45,12 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 ======================
 
 The parameter ``NUM_LANES`` sets the number of LMS lanes and symbol buffers.
-It is 2, and 1 to 3 are allowed. The modes are ``func``, ``shift`` and
+1 to 3 are allowed, and the block is built with 1. The plan had 2, but the
+first synthesis gave 32,393 logic cells with one lane and 42,580 with two,
+against the planned 33,000 (run record r01), so one lane and 13 macros were
+chosen. With one lane the block trains one burst at a time at 24 cycles per
+symbol, which keeps pace with one 5.12 Msym/s channel. The RTL, the model
+and the bench support every allowed count. The modes are ``func``, ``shift`` and
 ``bist``. The ports and registers are specified in the Douala-PEQ interface
 specification.
 

@@ -3,7 +3,7 @@
 // ----------------------------------------------------------------------------
 
 module douala_peq #(
-  parameter int NUM_LANES = 2
+  parameter int NUM_LANES = 1
 ) (
   input  logic        clk,
   input  logic        rst_n,
