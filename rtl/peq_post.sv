@@ -346,7 +346,11 @@ module peq_post (
   logic       operand_first_q;
   logic       operand_last_q;
   logic [4:0] operand_k_q;
-  logic [4:0] operand_j_q;
+  logic [31:0]        operand_word_q;
+  logic signed [19:0] operand_q_re_q;
+  logic signed [19:0] operand_q_im_q;
+  logic signed [19:0] result_q_re [24];
+  logic signed [19:0] result_q_im [24];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -361,7 +365,14 @@ module peq_post (
     operand_first_q <= issue_first;
     operand_last_q  <= issue_last;
     operand_k_q     <= issue_k;
-    operand_j_q     <= issue_j;
+  end
+
+  // The set word and q(k) are selected ahead of the operand register, so
+  // that only the kind's sign changes lie between it and the MAC.
+  always_ff @(posedge clk) begin
+    operand_word_q <= set_word_q[issue_j];
+    operand_q_re_q <= result_q_re[issue_k];
+    operand_q_im_q <= result_q_im[issue_k];
   end
 
   logic [31:0]        set_word;
@@ -378,16 +389,14 @@ module peq_post (
   logic signed [19:0] a_im;
   logic signed [19:0] b_re;
   logic signed [19:0] b_im;
-  logic signed [19:0] result_q_re [24];
-  logic signed [19:0] result_q_im [24];
 
-  assign set_word = set_word_q[operand_j_q];
+  assign set_word = operand_word_q;
   assign c_re     = 20'($signed(set_word[31:16]));
   assign c_im     = 20'($signed(set_word[15:0]));
   assign s_re     = 20'($signed(merge_tap_data[31:16]));
   assign s_im     = 20'($signed(merge_tap_data[15:0]));
-  assign q_re     = result_q_re[operand_k_q];
-  assign q_im     = result_q_im[operand_k_q];
+  assign q_re     = operand_q_re_q;
+  assign q_im     = operand_q_im_q;
 
   always_comb begin
     unique case (operand_kind_q)
