@@ -33,6 +33,8 @@ module douala_peq_tb;
   localparam int OP_STORE_CHECK = 17;
   localparam int OP_POLL        = 18;
   localparam int OP_DELTA       = 19;
+  localparam int OP_LANES       = 20;
+  localparam int OP_FILES       = 21;
   localparam int OP_END         = 63;
 
   localparam int CALL_CORE_RESET_TRAFFIC = 1;
@@ -43,6 +45,12 @@ module douala_peq_tb;
   localparam int CALL_POST_RESET_STATUS  = 6;
   localparam int CALL_TEST_MODE_RESET    = 7;
   localparam int CALL_READY_IN_BURST     = 8;
+  localparam int CALL_READY_ONE_LANE     = 9;
+  localparam int CALL_TEST_MODE_PORT     = 10;
+
+  // last word of every case file
+  localparam logic [31:0] END_WORD = 32'h5045_5145;
+  localparam logic [63:0] END_BEAT = 64'h5045_5145_5045_5145;
 
   localparam int READY_HIGH      = 0;
   localparam int READY_RANDOM    = 1;
@@ -141,6 +149,9 @@ module douala_peq_tb;
 
   string test_name;
   int    num_lanes   = 0;
+  int    case_lanes  = 0;
+  int    min_sets    = 0;
+  bit    script_done = 1'b0;
   int    main_tap    = 7;
 
   // ==========================================================================
@@ -176,6 +187,9 @@ module douala_peq_tb;
   bit     idle_junk      = 1'b1;
   longint symbols_accepted = 0;
   longint sym_ready_fall = -1;
+  int     watch_entry    = -2;
+  longint watch_cycles[$];
+  longint watch_next_cycles[$];
   bit     sym_ready_seen_high = 1'b0;
   bit     sym_ready_before    = 1'b0;
 
@@ -223,14 +237,17 @@ module douala_peq_tb;
   endfunction
 
   task automatic finish_run();
+    if (script_done && set_order.size() < min_sets) begin
+      fail($sformatf("%0d sets checked, the case expects at least %0d", set_order.size(), min_sets));
+    end
     if (expect_count != 0) begin
       fail($sformatf("%0d sets still expected at the end of the run", expect_count));
     end
     if (beat_index != 0) begin
       fail($sformatf("set for modem %0d ended after %0d beats", beat_tag, beat_index));
     end
-    $display("%s: %0d sets checked, %0d beats, %0d symbols, %0d cycles, %0d errors",
-             test_name, sets_received, beats_transferred, symbols_accepted, cycle, errors);
+    $display("%s: %0d sets checked of %0d received, %0d beats, %0d symbols, %0d cycles, %0d errors",
+             test_name, set_order.size(), sets_received, beats_transferred, symbols_accepted, cycle, errors);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -411,6 +428,8 @@ module douala_peq_tb;
 
   function automatic void drive_accept();
     if (drive_entry >= 0 && drive_present && sym_ready) begin
+      if (drive_entry == watch_entry) watch_cycles.push_back(cycle);
+      if (drive_entry == watch_entry + 1) watch_next_cycles.push_back(cycle);
       symbol_accepted(drive_entry, drive_position);
       drive_position++;
       drive_present = 1'b0;
@@ -915,6 +934,8 @@ module douala_peq_tb;
         OP_DELTA: begin
           check_delta(int'(word[15:0]), int'(word[31:16]), int'(word[57:32]));
         end
+        OP_LANES, OP_FILES: begin
+        end
         OP_END: begin
           return;
         end
@@ -1286,13 +1307,54 @@ module douala_peq_tb;
     end
   endtask
 
+  // The same on the register side: reg_rst_n is released between reg_clk
+  // edges, a read is raised at the next falling edge, and the time to its
+  // reg_ack is counted in reg_clk periods. The core stays ready throughout.
+  task automatic port_release_cycles(input bit bypass, input real phase_ns, output int cycles);
+    logic [31:0] data;
+    bit ok;
+    realtime released;
+    int acks;
+
+    @(negedge reg_clk);
+    test_mode = bypass;
+    #(0.25 * reg_clk_period + phase_ns);
+    reg_reset(4.0 * reg_clk_period);
+    released = $realtime;
+    acks     = ack_exact_count;
+    reg_access(1'b0, ADDR_CONFIG, 32'h0, data, ok);
+    test_mode = 1'b0;
+    if (!ok || ack_exact_count == acks) begin
+      fail($sformatf("first read after reg_rst_n with test_mode %0d did not complete", bypass));
+      cycles = 0;
+      return;
+    end
+    cycles = int'((ack_exact_time - released) / reg_clk_period + 0.5);
+  endtask
+
+  task automatic test_mode_port_reset();
+    int normal;
+    int bypassed;
+
+    for (int phase = 0; phase < 4; phase++) begin
+      port_release_cycles(1'b0, phase * 2.9, normal);
+      port_release_cycles(1'b1, phase * 2.9, bypassed);
+      $display("%s: first reg_ack %0d reg_clk periods after reg_rst_n in func mode, %0d in test_mode",
+               test_name, normal, bypassed);
+      if (normal - bypassed != 2) begin
+        fail($sformatf("first reg_ack %0d reg_clk periods after reg_rst_n in func mode and %0d in test_mode, expected two fewer with the reset synchronizer bypassed",
+                       normal, bypassed));
+      end
+    end
+  endtask
+
   // ==========================================================================
   // sym_ready within a burst
   // ==========================================================================
 
   // The script queues a burst that goes to a lane with room for all of it.
-  // From its first symbol to its last, sym_ready may then not fall, even
-  // while another lane's buffer is full.
+  // From its first symbol to its last, sym_ready may then not fall, whatever
+  // the other lanes hold.
   task automatic ready_in_burst(input int entry);
     longint start;
     int low;
@@ -1313,6 +1375,82 @@ module douala_peq_tb;
     $display("%s: sym_ready low for %0d cycles within burst %0d", test_name, low, entry);
     if (low != 0) begin
       fail($sformatf("sym_ready low for %0d cycles within burst %0d, whose lane has room", low, entry));
+    end
+  endtask
+
+  // With one lane, the script queues a burst longer than the buffer on an
+  // empty lane and behind it a burst of the same modem, which is dropped as
+  // busy. Symbols are offered every cycle, so each cycle between two
+  // accepted symbols is a cycle with sym_ready low. The long burst must flow
+  // until the buffer has no room for the next two symbols (free space is
+  // 256 words less the 24 kept ones and the unread ones, and the capture
+  // pipeline holds up to 8 more), then take one symbol per 24-cycle pass as
+  // each pass frees a word. The dropped burst takes no room: its first
+  // symbol waits for one pass at most and the rest for one more at most.
+  localparam int ROOM_SYMBOLS  = 256 - 24 - 8;
+  localparam int PASS_CYCLES   = 24;
+
+  task automatic ready_one_lane(input int entry);
+    longint start;
+    int     before_fall;
+    longint longest_gap;
+    longint drop_wait;
+    longint drop_low;
+    int     length;
+
+    if (op_of(entry) != OP_BURST || op_of(entry + 1) != OP_DROP_BUSY) begin
+      fail($sformatf("script entry %0d: ready_one_lane needs a kept burst and a busy drop", entry));
+      finish_run();
+    end
+    watch_cycles.delete();
+    watch_next_cycles.delete();
+    watch_entry = entry;
+    start = cycle;
+    while (!burst_sent[entry + 1]) begin
+      @(negedge clk);
+      if (cycle - start > 100000) begin
+        fail($sformatf("bursts %0d and %0d are not accepted", entry, entry + 1));
+        finish_run();
+      end
+    end
+    watch_entry = -2;
+
+    // long burst: no stall while there is room, then one symbol per pass
+    length      = burst_length(entry);
+    before_fall = length;
+    longest_gap = 0;
+    for (int i = 1; i < watch_cycles.size(); i++) begin
+      if (watch_cycles[i] - watch_cycles[i - 1] > 1 && before_fall == length) before_fall = i;
+      if (before_fall < length && watch_cycles[i] - watch_cycles[i - 1] > longest_gap) begin
+        longest_gap = watch_cycles[i] - watch_cycles[i - 1];
+      end
+    end
+    $display("%s: burst %0d of %0d symbols stalls first after %0d symbols, then at most %0d cycles apart",
+             test_name, entry, length, before_fall, longest_gap);
+    if (before_fall < ROOM_SYMBOLS) begin
+      fail($sformatf("sym_ready fell after %0d symbols of burst %0d on an empty lane, which has room for %0d",
+                     before_fall, entry, ROOM_SYMBOLS));
+    end
+    if (before_fall == length) begin
+      fail($sformatf("sym_ready never fell in burst %0d of %0d symbols, longer than the buffer", entry, length));
+    end
+    if (longest_gap > PASS_CYCLES) begin
+      fail($sformatf("symbols of burst %0d on a full lane are %0d cycles apart, more than one %0d-cycle pass",
+                     entry, longest_gap, PASS_CYCLES));
+    end
+
+    // dropped burst behind it, while the buffer stays full
+    length    = burst_length(entry + 1);
+    drop_wait = watch_next_cycles[0] - watch_cycles[watch_cycles.size() - 1] - 1;
+    drop_low  = watch_next_cycles[length - 1] - watch_next_cycles[0] - (length - 1);
+    $display("%s: dropped burst %0d waits %0d cycles for its first symbol and %0d cycles for the other %0d",
+             test_name, entry + 1, drop_wait, drop_low, length - 1);
+    if (drop_wait > PASS_CYCLES) begin
+      fail($sformatf("first symbol of dropped burst %0d waits %0d cycles, more than one pass", entry + 1, drop_wait));
+    end
+    if (drop_low > PASS_CYCLES) begin
+      fail($sformatf("sym_ready low for %0d cycles within dropped burst %0d, whose symbols take no room",
+                     drop_low, entry + 1));
     end
   endtask
 
@@ -1407,6 +1545,8 @@ module douala_peq_tb;
       CALL_POST_RESET_STATUS:  post_reset_status();
       CALL_TEST_MODE_RESET:    test_mode_reset();
       CALL_READY_IN_BURST:     ready_in_burst(argument);
+      CALL_READY_ONE_LANE:     ready_one_lane(argument);
+      CALL_TEST_MODE_PORT:     test_mode_port_reset();
       default: begin
         fail($sformatf("unknown call %0d", code));
         finish_run();
@@ -1570,6 +1710,36 @@ module douala_peq_tb;
     $readmemh({base, "_aux.hex"}, aux);
   endfunction
 
+  // The header gives the lane count, the sets to check and each file's
+  // length, and every file ends on a marker word, so a missing, empty or
+  // cut file fails the run instead of leaving an empty script.
+  function automatic void check_cases();
+    int pool_words;
+    int set_count;
+    int aux_words;
+
+    if (script[0][63:58] != 6'(OP_LANES) || script[1][63:58] != 6'(OP_FILES)) begin
+      fail($sformatf("tests/cases/%s_script.hex is missing or has no header", test_name));
+      return;
+    end
+    case_lanes = int'(script[0][3:0]);
+    min_sets   = int'(script[0][31:16]);
+    pool_words = int'(script[1][15:0]);
+    set_count  = int'(script[1][27:16]);
+    aux_words  = int'(script[1][40:28]);
+    if (case_lanes < 1 || case_lanes > 3) fail($sformatf("cases are for %0d lanes", case_lanes));
+    if (min_sets < 1) fail("the case expects no set");
+    if (pool_words >= POOL_WORDS || pool[pool_words] !== END_WORD) begin
+      fail($sformatf("tests/cases/symbols.hex does not end after %0d words", pool_words));
+    end
+    if (set_count >= MAX_SETS || sets[set_count * 12] !== END_BEAT) begin
+      fail($sformatf("tests/cases/%s_sets.hex does not end after %0d sets", test_name, set_count));
+    end
+    if (aux_words >= AUX_WORDS || aux[aux_words] !== END_WORD) begin
+      fail($sformatf("tests/cases/%s_aux.hex does not end after %0d words", test_name, aux_words));
+    end
+  endfunction
+
   // ==========================================================================
   // Main
   // ==========================================================================
@@ -1602,13 +1772,14 @@ module douala_peq_tb;
     end
 
     load_cases();
+    check_cases();
     found = 0;
-    for (int i = 0; i < SCRIPT_WORDS; i++) begin
-      if (script[i][63:58] == 6'(OP_END)) found = 1;
+    for (int i = 2; i < SCRIPT_WORDS; i++) begin
       if (script[i] === '1) break;
+      if (script[i][63:58] == 6'(OP_END)) found = 1;
     end
-    if (!found) begin
-      fail($sformatf("no script for test %s in tests/cases", test_name));
+    if (!found || errors != 0) begin
+      fail($sformatf("no complete case for test %s in tests/cases", test_name));
       finish_run();
     end
 
@@ -1630,18 +1801,20 @@ module douala_peq_tb;
     bench_running = 1'b1;
     post_reset_status();
 
+    // The lane count comes from ID and must be the one the cases were made for
     reg_read(ADDR_ID, id_value);
-    if (id_value[31:4] !== 28'h5045511) begin
-      fail($sformatf("ID reads %08h", id_value));
+    if (id_value !== {28'h5045511, 4'(case_lanes)}) begin
+      fail($sformatf("ID reads %08h, the cases are for %08h", id_value, {28'h5045511, 4'(case_lanes)}));
     end
     num_lanes = int'(id_value[3:0]);
     if (num_lanes < 1 || num_lanes > 3) begin
       fail($sformatf("ID gives %0d lanes", num_lanes));
-      num_lanes = 2;
+      num_lanes = case_lanes;
     end
     wait_init_done("initialization after reset");
 
     run_script();
+    script_done = 1'b1;
 
     if (test_name == "workload") figure_cycles_per_symbol();
     if (test_name == "post_rate") figure_post_cycles();
