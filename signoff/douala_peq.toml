@@ -31,3 +31,37 @@ name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
 
 [[macro]]
 name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regs.req_toggle_q", "u_regs.port_ready_q", "u_regs.core_ready_q", "u_regs.done_toggle_q"]
+reason = "request and done toggles and the ready flags of the register port"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regs.hold_write_q", "u_regs.hold_addr_q", "u_regs.hold_wdata_q", "u_regs.read_hold_q"]
+reason = "command and read data held stable and taken only after a synchronized toggle"
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["func", "bist"]
+reason = "asynchronous resets released through peq_reset_sync in their own domains"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_n", "reg_rst_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, and the tester drives the resets as ordinary inputs"
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+[[inserted]]
+hold   = { scan_en = 0, test_mode = 0 }
+ports  = ["scan_in*", "scan_out*"]
+stage  = "layout"
+reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
