@@ -190,7 +190,7 @@ outcomes are correct.
    Store access during BIST                             waits until BIST and its initialization end
    BIST or INIT request during a burst                  the burst is accepted to its end, then the block drains
    BIST and INIT requested together or while draining   one sequence, BIST first, then one initialization
-   BIST or INIT request during a running initialization a further sequence follows it
+   BIST or INIT request during an initialization        a further sequence follows it
    BIST request during a BIST sequence                  ignored
    Second burst of a busy modem                         dropped and counted (section 2.1)
    Burst with a tag of 512 or more                      dropped and counted

@@ -128,7 +128,7 @@ parameters m (``MAIN_TAP``), mu (``MU_SHIFT``) and R (``REF_LEVEL``) are
 sampled when a burst's first pass starts. For a burst of N symbols
 x(0) to x(N-1), with x(i) = 0 for i < 0, the lane computes the following.
 
-.. code-block:: none
+::
 
    w(k)   = unity(k) for k = 0..23        unity(m) = 2^17, zero elsewhere
    for n = 0 .. N-1
@@ -198,7 +198,7 @@ buffer that holds one set beside the set being merged. For a set c with tag t,
 stored set s (the 24 taps of modem t) and main tap m (``MAIN_TAP``, sampled
 when the merge starts), it computes the following.
 
-.. code-block:: none
+::
 
    h    = c(m)
    P    = h.I^2 + h.Q^2                                   unsigned
@@ -303,12 +303,12 @@ store. Finally ``sym_ready`` rises again and capture releases a held symbol.
 
 .. table::
 
-   ============  =========  =========  ================================
-   Clock         func, bist shift      Loads
-   ============  =========  =========  ================================
-   ``clk``       8.138 ns   40 ns      core, SRAM clock and BIST clock pins
-   ``reg_clk``   20 ns      40 ns      register port
-   ============  =========  =========  ================================
+   ============  ==========  =========  ======================================
+   Clock         func, bist  shift      Loads
+   ============  ==========  =========  ======================================
+   ``clk``       8.138 ns    40 ns      core, SRAM clock and BIST clock pins
+   ``reg_clk``   20 ns       40 ns      register port
+   ============  ==========  =========  ======================================
 
 Clock gates with a scan enable (``peq_clock_gate`` around sg13g2_slgcp_1)
 cover each register group that has an enable: the tap rings, the
