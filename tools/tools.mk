@@ -1,0 +1,81 @@
+# ----------------------------------------------------------------------------
+# tools.mk  Synthesis, layout and equivalence commands
+# ----------------------------------------------------------------------------
+SYNTH_TOOL     := gatesyn
+LAYOUT_TOOL    := laypnr
+EQUIV_TOOL     := eqcheck
+SDC_HELPER_DIR := /opt/signoff
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+# $(call synthesize,LOG)
+synthesize = RTL_FILES="$(RTL_FILES)" RTL_INCLUDES="$(RTL_INCLUDES)" \
+  RTL_PARAMETERS="$(RTL_PARAMETERS)" SDC_HELPER_DIR=$(SDC_HELPER_DIR) DESIGN_DIR=$(CURDIR) \
+  $(SYNTH_TOOL) tools/synth.tcl > $(1) 2>&1 || { tail -40 $(1); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+# $(call layout,SCRIPT,LOG) runs one stage script of flow/
+LAYOUT_RUN = $(LAYOUT_TOOL) -threads $(THREADS) -no_splash -exit
+layout = $(LAYOUT_RUN) $(1) > $(2) 2>&1 \
+  || { tail -40 $(2); exit 1; }
+
+# ----------------------------------------------------------------------------
+# Equivalence
+# ----------------------------------------------------------------------------
+# The proof runs in two steps: the synthesized netlist against the RTL, guided
+# by the stages of synthesis, and the placed netlist against the synthesized
+# one, register by register. The checker refuses links and inputs in its own
+# folder, so each step runs in the real folder under build/, with its inputs
+# one level below. Scan outputs are tied low in the RTL, so they are taken off
+# every side, and scan_en is held at 0.
+EQUIV_DIR  = $(realpath build)/flow/eqcheck
+EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
+             $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+             $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
+
+# $(call without_scan_out,NETLIST,COPY)
+without_scan_out = perl -0pe 's/(module $(DESIGN)\s*\()(.*?)(\);)/$$1 . join(",", grep { !\/^\s*scan_out\s*$$\/ } split(\/,\/, $$2)) . $$3/se; \
+  s/^\s*output\s*(\[\d+:0\])?\s*scan_out\s*;/ wire $$1 scan_out;/m' $(1) > $(2)
+
+# $(call equivalence_job,FOLDER,GOLDEN,CANDIDATE,KEYS..)
+equivalence_job = printf '%s\n' \
+  "input_paths:" "  - [$(2)]" "  - [$(3)]" \
+  "verilog_design1_top: '$(DESIGN)'" "verilog_design2_top: '$(DESIGN)'" \
+  "liberty_files: [$(subst $(space),$(comma) ,$(foreach lib,$(EQUIV_LIBS),'$(lib)'))]" \
+  "clock: ['clk', 'reg_clk']" "control_rule: off" "constants: {scan_en: 0}" \
+  "threads: $(THREADS)" "report_json: 'report.json'" "log_file: 'eqcheck.log'" \
+  $(4) > $(1)/job.yaml
+
+# $(call equivalence_run,FOLDER,NAME)
+equivalence_run = cd $(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
+  status=$$?; tail -3 $(1)/run.log | cut -c1-400; \
+  if [ $$status -ne 0 ]; then echo "Equivalence, $(2): not proved (exit $$status)"; exit 1; fi; \
+  echo "Equivalence, $(2): proved"
+
+# $(call equivalence,SYNTHESIZED,PLACED,STAGES)
+define equivalence
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/layout/in
+	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  $(addprefix -G ,$(RTL_PARAMETERS)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/rtl/findings.txt \
+	  -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/rtl/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/rtl/ref.log; exit 1; }
+	$(call without_scan_out,$(1),$(EQUIV_DIR)/rtl/in/net.v)
+	$(call without_scan_out,$(2),$(EQUIV_DIR)/layout/in/placed.v)
+	cp $(EQUIV_DIR)/rtl/in/net.v $(EQUIV_DIR)/layout/in/synth.v
+	cp -r $(3) $(EQUIV_DIR)/rtl/in/stages
+	$(call equivalence_job,$(EQUIV_DIR)/rtl,'in/ref.v'$(comma) 'in/ref.v.boxes',\
+	  'in/net.v'$(comma) 'in/ref.v.boxes',"mode: replace" "reset: {rst_n: 0$(comma) reg_rst_n: 0}" \
+	  "reset_cycles: 8" "unset_registers: chosen_after_reset" "golden_x: free" "coarse_cells: true" \
+	  "hints: ['in/stages']" "budget_wall_s: 900")
+	$(call equivalence_job,$(EQUIV_DIR)/layout,'in/synth.v','in/placed.v',"registers: paired" "budget_wall_s: 600")
+	$(call equivalence_run,$(EQUIV_DIR)/layout,placed against synthesized)
+	$(call equivalence_run,$(EQUIV_DIR)/rtl,synthesized against RTL)
+endef
+
+empty :=
+space := $(empty) $(empty)
+comma := ,
