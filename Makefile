@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# Makefile  Implementation flow of douala_peq
+# ----------------------------------------------------------------------------
+DESIGN         := douala_peq
+FLOW_DIR       := build/flow
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
+SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+# One lane: the first synthesis gave 32,200 logic cells with one lane and
+# 42,685 with two, and one comes nearer the planned 33,000.
+NUM_LANES      ?= 1
+RTL_PARAMETERS := NUM_LANES=$(NUM_LANES)
+ifneq ($(wildcard rtl/files.f),)
+RTL_FILES      := $(shell sed -e 's/\#.*//' rtl/files.f | grep -v '^ *+incdir' | grep .)
+RTL_INCLUDES   := $(shell sed -n 's/^ *+incdir+\(.*\)/\1/p' rtl/files.f)
+else
+RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
+RTL_INCLUDES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
+endif
+SDC_FILE       := constraints/flow.sdc
+FUNC_SDC       := constraints/func.sdc
+SDC_SOURCES    := $(wildcard constraints/*.sdc constraints/*.tcl)
+SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+PYTHON         ?= python3
+THREADS        := 8
+
+export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE
+
+include tools/tools.mk
+
+.PHONY: ci model-tests function listed-equivalence listed-fails \
+        synth floorplan pdn scan place stitch dpl ci-flow equivalence early \
+        check-floorplan check-floorplan-fails check-flow-fails picture clean FORCE
+
+synth:     $(FLOW_DIR)/synth.v
+floorplan: $(FLOW_DIR)/floorplan.odb
+pdn:       $(FLOW_DIR)/pdn.odb
+scan:      $(FLOW_DIR)/scan.odb
+place:     $(FLOW_DIR)/place.odb
+stitch:    $(FLOW_DIR)/stitch.odb
+dpl:       $(FLOW_DIR)/dpl.odb $(FLOW_DIR)/dpl_func_timing.txt
+
+# ----------------------------------------------------------------------------
+# Content stamps
+# ----------------------------------------------------------------------------
+# A stamp lists the checksums of a stage's inputs and is written again only
+# when one of them changes, so a stage is redone for content, not for dates.
+# Each stage reads the settings of the common section and its own sections.
+settings_of = awk '{ if (ruled && /^\# [A-Z]/) title = $$2; else if (title != "" && /^\# ---/) { keep = index("Common $(1)", title) > 0; title = "" } else title = ""; ruled = /^\# ---/ } keep' flow/settings.tcl \
+  | sha1sum | sed 's/-$$/flow\/settings.tcl: $(1)/'
+
+define stamp
+	@mkdir -p $(@D)
+	@{ sha1sum $(1); $(call settings_of,$(2)); echo "$(3)"; } > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
+endef
+
+$(FLOW_DIR)/synth.stamp: FORCE
+	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_SOURCES),Synthesis,$(RTL_PARAMETERS))
+$(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v FORCE
+	$(call stamp,$(FLOW_DIR)/synth.v flow/floorplan.tcl flow/load.tcl $(SDC_SOURCES),Floorplan Pins Scan)
+$(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/floorplan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/floorplan.def flow/pdn.tcl flow/load.tcl $(SDC_SOURCES),Floorplan Power)
+$(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/pdn.odb FORCE
+	$(call stamp,$(FLOW_DIR)/pdn.def flow/scan_replace.tcl flow/load.tcl $(SDC_SOURCES),Scan)
+$(FLOW_DIR)/place.stamp: $(FLOW_DIR)/scan.odb FORCE
+	$(call stamp,$(FLOW_DIR)/scan.def flow/place_global.tcl flow/load.tcl $(SDC_SOURCES),Placement)
+$(FLOW_DIR)/stitch.stamp: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/place.def flow/scan_stitch.tcl flow/load.tcl $(SDC_SOURCES),Scan)
+$(FLOW_DIR)/dpl.stamp: $(FLOW_DIR)/stitch.odb FORCE
+	$(call stamp,$(FLOW_DIR)/stitch.def flow/place_detail.tcl flow/load.tcl $(SDC_SOURCES),Placement)
+$(FLOW_DIR)/timing.stamp: $(FLOW_DIR)/dpl.odb FORCE
+	$(call stamp,$(FLOW_DIR)/dpl.def flow/report_timing.tcl flow/load.tcl $(SDC_SOURCES),Placement)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+$(FLOW_DIR)/synth.v: $(FLOW_DIR)/synth.stamp
+	@test -n "$(RTL_FILES)" || { echo "Synthesis: neither rtl/files.f nor design.json lists a source"; exit 1; }
+	rm -rf $(FLOW_DIR)/synth_stages
+	$(call synthesize,$(FLOW_DIR)/synth.log)
+	grep -A3 "Chip area\|Design area" $(FLOW_DIR)/synth.log | head -8
+
+$(FLOW_DIR)/floorplan.odb: $(FLOW_DIR)/floorplan.stamp
+	NETLIST=$(FLOW_DIR)/synth.v $(call layout,flow/floorplan.tcl,$(FLOW_DIR)/floorplan.log)
+	grep "^Floorplan:" $(FLOW_DIR)/floorplan.log
+
+$(FLOW_DIR)/pdn.odb: $(FLOW_DIR)/pdn.stamp
+	IN_DB=$(FLOW_DIR)/floorplan.odb $(call layout,flow/pdn.tcl,$(FLOW_DIR)/pdn.log)
+	grep "^Power grid:\|PSM-0040" $(FLOW_DIR)/pdn.log
+
+$(FLOW_DIR)/scan.odb: $(FLOW_DIR)/scan.stamp
+	IN_DB=$(FLOW_DIR)/pdn.odb $(call layout,flow/scan_replace.tcl,$(FLOW_DIR)/scan.log)
+	grep "^Scan:" $(FLOW_DIR)/scan.log
+
+$(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
+	IN_DB=$(FLOW_DIR)/scan.odb $(call layout,flow/place_global.tcl,$(FLOW_DIR)/place.log)
+	grep -i "worst slack\|tns\|overflow" $(FLOW_DIR)/place.log | tail -4
+
+$(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.stamp
+	IN_DB=$(FLOW_DIR)/place.odb $(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/stitch.log)
+	grep "^Scan:" $(FLOW_DIR)/stitch.log
+
+$(FLOW_DIR)/dpl.odb: $(FLOW_DIR)/dpl.stamp
+	IN_DB=$(FLOW_DIR)/stitch.odb $(call layout,flow/place_detail.tcl,$(FLOW_DIR)/dpl.log)
+	grep "^Placement check\|PSM-0040\|Constraints:" $(FLOW_DIR)/dpl.log
+
+$(FLOW_DIR)/dpl_func_timing.txt: $(FLOW_DIR)/timing.stamp $(FLOW_DIR)/dpl.odb
+	IN_DB=$(FLOW_DIR)/dpl.odb SDC_FILE=$(FUNC_SDC) TIMING_SUMMARY=$@ \
+	  $(call layout,flow/report_timing.tcl,$(FLOW_DIR)/dpl_func_timing.log)
+	head -5 $@
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+equivalence: $(FLOW_DIR)/dpl.odb
+	$(call equivalence,$(abspath $(FLOW_DIR))/synth.v,$(abspath $(FLOW_DIR))/dpl.v,$(FLOW_DIR)/synth_stages)
+
+early: $(FLOW_DIR)/dpl.odb
+	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/dpl.def
+
+check-floorplan: $(FLOW_DIR)/dpl.odb
+	$(PYTHON) scripts/check_floorplan.py --def $(FLOW_DIR)/dpl.def \
+	  --chains $(FLOW_DIR)/scan_chains.txt --settings flow/settings.tcl
+
+check-floorplan-fails: $(FLOW_DIR)/dpl.odb
+	$(PYTHON) tests/check_floorplan_fails.py $(FLOW_DIR)/dpl.def $(FLOW_DIR)/scan_chains.txt
+
+check-flow-fails: $(FLOW_DIR)/stitch.odb
+	LAYOUT="$(LAYOUT_RUN)" tests/flow_checks_fail.sh
+
+ci-flow:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory dpl listed-equivalence early check-floorplan check-floorplan-fails check-flow-fails \
+	  && echo "ci-flow: passed in $$(( $$(date +%s) - start )) s" \
+	  || { echo "ci-flow: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Picture and cleaning
+# ----------------------------------------------------------------------------
+picture: $(FLOW_DIR)/dpl.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_DIR))/dpl.def \
+	  PICTURE_PNG=$(realpath $(FLOW_DIR))/placed.png PICTURE_WIDTH=900 \
+	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
+	@echo "wrote $(FLOW_DIR)/placed.png"
+
+clean:
+	rm -rf $(FLOW_DIR)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+# An own check that misses stands in signoff/pending under its own key, and
+# the run goes on only while it is listed there.
+listed-equivalence: $(FLOW_DIR)/dpl.odb
+	scripts/listed.sh equivalence $(MAKE) --no-print-directory equivalence
+
+listed-fails:
+	tests/listed_fails.sh
+
+model-tests:
+	$(PYTHON) -m pytest -q tests/model
+
+function:
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+
+ci:
+	@start=$$(date +%s); \
+	$(MAKE) --no-print-directory model-tests listed-fails function ci-flow \
+	  && echo "ci: passed in $$(( $$(date +%s) - start )) s" \
+	  || { echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }

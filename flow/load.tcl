@@ -1,0 +1,75 @@
+# ----------------------------------------------------------------------------
+# load.tcl  Settings, technology and libraries for every stage
+# ----------------------------------------------------------------------------
+source [file join [file dirname [info script]] settings.tcl]
+
+set flow_dir $::env(FLOW_DIR)
+set sdc_file $::env(SDC_FILE)
+
+# ----------------------------------------------------------------------------
+# Technology and cells
+# ----------------------------------------------------------------------------
+read_lef $platform_dir/lef/sg13g2_tech.lef
+read_lef $platform_dir/lef/sg13g2_stdcell.lef
+read_lef $platform_dir/lef/$bank_master.lef
+read_lef $sram_dir/lef/$buffer_master.lef
+
+read_liberty $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
+read_liberty $platform_dir/lib/${bank_master}_$slow_corner.lib
+read_liberty $sram_dir/lib/${buffer_master}_$slow_corner.lib
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+if {[info exists ::env(IN_DB)]} {
+  read_db $::env(IN_DB)
+  set die [[ord::get_db_block] getDieArea]
+  set die_height [expr {[$die yMax] / double([[ord::get_db_block] getDbUnitsPerMicron])}]
+} else {
+  read_verilog $::env(NETLIST)
+  link_design $design
+}
+
+# A constraint that matches nothing stops the stage
+sta::redirect_string_begin
+read_sdc $sdc_file
+set sdc_messages [sta::redirect_string_end]
+puts -nonewline $sdc_messages
+if {[regexp {STA-[0-9]+\][^\n]*(not found|does nothing|no objects)} $sdc_messages line]} {
+  error "Constraints: $line"
+}
+
+# Notch at the north-east corner, once the outline is known
+proc set_notch {} {
+  set ::notch_width  [expr {$::die_width / 3.0}]
+  set ::notch_height [expr {$::die_height / 2.0}]
+  set ::notch_x0     [expr {$::die_width - $::notch_width}]
+  set ::notch_y0     [expr {$::die_height - $::notch_height}]
+}
+if {[info exists die_height]} {
+  set_notch
+}
+
+source $platform_dir/setRC.tcl
+set_dont_use $dont_use_cells
+if {[info exists ::env(IN_DB)]} {
+  set_routing_layers -signal $signal_layers
+}
+
+# Stops the stage on an unconstrained endpoint or any other gap in the constraints
+proc check_constraints {} {
+  sta::redirect_string_begin
+  check_setup -verbose
+  set gaps [sta::redirect_string_end]
+  if {[string trim $gaps] ne {}} {
+    puts $gaps
+    error "Constraints: check_setup found gaps"
+  }
+  puts "Constraints: check_setup clean"
+}
+
+# Writes the stage's database and its DEF
+proc save_stage {name} {
+  write_db  $::flow_dir/$name.odb
+  write_def $::flow_dir/$name.def
+}

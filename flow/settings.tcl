@@ -1,0 +1,99 @@
+# ----------------------------------------------------------------------------
+# settings.tcl  Flow settings of douala_peq, by stage
+# ----------------------------------------------------------------------------
+# Lengths are in um. Each value is a plain "set NAME VALUE" line, so that the
+# floorplan check can read it too.
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+set design                 douala_peq
+set platform_dir           $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir               $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set bank_master            RM_IHPSG13_1P_512x64_c2_bm_bist
+set buffer_master          RM_IHPSG13_2P_256x32_c2_bm_bist
+set slow_corner            slow_1p08V_125C
+set dont_use_cells         {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_dlygate4sd*}
+set signal_layers          Metal1-Metal5
+set site                   CoreSite
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+set synth_keep_modules     {peq_lane peq_post_mac}
+set synth_dont_use         {sg13g2_IOPad* sg13g2_Filler* sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_dlygate4sd* sg13g2_ebufn_* sg13g2_einvn_*}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The west leg's width is set by the bank array, and the height by 52%
+# utilization of the L for the lane count of the netlist. The notch takes a
+# third of the width and half the height.
+set target_utilization     52.0
+set utilization_tolerance  2.0
+set die_width              3045.6
+set outline_heights        {1 2010.96 2 2238.48}
+set core_margin_x          4.8
+set core_margin_y          3.78
+
+# Bank array in the west leg, lower part
+set macro_halo             20.0
+set bank_array_x           20.0
+set post_channel_width     300.0
+set bank_channel_height    100.0
+set bank_pair_gap          40.0
+set bank_array_y           20.0
+
+# Regions
+set lane_patterns          {{gen_lane?0?.*} {gen_lane?1?.*}}
+set mac_patterns           {*u_post.u_mac.*}
+set mac_region_density     0.45
+set lane_region_width      760.0
+set lane_region_density    0.62
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layer_vertical     Metal2
+set pin_layer_horizontal   Metal3
+set pin_pitch              2.4
+set pin_width              0.20
+set pin_depth              1.0
+set west_pins              {clk rst_n reg_clk reg_rst_n reg_* scan_* test_mode}
+set south_pins             {coef_*}
+set notch_pins             {sym_*}
+set notch_pin_reach        200.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width             0.44
+set macro_strap_width      2.0
+set macro_strap_pitch      30.0
+set tm1_strap_width        10.0
+set tm1_strap_pitch        90.0
+set tm2_strap_width        10.0
+set tm2_strap_spacing      10.0
+set tm2_pairs_per_leg      8
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chain_count       8
+set scan_core_chains       7
+set scan_register_clock    reg_clk
+set scan_core_clock        clk
+set scan_enable_port       scan_en
+set scan_in_port           scan_in
+set scan_out_port          scan_out
+set scan_flop_map          {sg13g2_dfrbp_1 sg13g2_sdfrbp_1 sg13g2_dfrbp_2 sg13g2_sdfrbp_2 sg13g2_dfrbpq_1 sg13g2_sdfrbpq_1 sg13g2_dfrbpq_2 sg13g2_sdfrbpq_2}
+set scan_band_height       60.0
+# Both synchronizer wrappers name their flops stage_q, so the path in front
+# of it is the synchronizer.
+set sync_instance_patterns {{^(.*)\.stage_q\[}}
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density          0.70
+set place_overflow         0.10

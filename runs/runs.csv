@@ -1,0 +1,12 @@
+run,stage,lanes,place_density,setup_wns_ns,setup_tns_ns,hold_wns_ns,gpl_overflow,route_top5_h,route_top5_v,drc,cells,cell_area_um2,l_utilization_pct,note
+r01,synth,1,,,,,,,,,33566,624679,52.0,first synthesis; logic cells 32200 (lane kept); outline derived
+r01,synth,2,,,,,,,,,44167,800497,,logic cells 42685 (lane kept); not built further
+r02,dpl,1,0.60,-0.445,-6.040,-0.501,0.0997,1.123,1.052,,,,53.4,worst paths main_tap to lane filter and post MAC multiplier
+r03,dpl,1,0.70,-0.366,-1.872,-0.466,0.0982,1.109,1.047,,,,53.4,lane CONFIG registered locally; density raised; chosen
+r03,dpl,1,0.80,-0.337,-1.887,-0.510,0.0992,1.086,1.100,,,,,trial; vertical routing estimate worse
+r03,dpl,1,0.60,-1.766,-40.443,-0.397,0.0990,1.145,1.071,,,,53.5,trial on the same RTL; post MAC spread with 0.12 pF nets
+r04,dpl,1,0.70,-0.646,-10.239,-0.467,0.0991,1.114,1.062,,,,53.3,after the post multiplier split; misses -0.41 on post MAC and lane accumulator depth
+r05,dpl,1,0.70,-2.032,-62.860,-0.517,0.0973,1.122,1.111,,,,,no multiplier region after the post MAC products were registered; multiplier spread over 1.2 mm
+r05,dpl,1,0.70,-0.810,-0.936,-0.413,0.0979,1.429,1.384,,,,,multiplier region at density 0.60
+r05,dpl,1,0.70,-0.446,-3.562,-0.467,0.0973,1.380,1.379,,,,53.6,multiplier region at density 0.45; chosen
+r06,dpl,1,0.70,-0.440,-3.108,-0.407,0.0973,1.351,1.540,,33989,640175,53.4,outline 3045.6 x 2010.96 re-derived; lane region holds the lane alone
