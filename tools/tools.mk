@@ -31,6 +31,10 @@ layout = $(LAYOUT_RUN) $(1) > $(2) 2>&1 \
 # folder, so each step runs in the real folder under build/, with its inputs
 # one level below. Scan outputs are tied low in the RTL, so they are taken off
 # every side, and scan_en is held at 0.
+#
+# The RTL leaves some values open (reads past the end of an array and unique
+# case statements with no matching arm, which the reference writes as x). The
+# proof takes such an x as any value, so the netlist may hold any value there.
 EQUIV_DIR  = $(realpath build)/flow/eqcheck
 EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
@@ -69,8 +73,8 @@ define equivalence
 	cp -r $(3) $(EQUIV_DIR)/rtl/in/stages
 	$(call equivalence_job,$(EQUIV_DIR)/rtl,'in/ref.v'$(comma) 'in/ref.v.boxes',\
 	  'in/net.v'$(comma) 'in/ref.v.boxes',"mode: replace" "reset: {rst_n: 0$(comma) reg_rst_n: 0}" \
-	  "reset_cycles: 8" "unset_registers: chosen_after_reset" "golden_x: free" "coarse_cells: true" \
-	  "hints: ['in/stages']" "budget_wall_s: 900")
+	  "reset_cycles: 8" "unset_registers: chosen_after_reset" "golden_x: dont_care" "coarse_cells: true" \
+	  "hints: ['in/stages']" "budget_wall_s: 600")
 	$(call equivalence_job,$(EQUIV_DIR)/layout,'in/synth.v','in/placed.v',"registers: paired" "budget_wall_s: 600")
 	$(call equivalence_run,$(EQUIV_DIR)/layout,placed against synthesized)
 	$(call equivalence_run,$(EQUIV_DIR)/rtl,synthesized against RTL)
