@@ -11,3 +11,6 @@ r05,dpl,1,0.70,-0.810,-0.936,-0.413,0.0979,1.429,1.384,,,,,multiplier region at 
 r05,dpl,1,0.70,-0.446,-3.562,-0.467,0.0973,1.380,1.379,,,,53.6,multiplier region at density 0.45; chosen
 r06,dpl,1,0.70,-0.440,-3.108,-0.407,0.0973,1.351,1.540,,33989,640175,53.4,outline 3045.6 x 2010.96 re-derived; lane region holds the lane alone
 r07,dpl,1,0.70,-1.921,-217.023,-0.471,,,,,,,,trial: inclusive regions for the bank channels' cells; bank read paths worse; not kept
+r08,dpl,1,0.70,-0.950,-21.302,,,,,,,,,trial: RTL without x reads; same flow; bank 0 read paths worse by placement alone; not kept
+r08,dpl,1,0.70,-0.950,-21.293,,,,,,,,,trial: as above with repair_design before legalization; 768 bank outputs over their 64 fF limit; not kept
+r08,dpl,1,0.70,-4.334,-141.992,-0.420,,,,,,,,trial: as above with per-bank capture regions; bank read paths gone; BIST compare and write mask fanout surface; not kept
