@@ -14,3 +14,6 @@ r07,dpl,1,0.70,-1.921,-217.023,-0.471,,,,,,,,trial: inclusive regions for the ba
 r08,dpl,1,0.70,-0.950,-21.302,,,,,,,,,trial: RTL without x reads; same flow; bank 0 read paths worse by placement alone; not kept
 r08,dpl,1,0.70,-0.950,-21.293,,,,,,,,,trial: as above with repair_design before legalization; 768 bank outputs over their 64 fF limit; not kept
 r08,dpl,1,0.70,-4.334,-141.992,-0.420,,,,,,,,trial: as above with per-bank capture regions; bank read paths gone; BIST compare and write mask fanout surface; not kept
+r09,dpl,1,0.70,-1.587,-124.044,-0.573,,,,,,,,trial: per-bank BIST bus and mask copies and a byte-wise BIST compare with r08's capture regions; BIST copy to its bank 17 cells; not kept
+r09,dpl,1,0.70,-1.854,-147.247,-0.623,,,,,,,,trial: as above with the copies in the capture regions; maint_quiet and the reset net surface; not kept
+r09,dpl,1,0.70,-2.275,-89.724,-0.617,,,,,,,,trial: the same RTL on the committed flow; worst path moves to the post divider; not kept
