@@ -407,8 +407,8 @@ The table below gives the regions, which follow the data flow.
    West leg, upper part        lane 0 and its buffer beside the notch's west edge,
                                register port at the west edge, sequencer and BIST
                                between them
-   South leg                   lane 1 and its buffer, burst capture at the inner
-                               corner
+   South leg                   lane 1 and its buffer when built with two lanes,
+                               burst capture at the inner corner
    Notch                       no rows, blockages on every layer
    ==========================  =====================================================
 
@@ -417,17 +417,40 @@ placed R0 and the bank below it MX, so both face the channel with their pins.
 Each channel holds its four banks' capture flops, BIST comparators and first
 tap-select stage. Every macro has a halo of at least 20 um.
 
-The macros cover 1.994 mm2. Utilization is macro and cell area over the area
-of the L, and it starts at 52%. The outline derived from the first synthesis
-is given in section 7.1.
+With one lane the 13 macros cover 1.897 mm2. Utilization is macro and cell
+area over the area of the L, and it starts at 52%. The outline derived from
+the first synthesis is given in section 7.1.
 
 7.1 Outline
 -----------
 
-The first outline, from the planned 0.85 mm2 of cells with scan, the tree and
-repair, is 3,045 x 2,156 um with a notch of 1,015 x 1,078 um. Two bank
-columns, four 20 um halos and the 300 um channel take 1,949 um, and the 80 um
-link channel makes the west leg 2,030 um wide.
+The width follows from the bank array. Two bank columns of 784.48 um, four
+20 um halos, the 300 um post-processor channel and the 80 um link channel make
+the west leg 2,030.4 um wide on the 0.48 um site grid. The notch takes a
+third of the bounding box's width, so the box is 3,045.6 um wide and the L
+covers five sixths of it. The height follows from 52% utilization of the L,
+with the cells counted at their scan size. The table below gives the
+derivation for the netlist of run r06.
+
+.. table::
+
+   ==================================  ====================
+   Figure                              Value
+   ==================================  ====================
+   Cells with scan                     0.757 mm2
+   Macros (12 banks, 1 buffer)         1.897 mm2
+   L area at 52%                       5.104 mm2
+   Outline                             3,045.6 x 2,010.96 um
+   Notch                               1,015.2 x 1,005.48 um
+   Utilization at placement            53.4%
+   ==================================  ====================
+
+The height is rounded to an even number of 3.78 um rows, so that the notch's
+south edge lies on a row boundary. The bank channels are 100 um high instead
+of the plan's 60 um, because each holds 256 capture flops with their compare
+and select logic, so the bank array ends at 1,548 um. With one lane the south
+leg holds burst capture only. The plan's first outline of 3,045 x 2,156 um
+assumed two lanes.
 
 8 Power grid
 ============
