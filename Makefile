@@ -27,7 +27,7 @@ export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE
 
 include tools/tools.mk
 
-.PHONY: ci model-tests function listed-equivalence listed-fails \
+.PHONY: ci model-tests function listed-equivalence listed-placed-wns listed-fails \
         synth floorplan pdn scan place stitch dpl ci-flow equivalence early \
         check-floorplan check-floorplan-fails check-flow-fails picture clean FORCE
 
@@ -130,7 +130,7 @@ check-flow-fails: $(FLOW_DIR)/stitch.odb
 
 ci-flow:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory dpl listed-equivalence early check-floorplan check-floorplan-fails check-flow-fails \
+	$(MAKE) --no-print-directory dpl listed-placed-wns listed-equivalence early check-floorplan check-floorplan-fails check-flow-fails \
 	  && echo "ci-flow: passed in $$(( $$(date +%s) - start )) s" \
 	  || { echo "ci-flow: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }
 
@@ -156,6 +156,13 @@ listed-equivalence: $(FLOW_DIR)/dpl.odb
 
 listed-fails:
 	tests/listed_fails.sh
+	tests/placed_wns_fails.sh
+
+# Placement target of func setup WNS at slow_1p08V_125C, about 5% of the period
+PLACED_WNS_LIMIT := -0.41
+
+listed-placed-wns: $(FLOW_DIR)/dpl_func_timing.txt
+	scripts/listed.sh placed_wns scripts/check_placed_wns.sh $(FLOW_DIR)/dpl_func_timing.txt $(PLACED_WNS_LIMIT)
 
 model-tests:
 	$(PYTHON) -m pytest -q tests/model
