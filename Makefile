@@ -28,8 +28,8 @@ export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE
 include tools/tools.mk
 
 .PHONY: ci model-tests function listed-equivalence listed-placed-wns listed-fails \
-        synth floorplan pdn scan place stitch dpl ci-flow equivalence early \
-        check-floorplan check-floorplan-fails check-flow-fails picture clean FORCE
+        synth floorplan pdn scan place stitch dpl cts route ci-flow equivalence early \
+        check-floorplan check-floorplan-fails check-flow-fails picture picture-route clean FORCE
 
 synth:     $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -38,6 +38,8 @@ scan:      $(FLOW_DIR)/scan.odb
 place:     $(FLOW_DIR)/place.odb
 stitch:    $(FLOW_DIR)/stitch.odb
 dpl:       $(FLOW_DIR)/dpl.odb $(FLOW_DIR)/dpl_func_timing.txt
+cts:       $(FLOW_DIR)/cts.odb
+route:     $(FLOW_DIR)/route.odb
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -68,6 +70,10 @@ $(FLOW_DIR)/stitch.stamp: $(FLOW_DIR)/place.odb FORCE
 	$(call stamp,$(FLOW_DIR)/place.def flow/scan_stitch.tcl flow/load.tcl $(SDC_SOURCES),Scan)
 $(FLOW_DIR)/dpl.stamp: $(FLOW_DIR)/stitch.odb FORCE
 	$(call stamp,$(FLOW_DIR)/stitch.def flow/place_detail.tcl flow/load.tcl $(SDC_SOURCES),Placement)
+$(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/dpl.odb FORCE
+	$(call stamp,$(FLOW_DIR)/dpl.def flow/cts.tcl flow/load.tcl $(SDC_SOURCES),Clock)
+$(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.odb FORCE
+	$(call stamp,$(FLOW_DIR)/cts.def flow/route.tcl flow/load.tcl $(SDC_SOURCES),Clock Routing)
 $(FLOW_DIR)/timing.stamp: $(FLOW_DIR)/dpl.odb FORCE
 	$(call stamp,$(FLOW_DIR)/dpl.def flow/report_timing.tcl flow/load.tcl $(SDC_SOURCES),Placement)
 
@@ -103,6 +109,14 @@ $(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.stamp
 $(FLOW_DIR)/dpl.odb: $(FLOW_DIR)/dpl.stamp
 	IN_DB=$(FLOW_DIR)/stitch.odb $(call layout,flow/place_detail.tcl,$(FLOW_DIR)/dpl.log)
 	grep "^Placement check\|PSM-0040\|Constraints:" $(FLOW_DIR)/dpl.log
+
+$(FLOW_DIR)/cts.odb: $(FLOW_DIR)/cts.stamp
+	IN_DB=$(FLOW_DIR)/dpl.odb $(call layout,flow/cts.tcl,$(FLOW_DIR)/cts.log)
+	grep "^Capture clocks:\|^Timing:" $(FLOW_DIR)/cts.log
+
+$(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
+	IN_DB=$(FLOW_DIR)/cts.odb $(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
+	grep "^Global route:\|^Timing:\|^Routing:" $(FLOW_DIR)/route.log
 
 $(FLOW_DIR)/dpl_func_timing.txt: $(FLOW_DIR)/timing.stamp $(FLOW_DIR)/dpl.odb
 	IN_DB=$(FLOW_DIR)/dpl.odb SDC_FILE=$(FUNC_SDC) TIMING_SUMMARY=$@ \
@@ -142,6 +156,13 @@ picture: $(FLOW_DIR)/dpl.odb
 	  PICTURE_PNG=$(realpath $(FLOW_DIR))/placed.png PICTURE_WIDTH=900 \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "wrote $(FLOW_DIR)/placed.png"
+
+picture-route: $(FLOW_DIR)/route.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_DIR))/route.def \
+	  PICTURE_PNG=$(realpath $(FLOW_DIR))/routed.png PICTURE_WIDTH=900 \
+	  PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" \
+	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_route.log 2>&1
+	@echo "wrote $(FLOW_DIR)/routed.png"
 
 clean:
 	rm -rf $(FLOW_DIR)

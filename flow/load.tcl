@@ -14,9 +14,22 @@ read_lef $platform_dir/lef/sg13g2_stdcell.lef
 read_lef $platform_dir/lef/$bank_master.lef
 read_lef $sram_dir/lef/$buffer_master.lef
 
-read_liberty $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
-read_liberty $platform_dir/lib/${bank_master}_$slow_corner.lib
-read_liberty $sram_dir/lib/${buffer_master}_$slow_corner.lib
+# A stage that repairs hold sets timing_corners to {slow fast} before this
+# file, and gets both corners' libraries.
+if {[info exists timing_corners]} {
+  define_corners {*}$timing_corners
+  set corner_names [dict create slow [list $slow_corner $slow_corner] fast [list $fast_corner $sram_fast_corner]]
+  foreach corner $timing_corners {
+    lassign [dict get $corner_names $corner] cell_corner sram_corner
+    read_liberty -corner $corner $platform_dir/lib/sg13g2_stdcell_$cell_corner.lib
+    read_liberty -corner $corner $platform_dir/lib/${bank_master}_$sram_corner.lib
+    read_liberty -corner $corner $sram_dir/lib/${buffer_master}_$sram_corner.lib
+  }
+} else {
+  read_liberty $platform_dir/lib/sg13g2_stdcell_$slow_corner.lib
+  read_liberty $platform_dir/lib/${bank_master}_$slow_corner.lib
+  read_liberty $sram_dir/lib/${buffer_master}_$slow_corner.lib
+}
 
 # ----------------------------------------------------------------------------
 # Design
@@ -72,4 +85,23 @@ proc check_constraints {} {
 proc save_stage {name} {
   write_db  $::flow_dir/$name.odb
   write_def $::flow_dir/$name.def
+}
+
+# Prints setup and hold WNS and TNS at each corner
+proc report_corner_timing {} {
+  foreach corner $::timing_corners {
+    set figures {}
+    foreach {check delay} {setup max hold min} {
+      set worst 0.0
+      set total 0.0
+      foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max 0.0 \
+                          -group_path_count 1000000 -endpoint_path_count 1] {
+        set slack [expr {[$path_end slack] * 1e9}]
+        set worst [expr {min($worst, $slack)}]
+        set total [expr {$total + $slack}]
+      }
+      lappend figures [format "%s WNS %.3f TNS %.3f" $check $worst $total]
+    }
+    puts "Timing: $corner [join $figures {, }]"
+  }
 }

@@ -13,6 +13,8 @@ set sram_dir               $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set bank_master            RM_IHPSG13_1P_512x64_c2_bm_bist
 set buffer_master          RM_IHPSG13_2P_256x32_c2_bm_bist
 set slow_corner            slow_1p08V_125C
+set fast_corner            fast_1p32V_m40C
+set sram_fast_corner       fast_1p32V_m55C
 set dont_use_cells         {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_dlygate4sd*}
 set signal_layers          Metal1-Metal5
 set site                   CoreSite
@@ -97,3 +99,31 @@ set sync_instance_patterns {{^(.*)\.stage_q\[}}
 # ----------------------------------------------------------------------------
 set place_density          0.70
 set place_overflow         0.10
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
+# stop at 8 sinks. The slew aim is given for the slow corner.
+set cts_cluster_size       8
+# The one and two drive cells left leaf clusters of eight over 150 ps at
+# typical, so the tree starts at drive four.
+set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
+set cts_max_slew           0.150
+set capture_delay_cell     sg13g2_buf_4
+set setup_margin           0.05
+# Hold into the SRAMs needs a wider margin than the flops.
+set hold_margin            0.10
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+# Detailed routing starts only above these slacks at global route
+set route_setup_floor      -0.10
+set route_hold_floor       -0.05
+
+# Capacity is taken off the lower layers, where pin access crowds Metal2.
+set layer_adjustments      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
+set antenna_diode          sg13g2_antennanp
+set antenna_margin         10
+set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}

@@ -17,3 +17,5 @@ r08,dpl,1,0.70,-4.334,-141.992,-0.420,,,,,,,,trial: as above with per-bank captu
 r09,dpl,1,0.70,-1.587,-124.044,-0.573,,,,,,,,trial: per-bank BIST bus and mask copies and a byte-wise BIST compare with r08's capture regions; BIST copy to its bank 17 cells; not kept
 r09,dpl,1,0.70,-1.854,-147.247,-0.623,,,,,,,,trial: as above with the copies in the capture regions; maint_quiet and the reset net surface; not kept
 r09,dpl,1,0.70,-2.275,-89.724,-0.617,,,,,,,,trial: the same RTL on the committed flow; worst path moves to the post divider; not kept
+r10,cts,1,0.70,-1.483,-947.811,0.000,,,,,,,,tree cells pushed out of the exclusive lane region; global route overflowed and read hold -2.747
+r10,route,1,0.70,-0.218,-0.507,-0.044,,,,0,46400,,,flow figures after extraction; regions inclusive after placement; tree cells centred and joined; drive 4 and up; func slow setup -0.459 at sign-off

@@ -1,0 +1,170 @@
+# ----------------------------------------------------------------------------
+# cts.tcl  Clock trees, timing repair at both corners
+# ----------------------------------------------------------------------------
+set timing_corners {slow fast}
+source [file join [file dirname [info script]] load.tcl]
+
+# ----------------------------------------------------------------------------
+# Slew, load and fanout
+# ----------------------------------------------------------------------------
+# Exclusive regions push every new cell, the tree's included, out to their
+# edges, away from the registers that it serves. Once the cells are placed
+# the regions need only hold their own members, so they become inclusive.
+foreach region [[ord::get_db_block] getRegions] {
+  $region setRegionType INCLUSIVE
+}
+
+# Timing-driven placement leaves long chains of rebuffer cells on the test
+# controls' nets, which later repairs only lengthen, so they are taken out and
+# the nets buffered again from scratch.
+set chain_buffers [lmap inst [get_cells rebuffer*] {get_full_name $inst}]
+if {[llength $chain_buffers]} {
+  remove_buffers {*}$chain_buffers
+}
+estimate_parasitics -placement
+repair_design
+detailed_placement
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_slew $cts_max_slew \
+  -buf_list $cts_buffers
+
+# The tree builder leaves some of its cells hundreds of microns from what
+# they drive, in the free rows beside the notch, and their nets then cross
+# the inner corner. Each tree cell is moved halfway between its driver and the
+# centre of its loads, a few times over, and joins the region that holds most
+# of its loads, so that legalization keeps it there.
+proc pin_location {iterm} {
+  lassign [$iterm getAvgXY] found x y
+  return [list $x $y]
+}
+set tree_cells [lmap cell [get_cells clkbuf_*] {[ord::get_db_block] findInst [get_full_name $cell]}]
+for {set pass 0} {$pass < 4} {incr pass} {
+  foreach inst $tree_cells {
+    set driver {}
+    set loads {}
+    set groups [dict create]
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net getSigType] in {POWER GROUND}} {
+        continue
+      }
+      foreach other [$net getITerms] {
+        if {[$other getInst] eq $inst} {
+          continue
+        }
+        if {[$iterm isInputSignal] && [$other isOutputSignal]} {
+          set driver [pin_location $other]
+        } elseif {[$iterm isOutputSignal] && [$other isInputSignal]} {
+          lappend loads [pin_location $other]
+          set group [[$other getInst] getGroup]
+          if {$group ne "NULL"} {
+            dict incr groups [$group getName]
+          }
+        }
+      }
+    }
+    if {![llength $loads]} {
+      continue
+    }
+    set x [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 0}]] / double([llength $loads])}]
+    set y [expr {[tcl::mathop::+ {*}[lmap point $loads {lindex $point 1}]] / double([llength $loads])}]
+    if {[llength $driver]} {
+      set x [expr {($x + [lindex $driver 0]) / 2.0}]
+      set y [expr {($y + [lindex $driver 1]) / 2.0}]
+    }
+    $inst setLocation [expr {round($x)}] [expr {round($y)}]
+    dict for {name count} $groups {
+      if {[$inst getGroup] eq "NULL" && 2 * $count >= [llength $loads]} {
+        [[ord::get_db_block] findGroup $name] addInst $inst
+      }
+    }
+  }
+}
+detailed_placement
+estimate_parasitics -placement
+report_clock_skew -digits 3
+
+# ----------------------------------------------------------------------------
+# Bank capture flops
+# ----------------------------------------------------------------------------
+# A bank's read data is captured beside it, about 6.5 ns after its clock at
+# the slow corner, so each capture flop must be clocked no earlier than its
+# bank, with both its clock pins. Returns the capture clock pins that come
+# early, with the worst gap.
+proc early_capture_pins {} {
+  set early {}
+  set worst 1.0e9
+  foreach macro [get_cells -filter "ref_name == $::bank_master" *] {
+    set bank_arrival [tcl::mathfunc::max {*}[lmap pin [get_pins -of_objects $macro -filter "is_clock == 1"] {
+      get_property $pin arrival_max_rise
+    }]]
+    set captures [get_fanout -from [get_pins -of_objects $macro -filter "direction == output"] \
+      -endpoints_only -flat]
+    foreach path_end [find_timing_paths -from $macro -to [get_cells -of_objects $captures] \
+                        -path_delay max -group_path_count 100000 -endpoint_path_count 1] {
+      set capture_clock [[$path_end target_clk_path] pin]
+      set gap [expr {[get_property $capture_clock arrival_max_rise] - $bank_arrival}]
+      set worst [expr {min($worst, $gap)}]
+      if {$gap < 0.0} {
+        lappend early $capture_clock
+      }
+    }
+  }
+  return [list [lsort -unique $early] $worst]
+}
+
+for {set round 1} {$round <= 3} {incr round} {
+  lassign [early_capture_pins] early worst
+  puts [format "Capture clocks: round %d, %d flops early, worst gap %.3f ns" $round [llength $early] $worst]
+  if {![llength $early]} {
+    break
+  }
+  set by_net [dict create]
+  foreach pin $early {
+    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+  dict for {net pins} $by_net {
+    insert_buffer -buffer_cell $capture_delay_cell -load_pins $pins \
+      -buffer_name capture_delay -net_name capture_clock
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
+if {[llength $early]} {
+  error "Capture clocks: [llength $early] capture flops still clocked before their bank"
+}
+
+# ----------------------------------------------------------------------------
+# Port budgets after the tree
+# ----------------------------------------------------------------------------
+set ::clock_tree_built 1
+read_sdc $sdc_file
+estimate_parasitics -placement
+check_constraints
+report_corner_timing
+
+# ----------------------------------------------------------------------------
+# Setup and hold repair
+# ----------------------------------------------------------------------------
+# The test controls' bound into clk is out of reach of repair, and is not
+# timed at sign-off, where every mode holds them by case analysis. The repair
+# closes the other ends first instead of stopping at the worst one.
+set_opt_config -close_reachable 1
+repair_timing -setup -setup_margin $setup_margin
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+lassign [early_capture_pins] early worst
+puts [format "Capture clocks: %d flops early after repair, worst gap %.3f ns" [llength $early] $worst]
+report_clock_skew -digits 3
+report_corner_timing
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_design_area
+
+save_stage cts
+write_verilog $flow_dir/cts.v
