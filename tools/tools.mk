@@ -83,3 +83,19 @@ endef
 empty :=
 space := $(empty) $(empty)
 comma := ,
+
+# ----------------------------------------------------------------------------
+# Four-state reset check
+# ----------------------------------------------------------------------------
+# $(call xcheck,DEFINES,LOG) simulates the top from X in four states with the
+# kit's cell and SRAM models and no timing; it exits 1 on an error.
+SIM_TOOL    := poppy
+KIT_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp.v \
+               $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_stdcell.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_core_behavioral_bm_bist.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
+               $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
+xcheck = $(SIM_TOOL) sim +define+FUNCTIONAL $(1) -nospecify --top x_after_reset_tb \
+  $(KIT_MODELS) $(RTL_FILES) tests/xcheck/x_after_reset_tb.sv > $(2) 2>&1; \
+  status=$$?; tail -3 $(2); exit $$status
