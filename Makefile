@@ -27,7 +27,7 @@ export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE
 
 include tools/tools.mk
 
-.PHONY: ci model-tests function listed-equivalence listed-placed-wns listed-fails \
+.PHONY: ci xcheck xcheck-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
         synth floorplan pdn scan place stitch dpl cts route ci-flow equivalence early \
         check-floorplan check-floorplan-fails check-flow-fails picture picture-route clean FORCE
 
@@ -185,6 +185,17 @@ PLACED_WNS_LIMIT := -0.41
 listed-placed-wns: $(FLOW_DIR)/dpl_func_timing.txt
 	scripts/listed.sh placed_wns scripts/check_placed_wns.sh $(FLOW_DIR)/dpl_func_timing.txt $(PLACED_WNS_LIMIT)
 
+# No control output may be unknown after reset, from an unknown start.
+xcheck:
+	@mkdir -p build/xcheck
+	$(call xcheck,,build/xcheck/sim.log)
+
+xcheck-fails:
+	@mkdir -p build/xcheck
+	@if ( $(call xcheck,+define+HOLD_CORE_RESET_UNKNOWN,build/xcheck/sim_bad.log) ) > /dev/null; then \
+	  echo "xcheck passed with the core reset held unknown"; exit 1; \
+	else echo "xcheck: the unknown core reset is caught"; fi
+
 model-tests:
 	$(PYTHON) -m pytest -q tests/model
 
@@ -193,6 +204,6 @@ function:
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory model-tests listed-fails function ci-flow \
+	$(MAKE) --no-print-directory model-tests listed-fails function xcheck xcheck-fails ci-flow \
 	  && echo "ci: passed in $$(( $$(date +%s) - start )) s" \
 	  || { echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }
