@@ -63,6 +63,14 @@ if {[info exists die_height]} {
   set_notch
 }
 
+# The platform's wire settings also lower the cuts' resistance, which the
+# extraction reads, so the technology's values are kept for it.
+set cut_resistances [dict create]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] eq "CUT"} {
+    dict set cut_resistances [$layer getName] [$layer getResistance]
+  }
+}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 if {[info exists ::env(IN_DB)]} {
@@ -103,5 +111,20 @@ proc report_corner_timing {} {
       lappend figures [format "%s WNS %.3f TNS %.3f" $check $worst $total]
     }
     puts "Timing: $corner [join $figures {, }]"
+  }
+}
+
+# Extracts the routed wires with the technology's cut resistances and
+# annotates every timing corner. Parasitics that extraction leaves in the
+# session are not seen by the corners, so they pass through a SPEF file.
+proc extract_routed {spef} {
+  dict for {name resistance} $::cut_resistances {
+    [[ord::get_db_tech] findLayer $name] setResistance $resistance
+  }
+  define_process_corner -ext_model_index 0 nominal
+  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
+  write_spef $spef
+  foreach corner $::timing_corners {
+    read_spef -corner $corner $spef
   }
 }

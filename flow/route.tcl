@@ -91,6 +91,6 @@ write_verilog $flow_dir/route.v
 # ----------------------------------------------------------------------------
 # Routed timing
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+extract_routed $flow_dir/route.spef
 report_corner_timing
 report_clock_skew -digits 3
