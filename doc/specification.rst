@@ -404,11 +404,11 @@ The table below gives the regions, which follow the data flow.
                                in a vertical channel of about 300 um between the
                                columns reaching the south edge, 80 um link channel
                                on the east side
-   West leg, upper part        lane 0 and its buffer beside the notch's west edge,
-                               register port at the west edge, sequencer and BIST
-                               between them
-   South leg                   lane 1 and its buffer when built with two lanes,
-                               burst capture at the inner corner
+   West leg, upper part        with two lanes, lane 0 and its buffer beside the
+                               notch's west edge; register port at the west edge,
+                               sequencer and BIST between them
+   South leg                   the single lane and its buffer, or lane 1 with two
+                               lanes; burst capture at the inner corner
    Notch                       no rows, blockages on every layer
    ==========================  =====================================================
 
@@ -416,6 +416,13 @@ Banks pair up across three horizontal channels. The bank above a channel is
 placed R0 and the bank below it MX, so both face the channel with their pins.
 Each channel holds its four banks' capture flops, BIST comparators and first
 tap-select stage. Every macro has a halo of at least 20 um.
+
+With one lane, the lane and its buffer take the south leg, and every symbol
+pin sits on the notch's south edge. In the first routed pass the lane stood
+beside the notch's west edge, and the symbol path, the register port and the
+repair buffers then met at the inner corner, where routing after the ECO
+round left 686 violations. In the south leg the same netlist routed without
+a violation and met setup and hold in every mode (runs r11).
 
 With one lane the 13 macros cover 1.897 mm2. Utilization is macro and cell
 area over the area of the L, and it starts at 52%. The outline derived from

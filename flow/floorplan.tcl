@@ -89,17 +89,24 @@ puts [format "Floorplan: bank array from y %.2f to %.2f" $bank_array_y $bank_arr
 # ----------------------------------------------------------------------------
 # Symbol buffers
 # ----------------------------------------------------------------------------
-# Lane 0 sits beside the notch's west edge above the bank array, lane 1 in the
-# south leg; each buffer turns its pins towards its lane.
-set buffer_0_x [snap [expr {$notch_x0 - $macro_halo - $buffer_w}] 0.48]
-set buffer_0_y [snap [expr {$bank_array_top + 2 * $macro_halo}] 0.01]
-set buffer_1_x [snap [expr {$core_x1 - $macro_halo - $buffer_w}] 0.48]
-set buffer_1_y [snap [expr {$notch_y0 - $macro_halo - $buffer_h}] 0.01]
-set buffer_places [list [list $buffer_0_x $buffer_0_y MX] [list $buffer_1_x $buffer_1_y R0]]
-foreach name $buffers place [lrange $buffer_places 0 [expr {[llength $buffers] - 1}]] {
-  lassign $place x y orient
-  place_macro -macro_name $name -location [list $x $y] -orientation $orient -exact
+# A lane sits either beside the notch's west edge above the bank array, or in
+# the south leg below the notch, and its buffer turns its pins towards it.
+# The slots for each lane count are in the settings.
+set buffer_w_slot(west)  [snap [expr {$notch_x0 - $macro_halo - $buffer_w}] 0.48]
+set buffer_y_slot(west)  [snap [expr {$bank_array_top + 2 * $macro_halo}] 0.01]
+set buffer_o_slot(west)  MX
+set buffer_w_slot(south) [snap [expr {$core_x1 - $macro_halo - $buffer_w}] 0.48]
+set buffer_y_slot(south) [snap [expr {$notch_y0 - $macro_halo - $buffer_h}] 0.01]
+set buffer_o_slot(south) R0
+if {![dict exists $lane_slots [llength $buffers]]} {
+  error "Floorplan: no lane slots for [llength $buffers] symbol buffers"
 }
+set slots [dict get $lane_slots [llength $buffers]]
+foreach name $buffers slot $slots {
+  place_macro -macro_name $name -location [list $buffer_w_slot($slot) $buffer_y_slot($slot)] \
+    -orientation $buffer_o_slot($slot) -exact
+}
+puts "Floorplan: lane slots $slots"
 
 # ----------------------------------------------------------------------------
 # Halos and notch keep-out
@@ -176,16 +183,16 @@ for {set lane 0} {$lane < [expr {min($lane_count, 2)}]} {incr lane} {
     error "Floorplan: no cell matches the patterns of lane $lane"
   }
   set region_area [expr {$area / $lane_region_density}]
-  if {$lane == 0} {
+  if {[lindex $slots $lane] eq "west"} {
     set x1 $notch_x0
-    set y0 [expr {$buffer_0_y + $buffer_h + $macro_halo}]
+    set y0 [expr {$buffer_y_slot(west) + $buffer_h + $macro_halo}]
     set height [expr {$core_y1 - $y0}]
     set width [expr {max($lane_region_width, $region_area / $height)}]
     set x0 [expr {$x1 - $width}]
     set y1 [expr {min($core_y1, $y0 + $region_area / $width)}]
   } else {
     set x1 $core_x1
-    set y1 [expr {$buffer_1_y - $macro_halo}]
+    set y1 [expr {$buffer_y_slot(south) - $macro_halo}]
     set width [expr {max($lane_region_width, $region_area / ($y1 - $core_margin_y))}]
     set x0 [expr {$x1 - $width}]
     set y0 [expr {max($core_margin_y, $y1 - $region_area / $width)}]
@@ -273,8 +280,12 @@ proc port_names {patterns} {
 
 # Symbol pins on the notch's inner edges, starting at the inner corner. They
 # stand half a micron off the edge to keep spacing to the notch's blockage.
+# With every lane in the south leg, all of them go on the notch's south edge.
 set sym_pins [port_names $notch_pins]
 set half [expr {([llength $sym_pins] + 1) / 2}]
+if {"west" ni $slots} {
+  set half [llength $sym_pins]
+}
 set corner_gap 10.0
 set edge_gap 0.5
 set index 0

@@ -46,6 +46,11 @@ set bank_channel_height    100.0
 set bank_pair_gap          40.0
 set bank_array_y           20.0
 
+# Lane slots by lane count. One lane takes the south leg, which leaves the
+# upper west leg to the register port, sequencer and BIST and keeps the
+# symbol path away from the inner corner.
+set lane_slots             {1 {south} 2 {west south}}
+
 # Regions
 set lane_patterns          {{gen_lane?0?.*} {gen_lane?1?.*}}
 set mac_patterns           {*u_post.u_mac.*}
