@@ -28,8 +28,8 @@ export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE
 include tools/tools.mk
 
 .PHONY: ci xcheck xcheck-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
-        synth floorplan pdn scan place stitch dpl cts route ci-flow equivalence early \
-        check-floorplan check-floorplan-fails check-flow-fails picture picture-route clean FORCE
+        synth floorplan pdn scan place stitch dpl cts route eco ci-flow equivalence early \
+        check-floorplan check-floorplan-fails check-flow-fails clock-report clock-report-fails l-utilization l-utilization-fails picture picture-route clean FORCE
 
 synth:     $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -40,6 +40,7 @@ stitch:    $(FLOW_DIR)/stitch.odb
 dpl:       $(FLOW_DIR)/dpl.odb $(FLOW_DIR)/dpl_func_timing.txt
 cts:       $(FLOW_DIR)/cts.odb
 route:     $(FLOW_DIR)/route.odb
+eco:       $(FLOW_DIR)/eco.odb
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -74,6 +75,8 @@ $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/dpl.odb FORCE
 	$(call stamp,$(FLOW_DIR)/dpl.def flow/cts.tcl flow/load.tcl $(SDC_SOURCES),Clock)
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.odb FORCE
 	$(call stamp,$(FLOW_DIR)/cts.def flow/route.tcl flow/load.tcl $(SDC_SOURCES),Clock Routing)
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/route.def flow/eco.tcl flow/load.tcl $(SDC_SOURCES),Clock Routing ECO)
 $(FLOW_DIR)/timing.stamp: $(FLOW_DIR)/dpl.odb FORCE
 	$(call stamp,$(FLOW_DIR)/dpl.def flow/report_timing.tcl flow/load.tcl $(SDC_SOURCES),Placement)
 
@@ -118,6 +121,10 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 	IN_DB=$(FLOW_DIR)/cts.odb $(call layout,flow/route.tcl,$(FLOW_DIR)/route.log)
 	grep "^Global route:\|^Timing:\|^Routing:" $(FLOW_DIR)/route.log
 
+$(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
+	IN_DB=$(FLOW_DIR)/route.odb $(call layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
+	grep "^ECO:\|^Timing:\|^Routing:" $(FLOW_DIR)/eco.log
+
 $(FLOW_DIR)/dpl_func_timing.txt: $(FLOW_DIR)/timing.stamp $(FLOW_DIR)/dpl.odb
 	IN_DB=$(FLOW_DIR)/dpl.odb SDC_FILE=$(FUNC_SDC) TIMING_SUMMARY=$@ \
 	  $(call layout,flow/report_timing.tcl,$(FLOW_DIR)/dpl_func_timing.log)
@@ -147,6 +154,42 @@ ci-flow:
 	$(MAKE) --no-print-directory dpl listed-placed-wns listed-equivalence early check-floorplan check-floorplan-fails check-flow-fails \
 	  && echo "ci-flow: passed in $$(( $$(date +%s) - start )) s" \
 	  || { echo "ci-flow: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }
+
+# ----------------------------------------------------------------------------
+# Routed clocks and utilization
+# ----------------------------------------------------------------------------
+# The final database is the one after the ECO round. The clock report gives
+# insertion delay, skew and slew, and fails on an unclocked register, a clock
+# without propagated sinks or a limit given in ns on the command line.
+FINAL_DB            := $(FLOW_DIR)/eco.odb
+FINAL_DEF           := $(FLOW_DIR)/eco.def
+CLOCK_DIR           := build/clocks
+CLOCK_MODES         := func shift bist
+CLOCK_CORNERS       := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+CLOCK_MAX_SKEW      ?=
+CLOCK_MAX_INSERTION ?=
+CLOCK_MAX_SLEW      ?=
+L_UTILIZATION_MIN   := 45
+L_UTILIZATION_MAX   := 60
+
+clock-report: $(FINAL_DB)
+	@mkdir -p $(CLOCK_DIR) && rm -f $(CLOCK_DIR)/summary.txt
+	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
+	  ( CLOCK_MAX_SKEW="$(CLOCK_MAX_SKEW)" CLOCK_MAX_INSERTION="$(CLOCK_MAX_INSERTION)" CLOCK_MAX_SLEW="$(CLOCK_MAX_SLEW)" \
+	    IN_DB=$(FINAL_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    CLOCK_TABLE=$(CLOCK_DIR)/$${mode}_$${corner}.txt CLOCK_SUMMARY=$(CLOCK_DIR)/summary.txt \
+	    $(call layout,flow/clock_report.tcl,$(CLOCK_DIR)/$${mode}_$${corner}.log) ) || status=1; \
+	done; done; cat $(CLOCK_DIR)/summary.txt; exit $$status
+
+clock-report-fails: $(FINAL_DB)
+	LAYOUT="$(LAYOUT_RUN)" tests/clock_report_fails.sh $(FINAL_DB)
+
+l-utilization: $(FINAL_DB)
+	$(PYTHON) scripts/l_utilization.py --def $(FINAL_DEF) --settings flow/settings.tcl \
+	  --min $(L_UTILIZATION_MIN) --max $(L_UTILIZATION_MAX)
+
+l-utilization-fails: $(FINAL_DB)
+	PYTHON=$(PYTHON) tests/l_utilization_fails.sh $(FINAL_DEF)
 
 # ----------------------------------------------------------------------------
 # Picture and cleaning

@@ -132,3 +132,13 @@ set layer_adjustments      {Metal2 0.65 Metal3 0.50 Metal4 0.15 Metal5 0.15}
 set antenna_diode          sg13g2_antennanp
 set antenna_margin         10
 set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fill_1}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+# Margins on the Liberty slew and capacitance limits for the routed round
+set eco_slew_margin        10
+set eco_cap_margin         10
+# Sign-off found 18 ps of hold at the fast corner on the routed database, so
+# the routed round repairs hold with a smaller margin than the clock tree's.
+set eco_hold_margin        0.05

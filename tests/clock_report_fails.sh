@@ -1,0 +1,99 @@
+#!/usr/bin/env bash
+# ----------------------------------------------------------------------------
+# clock_report_fails.sh  Clock report on a missed limit and an open clock
+# ----------------------------------------------------------------------------
+# The report runs once on the routed database as given, where it must pass,
+# then with a skew limit that the design misses, and then on a copy in which
+# one register's clock pin is cut from its clock buffer. Each bad case must
+# fail with its own message.
+set -uo pipefail
+cd "$(dirname "$0")/.."
+
+database=${1:-build/flow/route.odb}
+layout=${LAYOUT:?the make include sets the layout command}
+work=build/clocks/fails
+rm -rf "$work"
+mkdir -p "$work"
+failures=0
+
+# Runs the report in func at the slow corner, with the extra settings given
+report() {
+  local name=$1 input=$2
+  shift 2
+  env "$@" IN_DB="$input" CLOCK_MODE=func CLOCK_CORNER=slow_1p08V_125C CLOCK_TABLE="$work/$name.txt" \
+    $layout flow/clock_report.tcl > "$work/$name.log" 2>&1
+}
+
+# Good database
+if report good "$database"; then
+  echo "passed   good database: $(grep -m1 '^clk *registers' "$work/good.txt")"
+else
+  echo "MISSED   good database: the report failed, see $work/good.log"
+  failures=$((failures + 1))
+fi
+
+# Expects the report to fail with the given message
+expect_failure() {
+  local name=$1 message=$2 input=$3 file=${1// /_}
+  shift 3
+  report "$file" "$input" "$@"
+  local status=$?
+  if [ $status -ne 0 ] && grep -q "$message" "$work/$file.log"; then
+    echo "failed   $name: $(grep -m1 "^FAIL.*$message" "$work/$file.log")"
+  else
+    echo "MISSED   $name: exit $status, no '$message'"
+    failures=$((failures + 1))
+  fi
+}
+
+# Skew limit that the design misses
+expect_failure "skew limit" "skew .* over the limit" "$database" CLOCK_MAX_SKEW=0.01
+
+# Register cut from its clock buffer
+cat > "$work/cut.tcl" <<TCL
+source flow/settings.tcl
+read_lef \$platform_dir/lef/sg13g2_tech.lef
+read_lef \$platform_dir/lef/sg13g2_stdcell.lef
+read_lef \$platform_dir/lef/\$bank_master.lef
+read_lef \$sram_dir/lef/\$buffer_master.lef
+read_db $database
+set cut {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {![string match clkbuf_* [\$inst getName]]} {
+    continue
+  }
+  foreach iterm [\$inst getITerms] {
+    set net [\$iterm getNet]
+    if {![\$iterm isOutputSignal] || \$net eq "NULL"} {
+      continue
+    }
+    foreach sink [\$net getITerms] {
+      if {[[\$sink getMTerm] getName] eq "CLK" && [string match sg13g2_sdf* [[[\$sink getInst] getMaster] getName]]} {
+        set cut [\$sink getInst]
+        \$sink disconnect
+        break
+      }
+    }
+    break
+  }
+  if {\$cut ne {}} {
+    break
+  }
+}
+if {\$cut eq {}} {
+  error "no register found on a clock buffer"
+}
+puts "Cut: [\$cut getName] from [\$inst getName]"
+write_db $work/unclocked.odb
+TCL
+if $layout "$work/cut.tcl" > "$work/cut.log" 2>&1; then
+  echo "cut      $(grep -m1 '^Cut:' "$work/cut.log")"
+  expect_failure "unclocked register" "unclocked sink pins" "$work/unclocked.odb"
+else
+  echo "MISSED   unclocked register: the database copy could not be made, see $work/cut.log"
+  failures=$((failures + 1))
+fi
+rm -f "$work/unclocked.odb"
+
+echo "clock_report_fails: $((3 - failures)) of 3 cases behave"
+exit $((failures > 0))
