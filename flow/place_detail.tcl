@@ -63,6 +63,9 @@ puts "Placement check: [llength $macros] macros legal, every supply pin on a sup
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
+# Every data port gets a buffer of its own once the scan outputs are joined
+# to their chains, so that no port drives or loads the logic behind it.
+buffer_ports -inputs -outputs
 detailed_placement
 optimize_mirroring
 check_placement -verbose

@@ -126,6 +126,30 @@ proc output_net {inst} {
   return $net
 }
 
+# Removes a net that drives nothing, with its driver, and then any input net
+# of that driver which is left driving nothing.
+proc remove_unloaded_driver {net} {
+  if {[llength [$net getBTerms]] || [llength [$net getITerms]] != 1} {
+    return
+  }
+  set driver [lindex [$net getITerms] 0]
+  if {![$driver isOutputSignal]} {
+    return
+  }
+  set inst [$driver getInst]
+  set inputs {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL"} {
+      lappend inputs [$iterm getNet]
+    }
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  foreach input $inputs {
+    remove_unloaded_driver $input
+  }
+}
+
 proc port_net {name} {
   set bterm [$::block findBTerm $name]
   if {$bterm eq "NULL"} {
@@ -175,20 +199,13 @@ foreach chain $chains {
     incr position
   }
 
-  # The RTL ties scan_out low: the tie cell goes and the last flop drives it
+  # The RTL ties scan_out low, through a buffer or from a tie cell. Those
+  # cells go with their nets, and the last flop drives the port.
   set out_port [port_net "$scan_out_port\[$index\]"]
   set old_net [$out_port getNet]
   if {$old_net ne "NULL"} {
     $out_port disconnect
-    foreach iterm [$old_net getITerms] {
-      set driver [$iterm getInst]
-      if {[$iterm isOutputSignal] && [string match sg13g2_tie* [[$driver getMaster] getName]]} {
-        if {[llength [$old_net getITerms]] == 1 && [llength [$old_net getBTerms]] == 0} {
-          odb::dbInst_destroy $driver
-          odb::dbNet_destroy $old_net
-        }
-      }
-    }
+    remove_unloaded_driver $old_net
   }
   $out_port connect $previous
   puts [format "Scan: chain %d on %-7s %5d flops" $index $clock [llength $members]]
