@@ -26,10 +26,12 @@ THREADS        := 8
 export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE
 
 include tools/tools.mk
+include tools/scan.mk
 
 .PHONY: ci xcheck xcheck-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
         synth floorplan pdn scan place stitch dpl cts route eco ci-flow equivalence early \
-        check-floorplan check-floorplan-fails check-flow-fails clock-report clock-report-fails l-utilization l-utilization-fails picture picture-route clean FORCE
+        check-floorplan check-floorplan-fails check-flow-fails clock-report clock-report-fails l-utilization l-utilization-fails \
+        scan-shift scan-shift-fails tm2-spacing tm2-spacing-fails ir-em-report ir-em-report-fails picture picture-route clean FORCE
 
 synth:     $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -133,8 +135,11 @@ $(FLOW_DIR)/dpl_func_timing.txt: $(FLOW_DIR)/timing.stamp $(FLOW_DIR)/dpl.odb
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
-equivalence: $(FLOW_DIR)/dpl.odb
-	$(call equivalence,$(abspath $(FLOW_DIR))/synth.v,$(abspath $(FLOW_DIR))/dpl.v,$(FLOW_DIR)/synth_stages)
+# The layout netlist is the placed one in CI, and any later one on request
+EQUIV_STAGE ?= dpl
+
+equivalence: $(FLOW_DIR)/$(EQUIV_STAGE).odb
+	$(call equivalence,$(abspath $(FLOW_DIR))/synth.v,$(abspath $(FLOW_DIR))/$(EQUIV_STAGE).v,$(FLOW_DIR)/synth_stages)
 
 early: $(FLOW_DIR)/dpl.odb
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/dpl.def
@@ -190,6 +195,33 @@ l-utilization: $(FINAL_DB)
 
 l-utilization-fails: $(FINAL_DB)
 	PYTHON=$(PYTHON) tests/l_utilization_fails.sh $(FINAL_DEF)
+
+# ----------------------------------------------------------------------------
+# Scan shift, TopMetal2 spacing, IR and EM
+# ----------------------------------------------------------------------------
+# The scan shift runs every chain on the final netlist; the simulator command
+# reaches the driver with the netlist and folder as shell variables.
+SCAN_SIM     = $(call scan_shift_sim,$$SCAN_NETLIST,$$SCAN_FOLDER)
+SIGNOFF_OUT := build/signoff/$(DESIGN)
+
+scan-shift: $(FINAL_DB)
+	SCAN_SIM='$(SCAN_SIM)' $(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/eco.v $(FLOW_DIR)/scan_chains.txt build/scan/final
+
+scan-shift-fails: $(FINAL_DB)
+	SCAN_SIM='$(SCAN_SIM)' tests/scan_shift_fails.sh $(FLOW_DIR)/eco.v $(FLOW_DIR)/scan_chains.txt
+
+tm2-spacing: $(FINAL_DB)
+	$(PYTHON) scripts/check_tm2_spacing.py $(FINAL_DEF) --report $(FLOW_DIR)/tm2_spacing.txt
+
+tm2-spacing-fails: $(FINAL_DB)
+	PYTHON=$(PYTHON) tests/tm2_spacing_fails.sh $(FINAL_DEF)
+
+# Reads the power and drop results of the last full sign-off run
+ir-em-report:
+	$(PYTHON) scripts/ir_em_report.py $(SIGNOFF_OUT) --config $(SIGNOFF_CONFIG)
+
+ir-em-report-fails:
+	PYTHON=$(PYTHON) tests/ir_em_report_fails.sh $(SIGNOFF_OUT) $(SIGNOFF_CONFIG)
 
 # ----------------------------------------------------------------------------
 # Picture and cleaning
