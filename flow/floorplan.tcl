@@ -185,14 +185,14 @@ for {set lane 0} {$lane < [expr {min($lane_count, 2)}]} {incr lane} {
   set region_area [expr {$area / $lane_region_density}]
   if {[lindex $slots $lane] eq "west"} {
     set x1 $notch_x0
-    set y0 [expr {$buffer_y_slot(west) + $buffer_h + $macro_halo}]
+    set y0 [expr {$buffer_y_slot(west) + $buffer_h + $macro_halo + $capture_band_height}]
     set height [expr {$core_y1 - $y0}]
     set width [expr {max($lane_region_width, $region_area / $height)}]
     set x0 [expr {$x1 - $width}]
     set y1 [expr {min($core_y1, $y0 + $region_area / $width)}]
   } else {
     set x1 $core_x1
-    set y1 [expr {$buffer_y_slot(south) - $macro_halo}]
+    set y1 [expr {$buffer_y_slot(south) - $macro_halo - $capture_band_height}]
     set width [expr {max($lane_region_width, $region_area / ($y1 - $core_margin_y))}]
     set x0 [expr {$x1 - $width}]
     set y0 [expr {max($core_margin_y, $y1 - $region_area / $width)}]

@@ -52,8 +52,10 @@ set bank_array_y           20.0
 set lane_slots             {1 {south} 2 {west south}}
 
 # Regions
-# A lane's region also holds the capture flops of its buffer's read ports.
-set lane_patterns          {{gen_lane?0?.* u_capture.gen_lane?0?.*} {gen_lane?1?.* u_capture.gen_lane?1?.*}}
+set lane_patterns          {{gen_lane?0?.*} {gen_lane?1?.*}}
+# A band outside the lane region, between it and its buffer's halo, holds the
+# read ports' capture flops and their selects, which no pattern can name.
+set capture_band_height    40.0
 set mac_patterns           {*u_post.u_mac.*}
 set mac_region_density     0.45
 set lane_region_width      760.0
