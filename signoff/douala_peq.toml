@@ -6,7 +6,23 @@ design  = "design.json"
 
 [files]
 synth = "build/flow/synth.v"
-def   = "build/flow/dpl.def"
+def   = "build/flow/$layout.def"
+gds   = "build/flow/douala_peq.gds"
+
+# The placed database serves CI's early run, and the database after the ECO
+# round the full sign-off.
+[vars]
+layout = "eco"
+
+# ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# The ten TopMetal2 taps of the power grid are the only feeds, as
+# flow/pdn.tcl places them.
+[power]
+mode = "func"
+sources.VDD = [["TopMetal2", 338.47, 1977.18], ["TopMetal2", 1015.20, 1977.18], ["TopMetal2", 1691.93, 1977.18], ["TopMetal2", 3035.80, 261.37], ["TopMetal2", 3035.80, 764.11]]
+sources.VSS = [["TopMetal2", 338.47, 2000.96], ["TopMetal2", 1015.20, 2000.96], ["TopMetal2", 1691.93, 2000.96], ["TopMetal2", 3035.80, 241.37], ["TopMetal2", 3035.80, 744.11]]
 
 # ----------------------------------------------------------------------------
 # Modes
@@ -65,3 +81,11 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops are swapped after the floorplan and the chains stitched after global placement"
+
+# ----------------------------------------------------------------------------
+# Allowed structures
+# ----------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["sym_data[0]", "sym_data[1]", "sym_data[2]", "sym_data[3]", "sym_data[4]", "sym_data[16]", "sym_data[17]", "sym_data[18]", "sym_data[19]", "sym_data[20]"]
+reason = "the capture rounds each 16-bit symbol part to 10 bits by adding 32 and dropping the six low bits, so bits 4 to 0 of I and Q never change a result"
