@@ -21,6 +21,7 @@ FUNC_SDC       := constraints/func.sdc
 SDC_SOURCES    := $(wildcard constraints/*.sdc constraints/*.tcl)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 PYTHON         ?= python3
+PYTHON_EXE     ?= python3
 THREADS        := 8
 
 export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE
@@ -29,7 +30,7 @@ include tools/tools.mk
 include tools/scan.mk
 
 .PHONY: ci xcheck xcheck-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
-        synth floorplan pdn scan place stitch dpl cts route eco ci-flow equivalence early \
+        synth floorplan pdn scan place stitch dpl cts route eco gds views gds-fails views-fails signoff ci-flow equivalence early \
         check-floorplan check-floorplan-fails check-flow-fails clock-report clock-report-fails l-utilization l-utilization-fails \
         scan-shift scan-shift-fails tm2-spacing tm2-spacing-fails ir-em-report ir-em-report-fails picture picture-route clean FORCE
 
@@ -43,6 +44,7 @@ dpl:       $(FLOW_DIR)/dpl.odb $(FLOW_DIR)/dpl_func_timing.txt
 cts:       $(FLOW_DIR)/cts.odb
 route:     $(FLOW_DIR)/route.odb
 eco:       $(FLOW_DIR)/eco.odb
+gds:       $(FLOW_DIR)/$(DESIGN).gds
 
 # ----------------------------------------------------------------------------
 # Content stamps
@@ -126,6 +128,11 @@ $(FLOW_DIR)/route.odb: $(FLOW_DIR)/route.stamp
 $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 	IN_DB=$(FLOW_DIR)/route.odb $(call layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
 	grep "^ECO:\|^Timing:\|^Routing:" $(FLOW_DIR)/eco.log
+
+# The GDS merge reads the final DEF with the kit's LEF and cell layouts
+$(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/eco.odb flow/gds.py
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/eco.def $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	grep "^GDS merge:" $(FLOW_DIR)/gds.log
 
 $(FLOW_DIR)/dpl_func_timing.txt: $(FLOW_DIR)/timing.stamp $(FLOW_DIR)/dpl.odb
 	IN_DB=$(FLOW_DIR)/dpl.odb SDC_FILE=$(FUNC_SDC) TIMING_SUMMARY=$@ \
@@ -224,6 +231,51 @@ ir-em-report-fails:
 	PYTHON=$(PYTHON) tests/ir_em_report_fails.sh $(SIGNOFF_OUT) $(SIGNOFF_CONFIG)
 
 # ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+# Abstract LEF, netlist and one SDC per mode in one session, then SPEF and
+# Liberty in a session per corner, since with several corners loaded the fast
+# model would get the slow corner's delays.
+VIEWS_DIR    := build/views
+VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+VIEW_MODES   := func shift bist
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+
+$(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
+  $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc &: $(FINAL_DB) flow/views.tcl flow/settings.tcl $(SDC_SOURCES)
+	@mkdir -p $(VIEWS_DIR)
+	IN_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_DIR)/views.log)
+	grep "^Views:" $(VIEWS_DIR)/views.log
+
+$(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc flow/views.tcl flow/settings.tcl
+	IN_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+	grep "^Views:" $(VIEWS_DIR)/views_$*.log
+
+gds-fails: $(FLOW_DIR)/$(DESIGN).gds
+	PYTHON=$(PYTHON_EXE) ROUTED_DEF=$(FINAL_DEF) tests/gds_fails.sh
+
+views-fails: views
+	LAYOUT="$(LAYOUT_RUN)" FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) tests/views_fails.sh
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+# Builds the GDS, runs every check of the sign-off command and then the
+# project's own checks of the final layout, each of them even when an earlier
+# one fails. RECORD=--record writes the run's figures to runs/signoff.csv.
+OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck
+OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
+              l-utilization-fails xcheck-fails gds-fails views-fails
+RECORD     ?=
+
+signoff: gds views
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(RECORD) || status=1; \
+	for target in $(OWN_CHECKS) $(OWN_FAILS); do \
+	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "== $$target FAILED"; status=1; }; \
+	done; exit $$status
+
+# ----------------------------------------------------------------------------
 # Picture and cleaning
 # ----------------------------------------------------------------------------
 picture: $(FLOW_DIR)/dpl.odb
@@ -232,8 +284,8 @@ picture: $(FLOW_DIR)/dpl.odb
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "wrote $(FLOW_DIR)/placed.png"
 
-picture-route: $(FLOW_DIR)/route.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_DIR))/route.def \
+picture-route: $(FLOW_DIR)/eco.odb
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_DIR))/eco.def \
 	  PICTURE_PNG=$(realpath $(FLOW_DIR))/routed.png PICTURE_WIDTH=900 \
 	  PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_route.log 2>&1
