@@ -424,6 +424,11 @@ repair buffers then met at the inner corner, where routing after the ECO
 round left 686 violations. In the south leg the same netlist routed without
 a violation and met setup and hold in every mode (runs r11).
 
+Each lane's region is exclusive and holds the cells of ``peq_lane``. A band
+of 40 um between the region and its buffer's halo is left outside it, and
+holds the capture flops of the buffer's read ports with their selects, so
+that every buffer output drives a short net within its 64 fF limit.
+
 With one lane the 13 macros cover 1.897 mm2. Utilization is macro and cell
 area over the area of the L, and it starts at 52%. The outline derived from
 the first synthesis is given in section 7.1.

@@ -19,3 +19,6 @@ r09,dpl,1,0.70,-1.854,-147.247,-0.623,,,,,,,,trial: as above with the copies in 
 r09,dpl,1,0.70,-2.275,-89.724,-0.617,,,,,,,,trial: the same RTL on the committed flow; worst path moves to the post divider; not kept
 r10,cts,1,0.70,-1.483,-947.811,0.000,,,,,,,,tree cells pushed out of the exclusive lane region; global route overflowed and read hold -2.747
 r10,route,1,0.70,-0.218,-0.507,-0.044,,,,0,46400,,,flow figures after extraction; regions inclusive after placement; tree cells centred and joined; drive 4 and up; func slow setup -0.459 at sign-off
+r11,eco,1,0.70,-0.459,-3.396,0.018,,,,686,,,,west slot on correct parasitics: ECO round left 686 router violations at the inner corner; not kept
+r11,route,1,0.70,0.323,0.000,0.064,,,,0,,,,lane and buffer in the south leg; sign-off slack and clocks pass; 31 buffer outputs over 64 fF
+r11,eco,1,0.70,0.497,0.000,0.093,,,,0,,,54.2,capture band beside the buffer; tie buffers of scan_out removed; port buffers; sign-off slack clocks electrical structure pass
