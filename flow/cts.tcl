@@ -116,26 +116,34 @@ proc early_capture_pins {} {
   return [list [lsort -unique $early] $worst]
 }
 
-for {set round 1} {$round <= 3} {incr round} {
+# Puts a delay buffer ahead of the early capture flops of each clock net, for
+# a few rounds, and stops the stage if some are still early.
+proc delay_early_captures {stage} {
+  for {set round 1} {$round <= 3} {incr round} {
+    lassign [early_capture_pins] early worst
+    puts [format "Capture clocks: %s, round %d, %d flops early, worst gap %.3f ns" \
+      $stage $round [llength $early] $worst]
+    if {![llength $early]} {
+      return
+    }
+    set by_net [dict create]
+    foreach pin $early {
+      dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+    }
+    dict for {net pins} $by_net {
+      insert_buffer -buffer_cell $::capture_delay_cell -load_pins $pins \
+        -buffer_name capture_delay -net_name capture_clock
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
   lassign [early_capture_pins] early worst
-  puts [format "Capture clocks: round %d, %d flops early, worst gap %.3f ns" $round [llength $early] $worst]
-  if {![llength $early]} {
-    break
+  if {[llength $early]} {
+    error "Capture clocks: [llength $early] capture flops still clocked before their bank"
   }
-  set by_net [dict create]
-  foreach pin $early {
-    dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
-  }
-  dict for {net pins} $by_net {
-    insert_buffer -buffer_cell $capture_delay_cell -load_pins $pins \
-      -buffer_name capture_delay -net_name capture_clock
-  }
-  detailed_placement
-  estimate_parasitics -placement
 }
-if {[llength $early]} {
-  error "Capture clocks: [llength $early] capture flops still clocked before their bank"
-}
+
+delay_early_captures "after the tree"
 
 # ----------------------------------------------------------------------------
 # Port budgets after the tree
@@ -159,8 +167,17 @@ detailed_placement
 check_placement -verbose
 estimate_parasitics -placement
 
+# Repair can resize a capture flop's clock buffer, so the rule is held again
+# and hold is repaired once more for any delay buffer that it adds.
+delay_early_captures "after repair"
+repair_timing -hold -hold_margin $hold_margin
+detailed_placement
+estimate_parasitics -placement
 lassign [early_capture_pins] early worst
-puts [format "Capture clocks: %d flops early after repair, worst gap %.3f ns" [llength $early] $worst]
+puts [format "Capture clocks: %d flops early at the end, worst gap %.3f ns" [llength $early] $worst]
+if {[llength $early]} {
+  error "Capture clocks: [llength $early] capture flops clocked before their bank at the end"
+}
 report_clock_skew -digits 3
 report_corner_timing
 report_check_types -max_slew -max_capacitance -max_fanout -violators

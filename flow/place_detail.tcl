@@ -66,6 +66,14 @@ puts "Placement check: [llength $macros] macros legal, every supply pin on a sup
 # Every data port gets a buffer of its own once the scan outputs are joined
 # to their chains, so that no port drives or loads the logic behind it.
 buffer_ports -inputs -outputs
+estimate_parasitics -placement
+repair_design
+
+# Setup repair before the clock tree, with the test controls' setup paths set
+# false as in the later stages, since every sign-off mode holds them.
+set test_controls [get_ports {test_mode scan_en}]
+set_false_path -setup -through $test_controls
+repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
 check_placement -verbose
