@@ -414,19 +414,27 @@ def check_chains(design, settings, directions, chain_path, report):
     report.result("every flop chained", set(chained) == flops and len(chained) == len(set(chained)),
                   f"{len(flops - set(chained))} flops outside, {len(chained) - len(set(chained))} twice")
 
-    # A link may pass through buffers that electrical repair put on the net
+    # A link may pass through buffers, and through inverters in pairs, that
+    # repair put on the net
     net_pins = {net: [(unescape(owner) if owner != "PIN" else "PIN", pin) for owner, pin in connections]
                 for net, (connections, wires, entry) in design.nets.items()}
     masters = {unescape(name): component[0] for name, component in design.components.items()}
 
-    def reaches(net, sink, seen=frozenset()):
-        if net is None or net in seen:
+    def reaches(net, sink, inverted=False, seen=frozenset()):
+        if net is None or (net, inverted) in seen:
             return False
-        if sink in net_pins.get(net, []):
+        if not inverted and sink in net_pins.get(net, []):
             return True
-        buffers = [owner for owner, pin in net_pins.get(net, [])
-                   if pin == "A" and masters.get(owner, "").startswith("sg13g2_buf")]
-        return any(reaches(pin_net.get((buffer, "X")), sink, seen | {net}) for buffer in buffers)
+        seen = seen | {(net, inverted)}
+        for owner, pin in net_pins.get(net, []):
+            master = masters.get(owner, "")
+            if pin == "A" and master.startswith("sg13g2_buf"):
+                if reaches(pin_net.get((owner, "X")), sink, inverted, seen):
+                    return True
+            elif pin == "A" and master.startswith("sg13g2_inv"):
+                if reaches(pin_net.get((owner, "Y")), sink, not inverted, seen):
+                    return True
+        return False
 
     broken = []
     for chain, members in sorted(chains.items()):
