@@ -22,3 +22,5 @@ r10,route,1,0.70,-0.218,-0.507,-0.044,,,,0,46400,,,flow figures after extraction
 r11,eco,1,0.70,-0.459,-3.396,0.018,,,,686,,,,west slot on correct parasitics: ECO round left 686 router violations at the inner corner; not kept
 r11,route,1,0.70,0.323,0.000,0.064,,,,0,,,,lane and buffer in the south leg; sign-off slack and clocks pass; 31 buffer outputs over 64 fF
 r11,eco,1,0.70,0.497,0.000,0.093,,,,0,,,54.2,capture band beside the buffer; tie buffers of scan_out removed; port buffers; sign-off slack clocks electrical structure pass
+r13,dpl,1,0.70,0.668,0.000,-0.510,,,,,,,,bank capture flops locked at their data pins; repair_design and setup repair before the tree
+r13,eco,1,0.70,0.347,0.000,0.092,,,,0,48007,882167,54.5,full sign-off PASS on 3df484f; figures recorded in runs/signoff.csv
