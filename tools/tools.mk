@@ -99,3 +99,13 @@ KIT_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
 xcheck = $(SIM_TOOL) sim +define+FUNCTIONAL $(1) -nospecify --top x_after_reset_tb \
   $(KIT_MODELS) $(RTL_FILES) tests/xcheck/x_after_reset_tb.sv > $(2) 2>&1; \
   status=$$?; tail -3 $(2); exit $$status
+
+# ----------------------------------------------------------------------------
+# BIST fault bench
+# ----------------------------------------------------------------------------
+# $(call bist_fault,RTL,LOG) runs BIST on the RTL with a stuck bit forced on a
+# symbol buffer's port B; it exits 1 when the bench fails.
+bist_fault = $(SIM_TOOL) sim +define+FUNCTIONAL -nospecify --top bist_fault_tb $(KIT_MODELS) \
+  $(1) tests/bist_fault/bist_fault_tb.sv > $(2) 2>&1; \
+  status=$$?; tail -2 $(2); \
+  if [ $$status -ne 0 ] || ! tail -1 $(2) | grep -q "^BENCH PASS"; then exit 1; fi
