@@ -29,7 +29,7 @@ export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE
 include tools/tools.mk
 include tools/scan.mk
 
-.PHONY: ci xcheck xcheck-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
+.PHONY: ci xcheck xcheck-fails bist-fault bist-fault-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
         synth floorplan pdn scan place stitch dpl cts route eco gds views gds-fails views-fails signoff ci-flow equivalence early \
         check-floorplan check-floorplan-fails check-flow-fails clock-report clock-report-fails l-utilization l-utilization-fails \
         scan-shift scan-shift-fails tm2-spacing tm2-spacing-fails ir-em-report ir-em-report-fails picture picture-route clean FORCE
@@ -323,6 +323,24 @@ xcheck-fails:
 	  echo "xcheck passed with the core reset held unknown"; exit 1; \
 	else echo "xcheck: the unknown core reset is caught"; fi
 
+# BIST must find a stuck bit on a buffer's port B, which only its last March
+# element reads. The failing input is the RTL with port B never selected,
+# which sign-off's mutants check leaves as a survivor.
+BIST_FAULT_DIR := build/bist_fault
+
+bist-fault:
+	@mkdir -p $(BIST_FAULT_DIR)
+	$(call bist_fault,$(RTL_FILES),$(BIST_FAULT_DIR)/sim.log)
+
+bist-fault-fails:
+	@mkdir -p $(BIST_FAULT_DIR)
+	sed "s/bist_port_b <= running && (element == LAST_ELEMENT);/bist_port_b <= 1'b0;/" rtl/peq_mbist.sv \
+	  > $(BIST_FAULT_DIR)/peq_mbist.sv
+	@! cmp -s rtl/peq_mbist.sv $(BIST_FAULT_DIR)/peq_mbist.sv || { echo "bist-fault-fails: the port B select was not found"; exit 1; }
+	@if ( $(call bist_fault,$(subst rtl/peq_mbist.sv,$(BIST_FAULT_DIR)/peq_mbist.sv,$(RTL_FILES)),$(BIST_FAULT_DIR)/sim_bad.log) ) > /dev/null; then \
+	  echo "bist-fault passed with port B never selected"; exit 1; \
+	else echo "bist-fault: port B never selected is caught"; fi
+
 model-tests:
 	$(PYTHON) -m pytest -q tests/model
 
@@ -331,6 +349,6 @@ function:
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory model-tests listed-fails function xcheck xcheck-fails ci-flow \
+	$(MAKE) --no-print-directory model-tests listed-fails function xcheck xcheck-fails bist-fault bist-fault-fails ci-flow \
 	  && echo "ci: passed in $$(( $$(date +%s) - start )) s" \
 	  || { echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }

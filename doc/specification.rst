@@ -415,7 +415,10 @@ The table below gives the regions, which follow the data flow.
 Banks pair up across three horizontal channels. The bank above a channel is
 placed R0 and the bank below it MX, so both face the channel with their pins.
 Each channel holds its four banks' capture flops, BIST comparators and first
-tap-select stage. Every macro has a halo of at least 20 um.
+tap-select stage. Every macro has a halo of at least 20 um. A bank's read data
+leaves it about 6.8 ns after its clock at the slow corner, so each capture
+flop is placed in one of the three rows beside its data pin before global
+placement (the pins are 11.24 um apart and a scan flop is 16.8 um wide).
 
 With one lane, the lane and its buffer take the south leg, and every symbol
 pin sits on the notch's south edge. In the first routed pass the lane stood
