@@ -458,14 +458,15 @@ derivation for the netlist of run r06.
    Outline                             3,045.6 x 2,010.96 um
    Notch                               1,015.2 x 1,005.48 um
    Utilization at placement            53.4%
+   Utilization routed (run r13)        54.5%
    ==================================  ====================
 
 The height is rounded to an even number of 3.78 um rows, so that the notch's
 south edge lies on a row boundary. The bank channels are 100 um high instead
 of the plan's 60 um, because each holds 256 capture flops with their compare
 and select logic, so the bank array ends at 1,548 um. With one lane the south
-leg holds burst capture only. The plan's first outline of 3,045 x 2,156 um
-assumed two lanes.
+leg holds the lane, its buffer and burst capture. The plan's first outline of
+3,045 x 2,156 um assumed two lanes.
 
 8 Power grid
 ============
