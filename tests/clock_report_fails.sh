@@ -9,7 +9,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-database=${1:-build/flow/route.odb}
+database=${1:-build/flow/eco.odb}
 layout=${LAYOUT:?the make include sets the layout command}
 work=build/clocks/fails
 rm -rf "$work"

@@ -9,7 +9,7 @@
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
-def=${1:-build/flow/route.def}
+def=${1:-build/flow/eco.def}
 python=${PYTHON:-python3}
 work=build/clocks/utilization_fails
 rm -rf "$work"

@@ -5,7 +5,7 @@
 # Usage: tests/tm2_spacing_fails.sh [ROUTED_DEF]
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
-source_def=${1:-$root/build/snapshot/route.def}
+source_def=${1:-$root/build/flow/eco.def}
 work=$root/build/power/tm2_spacing_fails
 python=${PYTHON:-python3}
 check="$python $root/scripts/check_tm2_spacing.py"
