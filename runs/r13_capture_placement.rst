@@ -103,3 +103,20 @@ every bad input:
 Sign-off's static drop at peak was 0.251% on VDD and 0.227% on VSS, with
 43.63 mW on the workload run at typ_1p20V_25C, of which the SRAMs take
 3.27 mW from their power models.
+
+5 Sign-off with the DRC's extra rules
+-------------------------------------
+
+The kit's extra DRC rules had been left out of the runs above. A run of the
+DRC alone with them, on the r12 layout, took 24 minutes and found no marker,
+so the configuration runs them again. ``make signoff`` on the r13 database
+with the extra rules then gave:
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1654 s
+   PASS  record       17 of 17 items passed
+   SIGNOFF PASS douala_peq: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Density was not checked, and the SRAMs stay black boxes. The own checks gave
+the figures of section 4 again.

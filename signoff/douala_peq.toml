@@ -15,14 +15,6 @@ gds   = "build/flow/douala_peq.gds"
 layout = "eco"
 
 # ----------------------------------------------------------------------------
-# Decks
-# ----------------------------------------------------------------------------
-# The kit's extra DRC rules run on one core and take over an hour on this die,
-# so they are left out, as a release run of this size leaves them out too.
-[decks]
-extra_rules = false
-
-# ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The ten TopMetal2 taps of the power grid are the only feeds, as
