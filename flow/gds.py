@@ -2,11 +2,7 @@
 # ----------------------------------------------------------------------------
 # gds.py  Routed DEF merged with the cells' layouts
 # ----------------------------------------------------------------------------
-"""Streams a routed DEF to GDS with every cell's own layout.
-
-Exits 0 when the GDS is written, 1 when a master, a via or a pin label is
-missing or the top cell is empty, and 2 when an input can't be read.
-"""
+"""Streams a routed DEF to GDS with every cell's own layout."""
 
 import argparse
 import os

@@ -2,12 +2,7 @@
 # ----------------------------------------------------------------------------
 # check_tm2_spacing.py  TopMetal2 wide-line spacing on a routed DEF
 # ----------------------------------------------------------------------------
-"""Holds every TopMetal2 shape of a routed DEF to the kit's wide-line spacing.
-
-A TopMetal2 shape wider than 5 um keeps 5 um from any other TopMetal2 shape
-that runs beside it for more than 50 um. Exits 0 when the rule holds, 1 on a
-violation or a short, and 2 when an input can't be read or parsed.
-"""
+"""Holds every TopMetal2 shape of a routed DEF to the kit's wide-line spacing."""
 
 import argparse
 import os

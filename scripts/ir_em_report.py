@@ -2,13 +2,7 @@
 # ----------------------------------------------------------------------------
 # ir_em_report.py  IR drop and current density at 1.25 times peak
 # ----------------------------------------------------------------------------
-"""Scales sign-off's static IR results to 1.25 times peak power and judges them.
-
-Reads the power and ir results that sign-off leaves in its output folder, the
-layout it analysed (layout/final.def there), the technology LEF's current
-limits and the supply taps of the configuration. Exits 0 when every figure is
-within its limit, 1 on a miss, and 2 when an input can't be read.
-"""
+"""Scales sign-off's static IR results to 1.25 times peak power and judges them."""
 
 import argparse
 import csv

@@ -2,11 +2,7 @@
 # ----------------------------------------------------------------------------
 # l_utilization.py  Cell and macro utilization of the routed L
 # ----------------------------------------------------------------------------
-"""Holds the utilization of the L in a routed DEF to a window.
-
-Exits 0 inside the window, 1 outside it, and 2 when an input can't be read
-or parsed.
-"""
+"""Holds the utilization of the L in a routed DEF to a window."""
 
 import argparse
 import os
