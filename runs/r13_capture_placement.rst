@@ -100,6 +100,11 @@ every bad input:
    Four-state reset    X CHECK PASS
    ==================  ============================================================
 
+The latest ``clk`` sink at the slow corner is a bank capture flop
+(``u_store.gen_channel[0].u_channel.gen_capture[3].word_q[7]`` at 2.032 ns),
+which the tree delays on purpose to clock it no earlier than its bank, and
+the earliest a register port flop (``u_regs.cmd_wdata_q[26]`` at 1.510 ns).
+
 Sign-off's static drop at peak was 0.251% on VDD and 0.227% on VSS, with
 43.63 mW on the workload run at typ_1p20V_25C, of which the SRAMs take
 3.27 mW from their power models.
