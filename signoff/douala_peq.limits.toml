@@ -78,3 +78,9 @@ max = 24.25
 [[goal]]
 figure = "bench_post_cycles"         # post_rate run, post-processor saturated
 max = 699
+
+# Outline, frozen with the RTL
+
+[[goal]]
+figure = "die_area_um2"              # L bounding box 3,045.6 x 2,010.96 um, 52% utilization of the L at floorplan
+max = 6125000
