@@ -32,7 +32,7 @@ include tools/scan.mk
 .PHONY: ci xcheck xcheck-fails bist-fault bist-fault-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
         synth floorplan pdn scan place stitch dpl cts route eco gds views gds-fails views-fails signoff ci-flow equivalence early \
         check-floorplan check-floorplan-fails check-flow-fails clock-report clock-report-fails l-utilization l-utilization-fails \
-        scan-shift scan-shift-fails tm2-spacing tm2-spacing-fails ir-em-report ir-em-report-fails picture picture-route clean FORCE
+        routed-timing scan-shift scan-shift-fails tm2-spacing tm2-spacing-fails ir-em-report ir-em-report-fails picture picture-route clean FORCE
 
 synth:     $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -43,7 +43,7 @@ stitch:    $(FLOW_DIR)/stitch.odb
 dpl:       $(FLOW_DIR)/dpl.odb $(FLOW_DIR)/dpl_func_timing.txt
 cts:       $(FLOW_DIR)/cts.odb
 route:     $(FLOW_DIR)/route.odb
-eco:       $(FLOW_DIR)/eco.odb
+eco:       $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef
 gds:       $(FLOW_DIR)/$(DESIGN).gds
 
 # ----------------------------------------------------------------------------
@@ -76,11 +76,15 @@ $(FLOW_DIR)/stitch.stamp: $(FLOW_DIR)/place.odb FORCE
 $(FLOW_DIR)/dpl.stamp: $(FLOW_DIR)/stitch.odb FORCE
 	$(call stamp,$(FLOW_DIR)/stitch.def flow/place_detail.tcl flow/load.tcl $(SDC_SOURCES),Placement)
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/dpl.odb FORCE
-	$(call stamp,$(FLOW_DIR)/dpl.def flow/cts.tcl flow/load.tcl $(SDC_SOURCES),Clock)
+	$(call stamp,$(FLOW_DIR)/dpl.def flow/cts.tcl flow/load.tcl tools/layout_hooks.tcl $(SDC_SOURCES),Clock)
 $(FLOW_DIR)/route.stamp: $(FLOW_DIR)/cts.odb FORCE
 	$(call stamp,$(FLOW_DIR)/cts.def flow/route.tcl flow/load.tcl $(SDC_SOURCES),Clock Routing)
-$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb FORCE
-	$(call stamp,$(FLOW_DIR)/route.def flow/eco.tcl flow/load.tcl $(SDC_SOURCES),Clock Routing ECO)
+$(FLOW_DIR)/route_spef.stamp: $(FLOW_DIR)/route.odb FORCE
+	$(call stamp,$(FLOW_DIR)/route.def flow/extract.tcl flow/parasitics.tcl,)
+$(FLOW_DIR)/eco.stamp: $(FLOW_DIR)/route.odb $(FLOW_DIR)/route.spef FORCE
+	$(call stamp,$(FLOW_DIR)/route.def $(FLOW_DIR)/route.spef flow/eco.tcl flow/load.tcl flow/parasitics.tcl $(SDC_SOURCES),Clock Routing ECO)
+$(FLOW_DIR)/eco_spef.stamp: $(FLOW_DIR)/eco.odb FORCE
+	$(call stamp,$(FLOW_DIR)/eco.def flow/extract.tcl flow/parasitics.tcl,)
 $(FLOW_DIR)/timing.stamp: $(FLOW_DIR)/dpl.odb FORCE
 	$(call stamp,$(FLOW_DIR)/dpl.def flow/report_timing.tcl flow/load.tcl $(SDC_SOURCES),Placement)
 
@@ -129,6 +133,16 @@ $(FLOW_DIR)/eco.odb: $(FLOW_DIR)/eco.stamp
 	IN_DB=$(FLOW_DIR)/route.odb $(call layout,flow/eco.tcl,$(FLOW_DIR)/eco.log)
 	grep "^ECO:\|^Timing:\|^Routing:" $(FLOW_DIR)/eco.log
 
+# Routed parasitics come from the open extractor that sign-off runs, since
+# the layout tool's own extraction gave 3% more wire capacitance and 0.11 ns
+# less setup slack than sign-off on the same layout.
+EXTRACT_RUN := openroad -threads $(THREADS) -no_splash -exit
+
+$(FLOW_DIR)/%.spef: $(FLOW_DIR)/%_spef.stamp
+	IN_DEF=$(FLOW_DIR)/$*.def OUT_SPEF=$@ $(EXTRACT_RUN) flow/extract.tcl > $(FLOW_DIR)/$*_spef.log 2>&1 \
+	  || { tail -20 $(FLOW_DIR)/$*_spef.log; exit 1; }
+	grep "RCX-0045" $(FLOW_DIR)/$*_spef.log
+
 # The GDS merge reads the final DEF with the kit's LEF and cell layouts
 $(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/eco.odb flow/gds.py
 	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/eco.def $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
@@ -137,6 +151,17 @@ $(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/eco.odb flow/gds.py
 $(FLOW_DIR)/dpl_func_timing.txt: $(FLOW_DIR)/timing.stamp $(FLOW_DIR)/dpl.odb
 	IN_DB=$(FLOW_DIR)/dpl.odb SDC_FILE=$(FUNC_SDC) TIMING_SUMMARY=$@ \
 	  $(call layout,flow/report_timing.tcl,$(FLOW_DIR)/dpl_func_timing.log)
+	head -5 $@
+
+# Routed timing of the final database in each mode, at both corners
+TIMING_MODES := func shift bist
+
+routed-timing: $(foreach mode,$(TIMING_MODES),$(FLOW_DIR)/eco_$(mode)_timing.txt)
+
+$(FLOW_DIR)/eco_%_timing.txt: $(FLOW_DIR)/eco.odb $(FLOW_DIR)/eco.spef flow/report_timing.tcl flow/load.tcl \
+  flow/parasitics.tcl $(SDC_SOURCES)
+	IN_DB=$(FLOW_DIR)/eco.odb SDC_FILE=constraints/$*.sdc ROUTED_SPEF=$(FLOW_DIR)/eco.spef TIMING_SUMMARY=$@ \
+	  $(call layout,flow/report_timing.tcl,$(FLOW_DIR)/eco_$*_timing.log)
 	head -5 $@
 
 # ----------------------------------------------------------------------------
@@ -184,11 +209,11 @@ CLOCK_MAX_SLEW      ?=
 L_UTILIZATION_MIN   := 45
 L_UTILIZATION_MAX   := 60
 
-clock-report: $(FINAL_DB)
+clock-report: $(FINAL_DB) $(FLOW_DIR)/eco.spef
 	@mkdir -p $(CLOCK_DIR) && rm -f $(CLOCK_DIR)/summary.txt
 	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	  ( CLOCK_MAX_SKEW="$(CLOCK_MAX_SKEW)" CLOCK_MAX_INSERTION="$(CLOCK_MAX_INSERTION)" CLOCK_MAX_SLEW="$(CLOCK_MAX_SLEW)" \
-	    IN_DB=$(FINAL_DB) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    IN_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_DIR)/eco.spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	    CLOCK_TABLE=$(CLOCK_DIR)/$${mode}_$${corner}.txt CLOCK_SUMMARY=$(CLOCK_DIR)/summary.txt \
 	    $(call layout,flow/clock_report.tcl,$(CLOCK_DIR)/$${mode}_$${corner}.log) ) || status=1; \
 	done; done; cat $(CLOCK_DIR)/summary.txt; exit $$status

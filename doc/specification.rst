@@ -316,7 +316,36 @@ post-processor's set registers, the store capture registers and the
 configuration registers. The store capture flops are clocked no earlier than
 their bank.
 
-5.2 Resets
+5.2 Clock tree
+--------------
+
+The ``clk`` tree is built at the slow corner and starts at a buffer beside the
+port. Its sinks form two groups. The 768 bank capture flops are clocked behind
+their banks on purpose, because a bank's read data comes late in the cycle,
+and every capture flop must be clocked no earlier than its bank. All other
+registers form the second group. The tree builder may clock the SRAM macros
+early where that gives their read paths time, so the macros have no skew
+target of their own. Port budgets count from the mean arrival at the
+registers.
+
+The targets below hold on the routed block at each corner. The skew targets
+bound the spread that the hold repair and the port budgets were closed with.
+The transition target at typical extends sign-off's 150 ps at register clock
+pins by 50 ps to the tree's own pins, which drive only tree cells. At the
+slow corner, where cells are about 1.5 times slower, it is 0.30 ns. At the
+fast corner the typical figure stands, because edges are sharper there.
+
+.. table::
+
+   ======================================  ========  =========  ========
+   Target                                  Slow      Typical    Fast
+   ======================================  ========  =========  ========
+   Skew among registers, capture aside     0.60 ns   0.40 ns    0.30 ns
+   Skew among the bank capture flops       0.60 ns   0.40 ns    0.30 ns
+   Transition at every clock network pin   0.30 ns   0.20 ns    0.20 ns
+   ======================================  ========  =========  ========
+
+5.3 Resets
 ----------
 
 ``rst_n`` resets the ``clk`` domain and ``reg_rst_n`` the ``reg_clk`` domain.
@@ -327,7 +356,7 @@ between the domains do not need longer resets, because each side waits for
 the other's ready flag. The interface specification states what a reset of one
 domain alone does.
 
-5.3 Test
+5.4 Test
 --------
 
 Scan is full, with eight chains stitched by location after the first global
@@ -337,6 +366,13 @@ bypassed and the clock gates are opened by ``scan_en``. While ``scan_en`` is
 high, every macro enable is held at 0, so shifting does not disturb the
 memories. The ``bist`` mode runs the clocks as in ``func`` with the memory
 BIST running.
+
+The ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so
+that sign-off times the shift paths, the functional capture between shifts
+and the distribution of ``scan_en`` to every scan flop's SE pin and every
+clock gate's TE pin, all at the 40 ns test clock, setup at the slow corner
+and hold at the fast one. The ``func`` and ``bist`` modes hold both test
+controls at 0.
 
 6 Unit boundaries
 =================

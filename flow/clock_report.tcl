@@ -2,28 +2,33 @@
 # clock_report.tcl  Insertion delay, skew and slew of the routed clocks
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
 
 set mode   $::env(CLOCK_MODE)
 set corner $::env(CLOCK_CORNER)
 set table  $::env(CLOCK_TABLE)
 
-# Limits in ns, each checked only when given
-proc limit {name} {
-  if {![info exists ::env($name)] || [string trim $::env($name)] eq {}} {
+# Limits in ns. The tree's targets of the settings hold at each corner, and
+# a limit given on the command line takes the place of its target.
+proc limit {name targets} {
+  if {[info exists ::env($name)] && [string trim $::env($name)] ne {}} {
+    if {![string is double -strict $::env($name)]} {
+      error "Clocks: $name is not a number: $::env($name)"
+    }
+    return $::env($name)
+  }
+  if {$targets eq {}} {
     return {}
   }
-  if {![string is double -strict $::env($name)]} {
-    error "Clocks: $name is not a number: $::env($name)"
+  if {![dict exists $targets $::corner]} {
+    error "Clocks: no target for corner $::corner in the settings"
   }
-  return $::env($name)
+  return [dict get $targets $::corner]
 }
-set max_skew      [limit CLOCK_MAX_SKEW]
-set max_insertion [limit CLOCK_MAX_INSERTION]
-set max_slew      [limit CLOCK_MAX_SLEW]
-set slew_target   [limit CLOCK_SLEW_TARGET]
-if {$slew_target eq {}} {
-  set slew_target 0.150
-}
+set max_skew         [limit CLOCK_MAX_SKEW $clock_skew_targets]
+set max_capture_skew [limit CLOCK_MAX_CAPTURE_SKEW $capture_skew_targets]
+set max_insertion    [limit CLOCK_MAX_INSERTION {}]
+set max_slew         [limit CLOCK_MAX_SLEW $clock_slew_targets]
 
 # ----------------------------------------------------------------------------
 # Technology and one corner's libraries
@@ -49,7 +54,10 @@ read_db $::env(IN_DB)
 # ----------------------------------------------------------------------------
 # Parasitics and constraints
 # ----------------------------------------------------------------------------
-extract_parasitics -for_timing -ext_model_file $platform_dir/IHP_rcx_patterns.rules
+# The nominal routed parasitics of the database, scaled for the corner
+set spef_copy [corner_spef $::env(CLOCK_SPEF) $corner [file rootname $table]_parasitics]
+read_spef $spef_copy
+file delete $spef_copy
 
 set ::clock_tree_built 1
 sta::redirect_string_begin
@@ -193,6 +201,37 @@ if {[llength $unclocked]} {
 }
 
 # ----------------------------------------------------------------------------
+# Sink groups
+# ----------------------------------------------------------------------------
+# The bank capture flops are clocked behind their banks on purpose, since a
+# bank's read data comes late in the cycle. They form a group of their own,
+# and every other register forms the second. The tree builder clocks the
+# macros early where that gives their read paths time, so they are listed
+# with no skew target.
+set capture_pins [dict create]
+foreach macro [get_cells -filter "ref_name == $bank_master" *] {
+  foreach endpoint [get_fanout -from [get_pins -of_objects $macro -filter "direction == output"] \
+                      -endpoints_only -flat] {
+    set cell [get_full_name [$endpoint instance]]
+    if {[dict exists $register_pin_of $cell]} {
+      dict set capture_pins [dict get $register_pin_of $cell] 1
+    }
+  }
+}
+puts "Clocks: [dict size $capture_pins] bank capture flops"
+set capture_arrivals [dict create]
+set other_arrivals [dict create]
+dict for {clock pins} $registers {
+  dict for {pin arrival} $pins {
+    if {[dict exists $capture_pins $pin]} {
+      dict set capture_arrivals $clock $pin $arrival
+    } else {
+      dict set other_arrivals $clock $pin $arrival
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
 # Local skew on timed paths
 # ----------------------------------------------------------------------------
 # Taken on the worst setup path of each endpoint between two registers of one
@@ -233,14 +272,19 @@ foreach pin $network_pins {
 }
 set slews [lsort -real -decreasing -index 0 $slews]
 set worst_slew [lindex $slews 0 0]
-set over_target 0
+
+if {$max_slew eq {}} {
+  error "Clocks: no transition limit for corner $corner"
+}
+set over_limit 0
 foreach entry $slews {
-  if {[lindex $entry 0] > $slew_target} {
-    incr over_target
+  if {[lindex $entry 0] > $max_slew} {
+    incr over_limit
   }
 }
-if {$max_slew ne {} && $worst_slew > $max_slew} {
-  lappend failures [format "clock slew %.3f ns at %s over the limit of %.3f ns" $worst_slew [lindex $slews 0 1] $max_slew]
+if {$over_limit} {
+  lappend failures [format "clock slew %.3f ns at %s over the limit of %.3f ns, %d pins over it" \
+    $worst_slew [lindex $slews 0 1] $max_slew $over_limit]
 }
 
 # ----------------------------------------------------------------------------
@@ -280,10 +324,20 @@ foreach clock $clocks {
   if {[dict exists $local_skew $clock]} {
     append figures [format ", local skew %.3f" [lindex [dict get $local_skew $clock] 0]]
   }
-  lappend summary_lines "$mode $corner $clock $figures"
-  if {$max_skew ne {} && $skew > $max_skew} {
-    lappend failures [format "clock %s skew %.3f ns over the limit of %.3f ns" $clock $skew $max_skew]
+  foreach {group arrivals limit} [list sinks $other_arrivals $max_skew capture $capture_arrivals $max_capture_skew] {
+    if {![dict exists $arrivals $clock]} {
+      continue
+    }
+    lassign [spread [dict get $arrivals $clock]] count least mean most
+    set group_skew [expr {$most - $least}]
+    set label [expr {$group eq "sinks" ? "other registers" : "bank capture"}]
+    lappend lines [format "%-8s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $clock [lindex $label 0] $count $least $mean $most $group_skew]
+    append figures [format ", %s %d skew %.3f" $label $count $group_skew]
+    if {$limit ne {} && $group_skew > $limit} {
+      lappend failures [format "clock %s %s skew %.3f ns over the limit of %.3f ns" $clock $label $group_skew $limit]
+    }
   }
+  lappend summary_lines "$mode $corner $clock $figures"
   if {$max_insertion ne {} && $insertion > $max_insertion} {
     lappend failures [format "clock %s insertion delay %.3f ns over the limit of %.3f ns" $clock $insertion $max_insertion]
   }
@@ -312,13 +366,13 @@ foreach clock $clocks {
 }
 
 lappend lines ""
-lappend lines [format "Clock slew: worst %.3f ns, %d of %d clock network pins over %.3f ns" \
-  $worst_slew $over_target [llength $slews] $slew_target]
+lappend lines [format "Clock slew: worst %.3f ns, %d of %d clock network pins over the limit of %.3f ns" \
+  $worst_slew $over_limit [llength $slews] $max_slew]
 foreach entry [lrange $slews 0 19] {
   lappend lines [format "  %8.3f %s" {*}$entry]
 }
 lappend summary_lines [format "%s %s clock slew worst %.3f, %d of %d pins over %.3f" $mode $corner \
-  $worst_slew $over_target [llength $slews] $slew_target]
+  $worst_slew $over_limit [llength $slews] $max_slew]
 
 lappend lines ""
 if {[llength $failures]} {

@@ -14,13 +14,6 @@ foreach region [[ord::get_db_block] getRegions] {
   $region setRegionType INCLUSIVE
 }
 
-# Timing-driven placement leaves long chains of rebuffer cells on the test
-# controls' nets, which later repairs only lengthen, so they are taken out and
-# the nets buffered again from scratch.
-set chain_buffers [lmap inst [get_cells rebuffer*] {get_full_name $inst}]
-if {[llength $chain_buffers]} {
-  remove_buffers {*}$chain_buffers
-}
 estimate_parasitics -placement
 repair_design
 detailed_placement
@@ -28,8 +21,8 @@ detailed_placement
 # ----------------------------------------------------------------------------
 # Clock trees
 # ----------------------------------------------------------------------------
-clock_tree_synthesis -sink_clustering_size $cts_cluster_size -max_slew $cts_max_slew \
-  -buf_list $cts_buffers
+clock_tree_synthesis -sink_clustering_size $cts_cluster_size -buf_list $cts_buffers \
+  {*}[clock_tree_options]
 
 # The tree builder leaves some of its cells hundreds of microns from what
 # they drive, in the free rows beside the notch, and their nets then cross
@@ -84,6 +77,18 @@ for {set pass 0} {$pass < 4} {incr pass} {
   }
 }
 detailed_placement
+
+# The tree's first cell sits at the centre of its loads, far from the clock
+# port, and the port's driver would then see the whole trunk. A strong buffer
+# beside each clock port drives it instead, which delays every sink alike.
+foreach clock_port [get_ports {clk reg_clk}] {
+  set bterm [[ord::get_db_block] findBTerm [get_full_name $clock_port]]
+  set box [$bterm getBBox]
+  set location [list [expr {([$box xMin] + [$box xMax]) / 2000.0}] [expr {([$box yMin] + [$box yMax]) / 2000.0}]]
+  insert_buffer -net [[$bterm getNet] getName] -buffer_cell $clock_port_buffer -location $location \
+    -buffer_name [get_full_name $clock_port]_port_buffer -net_name [get_full_name $clock_port]_port
+}
+detailed_placement
 estimate_parasitics -placement
 report_clock_skew -digits 3
 
@@ -119,7 +124,7 @@ proc early_capture_pins {} {
 # Puts a delay buffer ahead of the early capture flops of each clock net, for
 # a few rounds, and stops the stage if some are still early.
 proc delay_early_captures {stage} {
-  for {set round 1} {$round <= 3} {incr round} {
+  for {set round 1} {$round <= $::capture_delay_rounds} {incr round} {
     lassign [early_capture_pins] early worst
     puts [format "Capture clocks: %s, round %d, %d flops early, worst gap %.3f ns" \
       $stage $round [llength $early] $worst]
@@ -157,10 +162,11 @@ report_corner_timing
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-# The test controls' bound into clk is out of reach of repair, and is not
-# timed at sign-off, where every mode holds them by case analysis. The repair
-# closes the other ends first instead of stopping at the worst one.
-set_opt_config -close_reachable 1
+# The test controls' bound into clk is out of reach of repair. At sign-off
+# func and bist hold both controls, and shift times scan_en against its
+# 40 ns clock. The repair closes the other ends first instead of stopping at
+# the worst one.
+setup_repair_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement

@@ -10,7 +10,7 @@ set block [ord::get_db_block]
 # ----------------------------------------------------------------------------
 # Routed timing before the round
 # ----------------------------------------------------------------------------
-extract_routed $flow_dir/route.spef
+read_routed $flow_dir/route.spef $flow_dir/eco_parasitics
 set test_controls [get_ports {test_mode scan_en}]
 set_case_analysis 0 $test_controls
 puts "ECO: routed timing with the test controls low"
@@ -114,14 +114,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
+# The routed parasitics and timing after the round follow from the DEF.
 save_stage eco
 write_verilog $flow_dir/eco.v
-
-# ----------------------------------------------------------------------------
-# Timing after the round
-# ----------------------------------------------------------------------------
-extract_routed $flow_dir/eco.spef
-set_case_analysis 0 $test_controls
-puts "ECO: timing after the round with the test controls low"
-report_corner_timing
-report_check_types -max_slew -max_capacitance -max_fanout -violators

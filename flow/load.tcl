@@ -2,6 +2,18 @@
 # load.tcl  Settings, technology and libraries for every stage
 # ----------------------------------------------------------------------------
 source [file join [file dirname [info script]] settings.tcl]
+source [file join [file dirname [info script]] parasitics.tcl]
+
+# Options of the layout tool beyond OpenROAD's commands come from a hook
+# file of the tool, and are left out without it.
+proc clock_tree_options {} {
+  return {}
+}
+proc setup_repair_options {} {
+}
+if {[info exists ::env(LAYOUT_HOOKS)] && $::env(LAYOUT_HOOKS) ne {}} {
+  source $::env(LAYOUT_HOOKS)
+}
 
 set flow_dir $::env(FLOW_DIR)
 set sdc_file $::env(SDC_FILE)
@@ -63,14 +75,6 @@ if {[info exists die_height]} {
   set_notch
 }
 
-# The platform's wire settings also lower the cuts' resistance, which the
-# extraction reads, so the technology's values are kept for it.
-set cut_resistances [dict create]
-foreach layer [[ord::get_db_tech] getLayers] {
-  if {[$layer getType] eq "CUT"} {
-    dict set cut_resistances [$layer getName] [$layer getResistance]
-  }
-}
 source $platform_dir/setRC.tcl
 set_dont_use $dont_use_cells
 if {[info exists ::env(IN_DB)]} {
@@ -95,36 +99,45 @@ proc save_stage {name} {
   write_def $::flow_dir/$name.def
 }
 
-# Prints setup and hold WNS and TNS at each corner
+# Prints the worst setup and hold slack, and the negative total, at each
+# corner, and returns them by corner and check.
 proc report_corner_timing {} {
+  set results [dict create]
   foreach corner $::timing_corners {
     set figures {}
     foreach {check delay} {setup max hold min} {
-      set worst 0.0
+      set worst {}
+      foreach path_end [find_timing_paths -path_delay $delay -corner $corner -group_path_count 1 -endpoint_path_count 1] {
+        set slack [expr {[$path_end slack] * 1e9}]
+        if {$worst eq {} || $slack < $worst} {
+          set worst $slack
+        }
+      }
       set total 0.0
       foreach path_end [find_timing_paths -path_delay $delay -corner $corner -slack_max 0.0 \
                           -group_path_count 1000000 -endpoint_path_count 1] {
-        set slack [expr {[$path_end slack] * 1e9}]
-        set worst [expr {min($worst, $slack)}]
-        set total [expr {$total + $slack}]
+        set total [expr {$total + [$path_end slack] * 1e9}]
+      }
+      if {$worst eq {}} {
+        error "Timing: no $check path at corner $corner"
       }
       lappend figures [format "%s WNS %.3f TNS %.3f" $check $worst $total]
+      dict set results $corner $check [list $worst $total]
     }
     puts "Timing: $corner [join $figures {, }]"
   }
+  return $results
 }
 
-# Extracts the routed wires with the technology's cut resistances and
-# annotates every timing corner. Parasitics that extraction leaves in the
-# session are not seen by the corners, so they pass through a SPEF file.
-proc extract_routed {spef} {
-  dict for {name resistance} $::cut_resistances {
-    [[ord::get_db_tech] findLayer $name] setResistance $resistance
-  }
-  define_process_corner -ext_model_index 0 nominal
-  extract_parasitics -ext_model_file $::platform_dir/IHP_rcx_patterns.rules
-  write_spef $spef
+# Annotates each timing corner with its own scaled copy of the nominal
+# routed parasitics. The copies are written to a folder of the session and
+# removed once read, since sessions of several modes may run side by side.
+proc read_routed {spef folder} {
+  file mkdir $folder
+  set library_corners [dict create slow $::slow_corner fast $::fast_corner]
   foreach corner $::timing_corners {
-    read_spef -corner $corner $spef
+    set copy [corner_spef $spef [dict get $library_corners $corner] $folder]
+    read_spef -corner $corner $copy
+    file delete $copy
   }
 }

@@ -63,6 +63,16 @@ puts "Placement check: [llength $macros] macros legal, every supply pin on a sup
 # ----------------------------------------------------------------------------
 # Cells
 # ----------------------------------------------------------------------------
+# Timing-driven placement leaves long chains of rebuffer cells, on the test
+# controls' nets above all, which later repairs only lengthen, so they are
+# taken out and the nets buffered again from scratch. This runs ahead of the
+# repairs below, whose own buffers take the same name and must stay.
+set chain_buffers [lmap inst [get_cells -quiet rebuffer*] {get_full_name $inst}]
+if {[llength $chain_buffers]} {
+  remove_buffers {*}$chain_buffers
+}
+puts "Placement: [llength $chain_buffers] buffers of global placement removed"
+
 # Every data port gets a buffer of its own once the scan outputs are joined
 # to their chains, so that no port drives or loads the logic behind it.
 buffer_ports -inputs -outputs
@@ -70,7 +80,8 @@ estimate_parasitics -placement
 repair_design
 
 # Setup repair before the clock tree, with the test controls' setup paths set
-# false as in the later stages, since every sign-off mode holds them.
+# false as in the later stages. func and bist hold both controls, and shift
+# times scan_en at the 40 ns test clock, where it has over 20 ns to spare.
 set test_controls [get_ports {test_mode scan_en}]
 set_false_path -setup -through $test_controls
 repair_timing -setup -setup_margin $setup_margin

@@ -16,8 +16,9 @@ estimate_parasitics -global_routing
 report_corner_timing
 
 # The test controls' setup paths are set false for the rest of this stage.
-# Every sign-off mode holds them by case analysis, and buffering their nets
-# here crowds the inner corner past what the router can fill.
+# Sign-off times scan_en only in shift, at 40 ns, and buffering their nets
+# for the core clock here crowds the inner corner past what the router can
+# fill.
 set test_controls [get_ports {test_mode scan_en}]
 set_false_path -setup -through $test_controls
 global_route -start_incremental
@@ -83,14 +84,6 @@ filler_placement $fill_cells
 global_connect
 check_placement -verbose
 
-# The database and DEF are written before extraction, which drops the
-# router's patches.
+# The routed parasitics are extracted from the DEF after this stage.
 save_stage route
 write_verilog $flow_dir/route.v
-
-# ----------------------------------------------------------------------------
-# Routed timing
-# ----------------------------------------------------------------------------
-extract_routed $flow_dir/route.spef
-report_corner_timing
-report_clock_skew -digits 3

@@ -17,6 +17,9 @@ set fast_corner            fast_1p32V_m40C
 set sram_fast_corner       fast_1p32V_m55C
 set dont_use_cells         {sg13g2_sighold sg13g2_lgcp_1 sg13g2_dfrbp_2 sg13g2_antennanp sg13g2_decap_* sg13g2_fill_* sg13g2_dlygate4sd*}
 set signal_layers          Metal1-Metal5
+# Sign-off extracts once with the kit's rules and scales capacitance by
+# corner, and the flow's routed timing does the same.
+set extraction_cap_scales  {slow_1p08V_125C 1.12 typ_1p20V_25C 1.00 fast_1p32V_m40C 0.88}
 set site                   CoreSite
 
 # ----------------------------------------------------------------------------
@@ -119,6 +122,15 @@ set cts_cluster_size       8
 set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set cts_max_slew           0.150
 set capture_delay_cell     sg13g2_buf_4
+set clock_port_buffer      sg13g2_buf_16
+set capture_delay_rounds   6
+# Targets of the finished tree by corner, in ns: skew among the sinks other
+# than the bank capture flops, skew among those flops, and transition at
+# every pin of the clock network, as the block specification derives them
+# in its section on the clock tree.
+set clock_skew_targets     {slow_1p08V_125C 0.60 typ_1p20V_25C 0.40 fast_1p32V_m40C 0.30}
+set capture_skew_targets   {slow_1p08V_125C 0.60 typ_1p20V_25C 0.40 fast_1p32V_m40C 0.30}
+set clock_slew_targets     {slow_1p08V_125C 0.30 typ_1p20V_25C 0.20 fast_1p32V_m40C 0.20}
 set setup_margin           0.05
 # Hold into the SRAMs needs a wider margin than the flops.
 set hold_margin            0.10
