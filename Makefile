@@ -348,9 +348,29 @@ xcheck-fails:
 	  echo "xcheck passed with the core reset held unknown"; exit 1; \
 	else echo "xcheck: the unknown core reset is caught"; fi
 
+# The equivalence proof takes a read past an array's end as any value, so no
+# test may take one. Each failing input is a copy of an RTL module with one
+# index pushed past its array's end.
+X_CHECKS      := tb/peq_x_checks.sv
+X_CHECK_DIR   := build/verif/x_checks
+X_CHECK_TESTS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))'))
+
+.PHONY: x-checks x-checks-fails
+
+x-checks:
+	@mkdir -p $(X_CHECK_DIR)
+	@status=0; for test in $(X_CHECK_TESTS); do \
+	  ( $(call bench_test,$(RTL_FILES),$$test,$(X_CHECK_DIR)/$$test.log) ) || { echo "x-checks: $$test failed"; status=1; }; \
+	done; test $$status -eq 0 && echo "x-checks: $(words $(X_CHECK_TESTS)) tests passed"
+
+x-checks-fails:
+	@X_CHECK_SIM='$(call bench_test,$$X_CHECK_RTL,$$X_CHECK_TEST,$$X_CHECK_LOG)' RTL_FILES='$(RTL_FILES)' \
+	  tests/x_checks_fail.sh
+
 # BIST must find a stuck bit on a buffer's port B, which only its last March
 # element reads. The failing input is the RTL with port B never selected,
-# which sign-off's mutants check leaves as a survivor.
+# which sign-off's mutants check catches only with its extra bench
+# bist_port_b_tb, and not with the main bench.
 BIST_FAULT_DIR := build/bist_fault
 
 bist-fault:
@@ -374,6 +394,7 @@ function:
 
 ci:
 	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory model-tests listed-fails function xcheck xcheck-fails bist-fault bist-fault-fails ci-flow \
+	$(MAKE) --no-print-directory model-tests listed-fails function xcheck xcheck-fails x-checks x-checks-fails \
+	  bist-fault bist-fault-fails ci-flow \
 	  && echo "ci: passed in $$(( $$(date +%s) - start )) s" \
 	  || { echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }

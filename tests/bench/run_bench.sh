@@ -7,7 +7,7 @@
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-OUT=$ROOT/build/bench
+OUT=${OUT:-$ROOT/build/bench}
 RUNS=${*:-"workload post_rate lanes registers tags store_access backpressure bist resets busy ready_room"}
 PERIOD_NS=${PERIOD_NS:-8.138}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
@@ -26,7 +26,7 @@ printf '`verilator_config\nlint_off -file "%s/*"\n' "$PDK_ROOT" > "$OUT/kit_mode
 verilator --binary --timing -j 3 +define+FUNCTIONAL -Wno-fatal -Wno-lint -Wno-style \
   -Wno-SPECIFYIGN -Wno-TIMESCALEMOD -I"$ROOT/rtl" "$OUT/kit_models.vlt" \
   --Mdir "$OUT/obj_dir" -o douala_peq_tb --top-module douala_peq_tb \
-  $MODELS $RTL tb/douala_peq_tb.sv > "$OUT/build.log" 2>&1 || {
+  $MODELS $RTL tb/douala_peq_tb.sv tb/peq_x_checks.sv > "$OUT/build.log" 2>&1 || {
   grep -E '^%Error' "$OUT/build.log" | head -20
   exit 1
 }

@@ -7,7 +7,7 @@
 set -eu
 
 ROOT=$(cd "$(dirname "$0")/../.." && pwd)
-OUT=$ROOT/build/ctrl
+OUT=${OUT:-$ROOT/build/ctrl}
 SEEDS=${1:-"1 2 3 4"}
 CELLS=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog
 SRAM=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
@@ -27,7 +27,8 @@ verilator $FLAGS --Mdir "$OUT/regs_obj" --top-module peq_regs_tb $MODELS \
 # Capture
 verilator $FLAGS --Mdir "$OUT/capture_obj" --top-module peq_capture_tb $MODELS \
   "$ROOT/rtl/peq_sram_2p256x32.sv" "$ROOT/rtl/peq_capture_round.sv" \
-  "$ROOT/rtl/peq_capture.sv" "$ROOT/tests/unit/peq_capture_tb.sv" > "$OUT/capture_build.log"
+  "$ROOT/rtl/peq_capture.sv" "$ROOT/tests/unit/peq_capture_tb.sv" "$ROOT/tb/peq_x_checks.sv" \
+  > "$OUT/capture_build.log"
 
 # Runs from a random start state
 status=0

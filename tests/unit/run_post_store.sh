@@ -23,6 +23,7 @@ verilator --binary --timing -j "$THREADS" \
   +define+FUNCTIONAL -I"$ROOT/rtl" \
   --top-module tb_post_store -Mdir "$OUT/obj" \
   "$ROOT/tests/unit/tb_post_store.sv" \
+  "$ROOT/tb/peq_x_checks.sv" \
   "$ROOT/rtl/peq_post.sv" \
   "$ROOT/rtl/peq_post_mac.sv" \
   "$ROOT/rtl/peq_post_divider.sv" \
