@@ -264,8 +264,11 @@ ir-em-report-fails:
 VIEWS_DIR    := build/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift bist
+PIN_ORDER    := $(VIEWS_DIR)/$(DESIGN)_pins.rst
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib)
+.PHONY: pin-order views-check committed-views
+
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(PIN_ORDER)
 
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
   $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc &: $(FINAL_DB) flow/views.tcl flow/settings.tcl $(SDC_SOURCES)
@@ -273,15 +276,45 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(foreach mode,$(VIEW_MODES)
 	IN_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_DIR)/views.log)
 	grep "^Views:" $(VIEWS_DIR)/views.log
 
-$(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc flow/views.tcl flow/settings.tcl
-	IN_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+$(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(FLOW_DIR)/eco.spef $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc \
+  flow/views.tcl flow/settings.tcl flow/parasitics.tcl
+	IN_DB=$(FINAL_DB) FINAL_SPEF=$(FLOW_DIR)/eco.spef VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
 	grep "^Views:" $(VIEWS_DIR)/views_$*.log
+
+# The pin order takes each pin's domain from the first mode's constraints. It
+# is written aside and moved into place only once every port is found in it.
+pin-order: $(PIN_ORDER)
+
+$(PIN_ORDER): $(FINAL_DB) scripts/pin_order.py flow/views.tcl flow/settings.tcl $(SDC_SOURCES)
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/pin_order.py --def $(FINAL_DEF) --settings flow/settings.tcl \
+	  $(foreach mode,$(VIEW_MODES),--sdc $(mode)=constraints/$(mode).sdc) -o $@.new
+	IN_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_TABLES=pins VIEW_PIN_ORDER=$@.new \
+	  $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_pins.log)
+	grep "^Views:" $(VIEWS_DIR)/views_pins.log
+	mv $@.new $@
+
+# The grid report comes from scripts/grid_report.py and is checked where it is
+# committed, so this fails until views/ holds it.
+views-check: $(PIN_ORDER)
+	IN_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_TABLES="pins grid" VIEW_GRID_REPORT=views/$(DESIGN)_grid.rst \
+	  $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_tables.log)
+	grep "^Views:" $(VIEWS_DIR)/views_tables.log
+
+# Copies the abstract, the timing models and the pin order to views/, where
+# they are committed and sign-off's rebuilt check compares them.
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.rst
+
+committed-views: views
+	@mkdir -p views
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
 gds-fails: $(FLOW_DIR)/$(DESIGN).gds
 	PYTHON=$(PYTHON_EXE) ROUTED_DEF=$(FINAL_DEF) tests/gds_fails.sh
 
 views-fails: views
-	LAYOUT="$(LAYOUT_RUN)" FINAL_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) tests/views_fails.sh
+	LAYOUT="$(LAYOUT_RUN)" FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) PYTHON=$(PYTHON) \
+	  tests/views_fails.sh
 
 # ----------------------------------------------------------------------------
 # Sign-off
@@ -289,7 +322,7 @@ views-fails: views
 # Builds the GDS, runs every check of the sign-off command and then the
 # project's own checks of the final layout, each of them even when an earlier
 # one fails. RECORD=--record writes the run's figures to runs/signoff.csv.
-OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck
+OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check
 OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
               l-utilization-fails xcheck-fails gds-fails views-fails
 RECORD     ?=

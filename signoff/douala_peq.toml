@@ -100,3 +100,24 @@ plusargs = ["+test=bist_port_b"]
 what   = "unread_input"
 names  = ["sym_data[0]", "sym_data[1]", "sym_data[2]", "sym_data[3]", "sym_data[4]", "sym_data[16]", "sym_data[17]", "sym_data[18]", "sym_data[19]", "sym_data[20]"]
 reason = "the capture rounds each 16-bit symbol part to 10 bits by adding 32 and dropping the six low bits, so bits 4 to 0 of I and Q never change a result"
+
+# ----------------------------------------------------------------------------
+# Views
+# ----------------------------------------------------------------------------
+# The committed hand-off views equal those that make views and make
+# grid-report build from the final database.
+[[rebuilt]]
+committed = "views/douala_peq.lef"
+built     = "build/views/douala_peq.lef"
+
+[[rebuilt]]
+committed = "views/douala_peq_*.lib"
+built     = "build/views/douala_peq_*.lib"
+
+[[rebuilt]]
+committed = "views/douala_peq_pins.rst"
+built     = "build/views/douala_peq_pins.rst"
+
+[[rebuilt]]
+committed = "views/douala_peq_grid.rst"
+built     = "build/views/douala_peq_grid.rst"
