@@ -162,10 +162,13 @@ report_corner_timing
 # ----------------------------------------------------------------------------
 # Setup and hold repair
 # ----------------------------------------------------------------------------
-# The test controls' bound into clk is out of reach of repair. At sign-off
-# func and bist hold both controls, and shift times scan_en against its
-# 40 ns clock. The repair closes the other ends first instead of stopping at
-# the worst one.
+# The test controls' setup paths are set false for the repair, as in the
+# other stages. Their bound into clk was 15 ns out of reach, and the repair
+# resized some 16,000 cells chasing it. At sign-off func and bist hold both
+# controls, and shift times scan_en against its 40 ns clock. The repair
+# closes the other ends first instead of stopping at the worst one.
+set test_controls [get_ports {test_mode scan_en}]
+set_false_path -setup -through $test_controls
 setup_repair_options
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $hold_margin
