@@ -132,3 +132,50 @@ after the first changes.
      - A core reset in the middle of a merge leaves half-written sets that count as valid, and an access cut by the reset can corrupt another modem's word.
      - Every core reset initializes the whole store before ``sym_ready`` rises, so no set from before the reset is used.
      - ``resets`` (store readback after a core reset in traffic)
+
+4 Closure review
+================
+
+After the first full sign-off, the constraints, flow, clock report and run
+records were read against the requirements. The findings below changed the
+plan or the flow.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Change
+     - Covered by
+   * - C1
+     - medium
+     - Every mode held ``scan_en`` by case analysis, so its tree to every SE and TE pin and the functional paths at the test clock were never timed.
+     - The ``shift`` mode leaves ``scan_en`` free (specification section 5.4).
+     - runs/ r17, sign-off ``slack`` in ``shift``
+   * - C2
+     - medium
+     - The flow's routed timing read its own extraction at both corners and gave 0.11 ns less setup slack than sign-off, so its ECO round repaired a design that sign-off does not see.
+     - Routed parasitics come from sign-off's extractor and are scaled per corner as sign-off scales them.
+     - runs/ r14, ``make routed-timing``
+   * - C3
+     - low
+     - The tree stage removed the setup repair's buffers of detailed placement, and routed setup slack fell by 0.15 ns.
+     - Placement's rebuffer chains are removed before its own repair.
+     - runs/ r15
+   * - C4
+     - medium
+     - One skew figure mixed the bank capture flops, delayed on purpose, with the rest, and no target bound skew or clock transition.
+     - Two sink groups with skew and transition targets at each corner (specification section 5.2), held by the clock report in ``make signoff``.
+     - runs/ r16, ``make clock-report``
+   * - C5
+     - medium
+     - IR and EM were judged at the typical corner. At the fast corner, where rail current is highest, the symbol buffer's VDD cuts came to 1.02 times the allowed density.
+     - Every corner is judged. The buffer's Metal5 straps come at half the pitch, doubling its crossings and cut arrays (specification section 8).
+     - runs/ r18, ``make ir-em-report``
+   * - C6
+     - medium
+     - The abstract's obstructions covered the notch on every layer, so the chip could neither place its neighbor there nor reach the 51 symbol pins.
+     - The abstract keeps its obstructions to the L, opens each notch pin to the notch and gives the L on the OVERLAP layer.
+     - ``make views-fails``, integration notes section on placement

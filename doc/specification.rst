@@ -516,7 +516,8 @@ the Metal1 rails.
    Layer        Direction   Use
    ===========  ==========  ==================================================
    Metal1       horizontal  cell rails
-   Metal5       horizontal  straps over every macro, crossing its Metal4 pins
+   Metal5       horizontal  straps over every macro, crossing its Metal4 pins,
+                            at half the pitch over the symbol buffer
    TopMetal1    vertical    straps over the L, stacked to rails and Metal5
    TopMetal2    horizontal  straps with the chip's five VDD and five VSS taps
    ===========  ==========  ==================================================
@@ -527,6 +528,12 @@ quarter and three quarters of its height. They are the only feeds. The grid
 stays out of the notch, and a TopMetal2 line wider than 5 um keeps 5 um from
 a neighbour that runs beside it for over 50 um. Every stack from the rails up
 is a cut array sized for 70% of the cut layers' current limit.
+
+The rail current is highest at the fast corner, so current density is judged
+there. The symbol buffer, nearest the east taps, takes the most current
+through its Metal4 to Metal5 cuts. Its Metal5 straps therefore come at 15 um
+instead of 30 um, the second set between the first, so that each of its pins
+has twice the crossings and cut arrays.
 
 9 Budgets and targets
 =====================

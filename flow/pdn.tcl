@@ -49,14 +49,27 @@ add_pdn_connect -grid core_grid -layers {TopMetal1 TopMetal2}
 # Macro grid
 # ----------------------------------------------------------------------------
 # Metal5 straps cross the macros' upright Metal4 supply pins and carry them
-# up to TopMetal1.
-define_pdn_grid -name macro_grid -macro -cells [list $bank_master $buffer_master] \
-  -orient {R0 MX} -grid_over_boundary
+# up to TopMetal1. The symbol buffer takes a second set of straps halfway
+# between the first, with the first left where it is. Its VDD cuts at the
+# lowest crossing, which carry the current into the macro's pins, came to
+# 1.02 times the allowed density at the fast corner. Straps twice as wide
+# raised that to 1.14, since the larger cut array drew more of the macro's
+# current, and the second set of straps took it to 0.73.
+define_pdn_grid -name macro_grid -macro -cells [list $bank_master] -orient {R0 MX} -grid_over_boundary
 add_pdn_stripe -grid macro_grid -layer Metal5 -width $macro_strap_width \
   -pitch $macro_strap_pitch -offset [expr {$macro_strap_pitch / 4.0}] \
   -spacing [expr {$macro_strap_pitch / 2.0 - $macro_strap_width}]
 add_pdn_connect -grid macro_grid -layers {Metal4 Metal5}
 add_pdn_connect -grid macro_grid -layers {Metal5 TopMetal1}
+
+define_pdn_grid -name buffer_grid -macro -cells [list $buffer_master] -orient {R0 MX} -grid_over_boundary
+foreach offset [list [expr {$macro_strap_pitch / 4.0}] [expr {$macro_strap_pitch / 2.0}]] {
+  add_pdn_stripe -grid buffer_grid -layer Metal5 -width $macro_strap_width \
+    -pitch $macro_strap_pitch -offset $offset \
+    -spacing [expr {$macro_strap_pitch / 2.0 - $macro_strap_width}]
+}
+add_pdn_connect -grid buffer_grid -layers {Metal4 Metal5}
+add_pdn_connect -grid buffer_grid -layers {Metal5 TopMetal1}
 
 # The notch's routing blockages keep every strap and via out of it.
 pdngen
