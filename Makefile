@@ -234,7 +234,6 @@ l-utilization-fails: $(FINAL_DB)
 # The scan shift runs every chain on the final netlist; the simulator command
 # reaches the driver with the netlist and folder as shell variables.
 SCAN_SIM     = $(call scan_shift_sim,$$SCAN_NETLIST,$$SCAN_FOLDER)
-SIGNOFF_OUT := build/signoff/$(DESIGN)
 
 scan-shift: $(FINAL_DB)
 	SCAN_SIM='$(SCAN_SIM)' $(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/eco.v $(FLOW_DIR)/scan_chains.txt build/scan/final
@@ -248,12 +247,40 @@ tm2-spacing: $(FINAL_DB)
 tm2-spacing-fails: $(FINAL_DB)
 	PYTHON=$(PYTHON) tests/tm2_spacing_fails.sh $(FINAL_DEF)
 
-# Reads the power and drop results of the last full sign-off run
-ir-em-report:
-	$(PYTHON) scripts/ir_em_report.py $(SIGNOFF_OUT) --config $(SIGNOFF_CONFIG)
+# Sign-off's power and ir checks run once per corner, the corner given as
+# power_corner. A run's own verdict goes into the report, which judges every
+# corner, so only a run that wrote no report.json stops here.
+IR_EM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
+IR_EM_DIR     := build/signoff
+IR_EM_RUNS    := $(foreach corner,$(IR_EM_CORNERS),$(IR_EM_DIR)/power_$(corner))
+IR_EM_REPORT  := $(IR_EM_DIR)/ir_em_report.rst
+IR_EM_SUMMARY := $(IR_EM_DIR)/ir_em_report.json
+GRID_REPORT   := build/views/$(DESIGN)_grid.rst
 
-ir-em-report-fails:
-	PYTHON=$(PYTHON) tests/ir_em_report_fails.sh $(SIGNOFF_OUT) $(SIGNOFF_CONFIG)
+.PHONY: grid-report
+
+$(IR_EM_DIR)/power_%/report.json: $(FINAL_DB) $(FLOW_DIR)/$(DESIGN).gds $(SIGNOFF_CONFIG)
+	@mkdir -p $(IR_EM_DIR)
+	signoff run $(SIGNOFF_CONFIG) -D power_corner=$* --only power,ir -j $(THREADS) --out $(@D) > $(IR_EM_DIR)/power_$*.log 2>&1; \
+	  tail -3 $(IR_EM_DIR)/power_$*.log; test -s $@
+
+# A limit that is missed still leaves a whole report and summary, and
+# ir-em-report fails on its verdict.
+$(IR_EM_SUMMARY): $(IR_EM_RUNS:%=%/report.json) scripts/ir_em_report.py
+	@rm -f $@ $(IR_EM_REPORT)
+	$(PYTHON) scripts/ir_em_report.py $(IR_EM_RUNS) --config $(SIGNOFF_CONFIG) \
+	  --corners $(subst $(space),$(comma),$(IR_EM_CORNERS)) --report $(IR_EM_REPORT) --summary $@ \
+	  > $(IR_EM_DIR)/ir_em_report.log 2>&1; test $$? -le 1 || { tail -3 $(IR_EM_DIR)/ir_em_report.log; exit 1; }
+
+ir-em-report: $(IR_EM_SUMMARY)
+	@sed -n '/^Figures of every corner/,/^The specification/p' $(IR_EM_REPORT); tail -1 $(IR_EM_REPORT)
+	@grep -q "^IR and EM report: PASS" $(IR_EM_REPORT)
+
+ir-em-report-fails: $(IR_EM_RUNS:%=%/report.json) $(FINAL_DB)
+	PYTHON=$(PYTHON) IR_EM_WORK=$(IR_EM_DIR)/ir_em_fails tests/ir_em_report_fails.sh $(SIGNOFF_CONFIG) $(FINAL_DEF) $(IR_EM_RUNS)
+
+grid-report: $(IR_EM_SUMMARY) $(FINAL_DB)
+	$(PYTHON) scripts/grid_report.py --def $(FINAL_DEF) --config $(SIGNOFF_CONFIG) --summary $(IR_EM_SUMMARY) -o $(GRID_REPORT)
 
 # ----------------------------------------------------------------------------
 # Hand-off views
@@ -303,9 +330,10 @@ views-check: $(PIN_ORDER)
 
 # Copies the abstract, the timing models and the pin order to views/, where
 # they are committed and sign-off's rebuilt check compares them.
-COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.rst
+COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.rst \
+                   $(DESIGN)_grid.rst
 
-committed-views: views
+committed-views: views grid-report
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
 
@@ -321,14 +349,16 @@ views-fails: views
 # ----------------------------------------------------------------------------
 # Builds the GDS, runs every check of the sign-off command and then the
 # project's own checks of the final layout, each of them even when an earlier
-# one fails. RECORD=--record writes the run's figures to runs/signoff.csv.
+# one fails. RECORD=--record writes the run's figures to runs/signoff.csv,
+# and RELEASE=--release holds the run to the release bars.
 OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check
 OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
               l-utilization-fails xcheck-fails gds-fails views-fails
 RECORD     ?=
+RELEASE    ?=
 
-signoff: gds views
-	@status=0; signoff run $(SIGNOFF_CONFIG) $(RECORD) || status=1; \
+signoff: gds views grid-report
+	@status=0; signoff run $(SIGNOFF_CONFIG) $(RECORD) $(RELEASE) || status=1; \
 	for target in $(OWN_CHECKS) $(OWN_FAILS); do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "== $$target FAILED"; status=1; }; \
 	done; exit $$status
@@ -342,9 +372,12 @@ picture: $(FLOW_DIR)/dpl.odb
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture.log 2>&1
 	@echo "wrote $(FLOW_DIR)/placed.png"
 
+# The README's picture is the final layout at a small width
+ROUTED_PICTURE_WIDTH ?= 600
+
 picture-route: $(FLOW_DIR)/eco.odb
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_DIR))/eco.def \
-	  PICTURE_PNG=$(realpath $(FLOW_DIR))/routed.png PICTURE_WIDTH=900 \
+	  PICTURE_PNG=$(realpath $(FLOW_DIR))/routed.png PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
 	  PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" \
 	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_route.log 2>&1
 	@echo "wrote $(FLOW_DIR)/routed.png"

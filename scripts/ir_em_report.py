@@ -2,11 +2,12 @@
 # ----------------------------------------------------------------------------
 # ir_em_report.py  IR drop and current density at 1.25 times peak
 # ----------------------------------------------------------------------------
-"""Scales sign-off's static IR results to 1.25 times peak power and judges them."""
+"""Scales sign-off's static IR results at every corner to 1.25 times peak and judges them."""
 
 import argparse
 import csv
 import glob
+import hashlib
 import json
 import math
 import os
@@ -28,6 +29,7 @@ CURRENT_COLUMNS = ["Node0 Layer", "Node0 X location", "Node0 Y location",
 VOLTAGE_COLUMNS = ["Instance", "Terminal", "Layer", "X location", "Y location", "Voltage"]
 INSTANCE_COLUMNS = ["instance", "cell", "total_w"]
 NETS = ("VDD", "VSS")
+CORNERS = ("slow_1p08V_125C", "typ_1p20V_25C", "fast_1p32V_m40C")
 BIN_UM = 20.0
 SNAP_UM = 0.002
 
@@ -67,6 +69,8 @@ def read_report(folder):
         "power_mw": figures["power_mw"],
         "macro_mw": figures["macro_power_mw"],
         "signoff_drop_mv": figures.get("ir_drop_mv"),
+        "status": {name: checks[name]["status"] for name in ("power", "ir")},
+        "folder": folder,
     }
 
 
@@ -411,6 +415,140 @@ def over_macro(footprints, x, y):
 
 
 # ----------------------------------------------------------------------------
+# Corners
+# ----------------------------------------------------------------------------
+def read_runs(folders, corners):
+    runs = {}
+    for folder in folders:
+        run = read_report(folder)
+        corner = run["corner"]
+        if corner not in corners:
+            raise InputError(f"{folder}: the run is at {corner}, which is not one of {', '.join(corners)}")
+        if corner in runs:
+            raise InputError(f"{runs[corner]['folder']} and {folder} are both runs at {corner}")
+        runs[corner] = run
+    missing = [corner for corner in corners if corner not in runs]
+    if missing:
+        raise InputError(f"no run at {', '.join(missing)}")
+    first = runs[corners[0]]
+    for corner in corners[1:]:
+        for key in ("workload", "mode"):
+            if runs[corner][key] != first[key]:
+                raise InputError(f"the run at {corner} has the {key} {runs[corner][key]}, "
+                                 f"and the run at {corners[0]} {first[key]}")
+    return runs
+
+
+def common_layout(runs, corners):
+    """The final DEF that every run exported, which must be one layout."""
+    digests = {}
+    for corner in corners:
+        path = os.path.join(runs[corner]["folder"], "layout", "final.def")
+        digest = hashlib.sha1()
+        try:
+            with open(path, "rb") as handle:
+                for block in iter(lambda: handle.read(1 << 20), b""):
+                    digest.update(block)
+        except OSError as error:
+            raise InputError(f"cannot read {path}: {error}")
+        digests[corner] = (digest.hexdigest(), path)
+    if len({value for value, _ in digests.values()}) > 1:
+        raise InputError("the runs were made on different layouts: "
+                         + ", ".join(f"{path} {value[:10]}" for value, path in digests.values()))
+    return digests[corners[0]][1]
+
+
+def judge_corner(run, results, layout, footprints, limits):
+    """Figures of one corner at the scaled power, with its misses."""
+    corner = run["corner"]
+    supply = run["supply_v"]
+    scale = limits["scale"]
+    macro_instances = {instance.replace("\\", "") for instance, _, _ in footprints}
+    misses = []
+    for name, status in run["status"].items():
+        if status != "pass":
+            misses.append(f"sign-off's {name} check fails")
+
+    signoff_mv = run["signoff_drop_mv"]
+    own_mv = 1000.0 * max(results[net][0][0] for net in NETS)
+    if not isinstance(signoff_mv, (int, float)) or abs(own_mv - signoff_mv) > 0.01 * signoff_mv + 0.001:
+        misses.append(f"the worst drop of {own_mv:.3f} mV differs from sign-off's ir_drop_mv {signoff_mv}")
+
+    rails = {}
+    for net in NETS:
+        drop, pin = results[net][0]
+        percent = 100.0 * drop * scale / supply
+        if percent > limits["drop_pct"]:
+            misses.append(f"{net} drop {percent:.3f}%")
+        taps = [[x, y, current] for x, y, current in results[net][6]]
+        rails[net] = {"drop_mv": 1000.0 * drop * scale, "drop_pct": percent,
+                      "pin": f"{pin[0]}/{pin[1]}", "x": pin[3], "y": pin[4],
+                      "sram": pin[0].replace("\\", "") in macro_instances,
+                      "taps": taps, "tap_total_ma": sum(current for _, _, current in taps)}
+
+    wires = []
+    for net in NETS:
+        for layer in layout.routing:
+            if layer not in results[net][1]:
+                continue
+            if layer not in limits["wires"]:
+                misses.append(f"{net} {layer} has no LEF current limit")
+                continue
+            density, milliamps, width, x, y = results[net][1][layer]
+            allowed = limits["em_share"] * limits["wires"][layer]
+            ratio = density / allowed
+            if ratio >= 1:
+                misses.append(f"{net} {layer} at {ratio:.2f} of the allowed density")
+            wires.append({"net": net, "layer": layer, "ma": milliamps, "width": width, "density": density,
+                          "allowed": allowed, "ratio": ratio, "x": x, "y": y,
+                          "sram": over_macro(footprints, x, y) is not None})
+
+    vias = []
+    for net in NETS:
+        for cut in layout.cut_layers:
+            if cut not in results[net][2]:
+                continue
+            if cut not in limits["cuts"]:
+                misses.append(f"{net} {cut} has no LEF current limit")
+                continue
+            density, per_cut, area, cuts, resistors, x, y, name = results[net][2][cut]
+            allowed = limits["em_share"] * limits["cuts"][cut]
+            ratio = density / allowed
+            if ratio >= 1:
+                misses.append(f"{net} {cut} at {ratio:.2f} of the allowed density")
+            macro = over_macro(footprints, x, y)
+            vias.append({"net": net, "cut": cut, "ma_per_cut": per_cut, "cut_area": area, "density": density,
+                         "allowed": allowed, "ratio": ratio, "via": name, "cuts": cuts, "x": x, "y": y,
+                         "sram": macro is not None, "macro": macro and macro.replace("\\", "")})
+
+    expected = run["power_mw"] * scale / supply
+    for net in NETS:
+        if abs(rails[net]["tap_total_ma"] - expected) > 0.02 * expected:
+            misses.append(f"{net} tap currents do not account for the net's current")
+
+    notes = []
+    for net in NETS:
+        pin_stubs, macro_pins, unexplained = results[net][3], results[net][4], results[net][5]
+        for layer, milliamps in sorted(pin_stubs.items()):
+            notes.append(f"Not judged: {net} {layer} in cell supply pins and their stubs to the rails, "
+                         f"at most {milliamps:.4f} mA.")
+        for layer, milliamps in sorted(macro_pins.items()):
+            notes.append(f"Not judged: {net} {layer} inside SRAM macros (their own pins), at most {milliamps:.4f} mA.")
+        for cut, count in sorted(results[net][7].items()):
+            notes.append(f"Note: {count} {net} {cut} resistors have no node on a via's metal and are "
+                         f"given to the nearest via.")
+        for segment in unexplained[:5]:
+            notes.append(f"Unexplained {net} segment {segment}")
+        if unexplained:
+            misses.append(f"{net} has {len(unexplained)} segments on no supply wire, via or pin")
+
+    return {"corner": corner, "run": run["folder"], "name": run["name"], "supply_v": supply,
+            "power_mw": run["power_mw"], "macro_mw": run["macro_mw"], "macro_share": run["macro_share"],
+            "signoff": run["status"], "expected_ma": expected, "rails": rails, "wires": wires, "vias": vias,
+            "notes": notes, "misses": misses}
+
+
+# ----------------------------------------------------------------------------
 # Report
 # ----------------------------------------------------------------------------
 def table(title, header, rows):
@@ -422,21 +560,122 @@ def table(title, header, rows):
     return lines
 
 
+def result(ratio):
+    return "met" if ratio < 1 else "MISSED"
+
+
+def worst(entries):
+    return max(entries, key=lambda entry: entry["ratio"])
+
+
+def corner_lines(figures, limits):
+    scale = limits["scale"]
+    supply = figures["supply_v"]
+    share = limits["em_share"]
+    title = f"{figures['corner']} at {supply:.2f} V"
+    status = figures["signoff"]
+    checks = ("Its power and ir checks pass." if set(status.values()) == {"pass"} else
+              f"Its power check gives {status['power']} and its ir check {status['ir']}.")
+    lines = [title, "-" * len(title), "",
+             f"Sign-off run {figures['name']} ({figures['run']}) draws {figures['power_mw']:.2f} mW, of which "
+             f"the SRAM macros take {figures['macro_mw']:.2f} mW ({100 * figures['macro_share']:.1f}% in "
+             f"power/instances.tsv). {checks}", ""]
+
+    rows = []
+    for net, rail in figures["rails"].items():
+        rows.append((net, f"{rail['drop_mv']:.2f}", f"{rail['drop_pct']:.3f}", f"{limits['drop_pct']:.1f}",
+                     f"{rail['pin']} ({rail['x']:.1f}, {rail['y']:.1f})" + (" SRAM" if rail["sram"] else ""),
+                     "met" if rail["drop_pct"] <= limits["drop_pct"] else "MISSED"))
+    lines += table(f"Static drop per rail at {scale:.2f} times peak, of {supply:.2f} V:",
+                   ("Rail", "Drop mV", "Drop %", "Limit %", "Worst pin (um)", "Result"), rows)
+
+    rows = [(entry["net"], entry["layer"], f"{entry['ma']:.4f}", f"{entry['width']:.2f}", f"{entry['density']:.4f}",
+             f"{entry['allowed']:.3f}", f"{entry['ratio']:.3f}",
+             f"({entry['x']:.1f}, {entry['y']:.1f})" + (" SRAM" if entry["sram"] else ""), result(entry["ratio"]))
+            for entry in figures["wires"]]
+    lines += table(f"Worst wire current density per layer at {scale:.2f} times peak, against "
+                   f"{100 * share:.0f}% of the LEF's DCCURRENTDENSITY (mA/um of width):",
+                   ("Net", "Layer", "mA", "Width um", "mA/um", "Allowed", "Ratio", "Place (um)", "Result"), rows)
+
+    rows = [(entry["net"], entry["cut"], f"{entry['ma_per_cut']:.4f}", f"{entry['cut_area']:.4f}",
+             f"{entry['density']:.3f}", f"{entry['allowed']:.3f}", f"{entry['ratio']:.3f}",
+             f"{entry['via']} ({entry['x']:.1f}, {entry['y']:.1f})" + (" SRAM" if entry["sram"] else ""),
+             result(entry["ratio"]))
+            for entry in figures["vias"]]
+    lines += table(f"Worst via current per cut layer at {scale:.2f} times peak, against "
+                   f"{100 * share:.0f}% of the LEF's DCCURRENTDENSITY (mA/um2 of cut):",
+                   ("Net", "Cut", "mA per cut", "Cut um2", "mA/um2", "Allowed", "Ratio", "Via (um)", "Result"), rows)
+
+    rows = [(net, f"({x:.2f}, {y:.2f})", f"{current:.3f}")
+            for net, rail in figures["rails"].items() for x, y, current in rail["taps"]]
+    lines += table(f"Current through each supply tap at {scale:.2f} times peak (mA):",
+                   ("Net", "Tap (um)", "Current mA"), rows)
+    for net, rail in figures["rails"].items():
+        lines.append(f"{net} taps carry {rail['tap_total_ma']:.3f} mA in all, against "
+                     f"{figures['expected_ma']:.3f} mA from the power at {supply:.2f} V.")
+    lines.append("")
+    lines += figures["notes"]
+    if figures["notes"]:
+        lines.append("")
+    return lines
+
+
+def summary_lines(corners, figures, limits, bounding):
+    rows = []
+    for corner in corners:
+        entry = figures[corner]
+        wire = worst(entry["wires"])
+        via = worst(entry["vias"])
+        rows.append((corner, f"{entry['supply_v']:.2f}", f"{entry['power_mw']:.2f}",
+                     f"{entry['rails']['VDD']['tap_total_ma']:.2f}", f"{entry['rails']['VSS']['tap_total_ma']:.2f}",
+                     f"{entry['rails']['VDD']['drop_pct']:.3f}", f"{entry['rails']['VSS']['drop_pct']:.3f}",
+                     f"{wire['ratio']:.3f} {wire['net']} {wire['layer']}", f"{via['ratio']:.3f} {via['net']} {via['cut']}",
+                     "met" if not entry["misses"] else "MISSED"))
+    lines = table(f"Figures of every corner at {limits['scale']:.2f} times peak. Drops are in percent of the "
+                  f"corner's supply against {limits['drop_pct']:.1f}%, and ratios are of "
+                  f"{100 * limits['em_share']:.0f}% of the LEF's current limit:",
+                  ("Corner", "Supply V", "Power mW", "VDD mA", "VSS mA", "VDD drop %", "VSS drop %",
+                   "Worst wire ratio", "Worst via ratio", "Result"), rows)
+    current, drop = bounding["current"], bounding["drop"]
+    if current == drop:
+        lines.append(f"The rail current and the drop in percent of the supply are highest at {current}, "
+                     f"which bounds the grid.")
+    else:
+        highest = max(rail["drop_pct"] for rail in figures[drop]["rails"].values())
+        there = max(rail["drop_pct"] for rail in figures[current]["rails"].values())
+        lines.append(f"The rail current is highest at {current}, which bounds the current density. The drop "
+                     f"in percent of the supply is highest at {drop} ({highest:.3f}%, against {there:.3f}% "
+                     f"at {current}).")
+    least = bounding["least_margin"]
+    lines += [f"The least margin is {least['net']} {least.get('layer') or least.get('cut')} at "
+              f"{least['ratio']:.3f} of the allowed density, at {least['corner']}.",
+              "The specification states the targets at the slow corner. Every corner is judged here, "
+              "and a miss at any corner fails the report.", ""]
+    return lines
+
+
 def main():
     parser = argparse.ArgumentParser(description="IR drop and current density at 1.25 times peak")
-    parser.add_argument("folder", help="sign-off output folder of a run with the power and ir checks")
+    parser.add_argument("runs", nargs="+", help="sign-off output folders with the power and ir checks, one per corner")
     parser.add_argument("--config", required=True, help="sign-off configuration with [power] sources")
+    parser.add_argument("--corners", default=",".join(CORNERS), help="corners that must each have a run")
     parser.add_argument("--lef", default=TECH_LEF, help="technology LEF")
     parser.add_argument("--macro-lef", default=MACRO_LEFS, help="macro LEF files (glob)")
     parser.add_argument("--scale", type=float, default=1.25, help="power scale over peak")
     parser.add_argument("--drop-pct", type=float, default=2.0, help="drop limit at the scaled power, percent")
     parser.add_argument("--em-share", type=float, default=0.70, help="share of the LEF current limit allowed")
-    parser.add_argument("--report", help="report file (default FOLDER/ir_em_report.rst)")
+    parser.add_argument("--report", help="report file (default ir_em_report.rst beside the first run)")
+    parser.add_argument("--summary", help="figures as JSON (default the report's name with .json)")
     arguments = parser.parse_args()
-    report_path = arguments.report or os.path.join(arguments.folder, "ir_em_report.rst")
+    report_path = arguments.report or os.path.join(os.path.dirname(os.path.abspath(arguments.runs[0])),
+                                                   "ir_em_report.rst")
+    summary_path = arguments.summary or os.path.splitext(report_path)[0] + ".json"
+    corners = [corner for corner in arguments.corners.split(",") if corner]
 
     try:
-        run = read_report(arguments.folder)
+        if not corners:
+            raise InputError("no corner given")
+        runs = read_runs(arguments.runs, corners)
         config = tomllib.load(open(arguments.config, "rb"))
         sources = config.get("power", {}).get("sources", {})
         for net in NETS:
@@ -447,140 +686,69 @@ def main():
         bench = json.load(open(design_path)).get("bench", {}).get("top")
         if not bench:
             raise InputError(f"{design_path} names no bench")
-        def_path = os.path.join(arguments.folder, "layout", "final.def")
+        def_path = common_layout(runs, corners)
         layout = Layout(def_path, arguments.lef)
         footprints, macro_masters = read_macros(def_path, arguments.macro_lef)
-        share = macro_share(arguments.folder, macros_named | macro_masters)
         wire_limits, cut_limits, _ = read_limits(arguments.lef)
-        results = {}
-        for net in NETS:
-            segments = read_currents(os.path.join(arguments.folder, "ir", f"{net}.current.csv"))
-            pins = read_voltages(os.path.join(arguments.folder, "ir", f"{net}.voltage.csv"))
-            taps = [(entry[0], float(entry[1]), float(entry[2])) for entry in sources[net]]
-            analysis = analyse_net(net, segments, pins, layout, footprints, taps, arguments.scale)
-            results[net] = (worst_drop(net, pins, run["supply_v"]),) + analysis
+        limits = {"scale": arguments.scale, "drop_pct": arguments.drop_pct, "em_share": arguments.em_share,
+                  "wires": wire_limits, "cuts": cut_limits}
+        figures = {}
+        for corner in corners:
+            run = runs[corner]
+            run["macro_share"] = macro_share(run["folder"], macros_named | macro_masters)
+            results = {}
+            for net in NETS:
+                segments = read_currents(os.path.join(run["folder"], "ir", f"{net}.current.csv"))
+                pins = read_voltages(os.path.join(run["folder"], "ir", f"{net}.voltage.csv"))
+                taps = [(entry[0], float(entry[1]), float(entry[2])) for entry in sources[net]]
+                analysis = analyse_net(net, segments, pins, layout, footprints, taps, arguments.scale)
+                results[net] = (worst_drop(net, pins, run["supply_v"]),) + analysis
+            figures[corner] = judge_corner(run, results, layout, footprints, limits)
+            if not figures[corner]["wires"] or not figures[corner]["vias"]:
+                raise InputError(f"the run at {corner} gives no supply wire or via")
     except (InputError, OSError, KeyError, ValueError, TypeError, tomllib.TOMLDecodeError) as error:
         print(f"IR and EM report: ERROR: {error}")
         print("IR and EM report: FAIL (input not read)")
         return 2
 
-    supply = run["supply_v"]
-    scale = arguments.scale
-    misses = []
-    lines = [".. Generated by scripts/ir_em_report.py", "",
-             "IR drop and current density at {:.2f} times peak".format(scale),
+    bounding = {
+        "current": max(corners, key=lambda corner: max(rail["tap_total_ma"] for rail in figures[corner]["rails"].values())),
+        "drop": max(corners, key=lambda corner: max(rail["drop_pct"] for rail in figures[corner]["rails"].values())),
+    }
+    least = max(((corner, entry) for corner in corners for entry in figures[corner]["wires"] + figures[corner]["vias"]),
+                key=lambda item: item[1]["ratio"])
+    bounding["least_margin"] = dict(least[1], corner=least[0])
+    misses = [f"{corner}: {miss}" for corner in corners for miss in figures[corner]["misses"]]
+
+    first = runs[corners[0]]
+    inputs = ", ".join(runs[corner]["folder"] for corner in corners)
+    lines = [".. Generated by scripts/ir_em_report.py", f".. from {inputs} and {arguments.config}", "",
+             "IR drop and current density at {:.2f} times peak".format(arguments.scale),
              "=" * 50, "",
-             f"Sign-off run {run['name']} ({arguments.folder}), workload {run['workload']} of the bench {bench}, "
-             f"mode {run['mode']}, corner {run['corner']} at {supply:.2f} V.",
-             f"That run, taken as peak, draws {run['power_mw']:.2f} mW, of which the SRAM macros take "
-             f"{run['macro_mw']:.2f} mW ({100 * share:.1f}% in power/instances.tsv).",
-             f"Every figure is sign-off's static result multiplied by {scale:.2f}, and rests on the SRAM "
-             f"power models for that share. Rows marked SRAM lie over a macro.", ""]
-
-    signoff_mv = run["signoff_drop_mv"]
-    own_mv = 1000.0 * max(results[net][0][0] for net in NETS)
-    if not isinstance(signoff_mv, (int, float)) or abs(own_mv - signoff_mv) > 0.01 * signoff_mv + 0.001:
-        misses.append(f"the worst drop of {own_mv:.3f} mV differs from sign-off's ir_drop_mv {signoff_mv}")
-    macro_instances = {instance.replace("\\", "") for instance, _, _ in footprints}
-
-    rows = []
-    for net in NETS:
-        (drop, pin) = results[net][0]
-        drop_mv = 1000.0 * drop * scale
-        percent = 100.0 * drop * scale / supply
-        verdict = "met" if percent <= arguments.drop_pct else "MISSED"
-        if verdict != "met":
-            misses.append(f"{net} drop {percent:.3f}%")
-        rows.append((net, f"{drop_mv:.2f}", f"{percent:.3f}", f"{arguments.drop_pct:.1f}",
-                     f"{pin[0]}/{pin[1]} ({pin[3]:.1f}, {pin[4]:.1f})"
-                     + (" SRAM" if pin[0].replace("\\", "") in macro_instances else ""), verdict))
-    lines += table(f"Static drop per rail at {scale:.2f} times peak, of {supply:.2f} V:",
-                   ("Rail", "Drop mV", "Drop %", "Limit %", "Worst pin (um)", "Result"), rows)
-
-    rows = []
-    for net in NETS:
-        wires = results[net][1]
-        for layer in layout.routing:
-            if layer not in wires:
-                continue
-            if layer not in wire_limits:
-                misses.append(f"{net} {layer} has no LEF current limit")
-                continue
-            density, milliamps, width, x, y = wires[layer]
-            allowed = arguments.em_share * wire_limits[layer]
-            ratio = density / allowed
-            verdict = "met" if ratio < 1 else "MISSED"
-            if verdict != "met":
-                misses.append(f"{net} {layer} at {ratio:.2f} of the allowed density")
-            mark = " SRAM" if over_macro(footprints, x, y) else ""
-            rows.append((net, layer, f"{milliamps:.4f}", f"{width:.2f}", f"{density:.4f}",
-                         f"{allowed:.3f}", f"{ratio:.3f}", f"({x:.1f}, {y:.1f}){mark}", verdict))
-    lines += table(f"Worst wire current density per layer at {scale:.2f} times peak, against "
-                   f"{100 * arguments.em_share:.0f}% of the LEF's DCCURRENTDENSITY (mA/um of width):",
-                   ("Net", "Layer", "mA", "Width um", "mA/um", "Allowed", "Ratio", "Place (um)", "Result"), rows)
-
-    rows = []
-    for net in NETS:
-        vias = results[net][2]
-        for cut in layout.cut_layers:
-            if cut not in vias:
-                continue
-            if cut not in cut_limits:
-                misses.append(f"{net} {cut} has no LEF current limit")
-                continue
-            density, per_cut, area, cuts, resistors, x, y, name = vias[cut]
-            allowed = arguments.em_share * cut_limits[cut]
-            ratio = density / allowed
-            verdict = "met" if ratio < 1 else "MISSED"
-            if verdict != "met":
-                misses.append(f"{net} {cut} at {ratio:.2f} of the allowed density")
-            mark = " SRAM" if over_macro(footprints, x, y) else ""
-            rows.append((net, cut, f"{per_cut:.4f}", f"{area:.4f}", f"{density:.3f}", f"{allowed:.3f}",
-                         f"{ratio:.3f}", f"{name} ({x:.1f}, {y:.1f}){mark}", verdict))
-    lines += table(f"Worst via current per cut layer at {scale:.2f} times peak, against "
-                   f"{100 * arguments.em_share:.0f}% of the LEF's DCCURRENTDENSITY (mA/um2 of cut):",
-                   ("Net", "Cut", "mA per cut", "Cut um2", "mA/um2", "Allowed", "Ratio", "Via (um)", "Result"), rows)
-
-    rows = []
-    total_by_net = {}
-    for net in NETS:
-        taps = results[net][6]
-        total_by_net[net] = sum(current for _, _, current in taps)
-        for x, y, current in taps:
-            rows.append((net, f"({x:.2f}, {y:.2f})", f"{current:.3f}"))
-    lines += table(f"Current through each supply tap at {scale:.2f} times peak (mA):",
-                   ("Net", "Tap (um)", "Current mA"), rows)
-    expected = run["power_mw"] * scale / supply
-    for net in NETS:
-        lines.append(f"{net} taps carry {total_by_net[net]:.3f} mA in all, against "
-                     f"{expected:.3f} mA from the power at {supply:.2f} V.")
-        if abs(total_by_net[net] - expected) > 0.02 * expected:
-            misses.append(f"{net} tap currents do not account for the net's current")
-    lines.append("")
-
-    for net in NETS:
-        pin_stubs, macro_pins, unexplained = results[net][3], results[net][4], results[net][5]
-        for layer, milliamps in sorted(pin_stubs.items()):
-            lines.append(f"Not judged: {net} {layer} in cell supply pins and their stubs to the rails, "
-                         f"at most {milliamps:.4f} mA.")
-        for layer, milliamps in sorted(macro_pins.items()):
-            lines.append(f"Not judged: {net} {layer} inside SRAM macros (their own pins), at most {milliamps:.4f} mA.")
-        for cut, count in sorted(results[net][7].items()):
-            lines.append(f"Note: {count} {net} {cut} resistors have no node on a via's metal and are "
-                         f"given to the nearest via.")
-        for segment in unexplained[:5]:
-            lines.append(f"Unexplained {net} segment {segment}")
-        if unexplained:
-            misses.append(f"{net} has {len(unexplained)} segments on no supply wire, via or pin")
+             f"Sign-off runs the power and ir checks at every corner on one layout, with the workload "
+             f"{first['workload']} of the bench {bench} in mode {first['mode']}. Each run is taken as peak. "
+             f"Every figure is sign-off's static result multiplied by {arguments.scale:.2f}, and rests on the "
+             f"SRAM power models for the macros' share of the power. Rows marked SRAM lie over a macro, where "
+             f"the current includes the macro's own, from those models.", ""]
+    lines += summary_lines(corners, figures, limits, bounding)
+    for corner in corners:
+        lines += corner_lines(figures[corner], limits)
 
     verdict = "PASS" if not misses else "FAIL"
-    lines += ["", f"IR and EM report: {verdict}" + ("" if not misses else " (" + "; ".join(misses) + ")")]
+    lines += [f"IR and EM report: {verdict}" + ("" if not misses else " (" + "; ".join(misses) + ")")]
     print("\n".join(lines))
+    summary = {"generator": "scripts/ir_em_report.py", "config": arguments.config, "bench": bench,
+               "workload": first["workload"], "mode": first["mode"], "scale": arguments.scale,
+               "drop_limit_pct": arguments.drop_pct, "em_share": arguments.em_share,
+               "corners": corners, "bounding": bounding, "figures": figures, "misses": misses, "verdict": verdict}
     try:
         with open(report_path, "w") as handle:
             handle.write("\n".join(lines) + "\n")
+        with open(summary_path, "w") as handle:
+            json.dump(summary, handle, indent=1)
+            handle.write("\n")
     except OSError as error:
-        print(f"IR and EM report: ERROR: cannot write {report_path}: {error}")
+        print(f"IR and EM report: ERROR: cannot write {report_path} or {summary_path}: {error}")
         return 2
     return 0 if not misses else 1
 

@@ -13,14 +13,17 @@ gds   = "build/flow/douala_peq.gds"
 # round the full sign-off.
 [vars]
 layout = "eco"
+power_corner = "typ_1p20V_25C"
 
 # ----------------------------------------------------------------------------
 # Power
 # ----------------------------------------------------------------------------
 # The ten TopMetal2 taps of the power grid are the only feeds, as
-# flow/pdn.tcl places them.
+# flow/pdn.tcl places them. The full run takes power at the typical corner,
+# and make ir-em-report runs every corner through power_corner.
 [power]
 mode = "func"
+corner = "$power_corner"
 sources.VDD = [["TopMetal2", 338.47, 1977.18], ["TopMetal2", 1015.20, 1977.18], ["TopMetal2", 1691.93, 1977.18], ["TopMetal2", 3035.80, 261.37], ["TopMetal2", 3035.80, 764.11]]
 sources.VSS = [["TopMetal2", 338.47, 2000.96], ["TopMetal2", 1015.20, 2000.96], ["TopMetal2", 1691.93, 2000.96], ["TopMetal2", 3035.80, 241.37], ["TopMetal2", 3035.80, 744.11]]
 
