@@ -218,8 +218,8 @@ clock-report: $(FINAL_DB) $(FLOW_DIR)/eco.spef
 	    $(call layout,flow/clock_report.tcl,$(CLOCK_DIR)/$${mode}_$${corner}.log) ) || status=1; \
 	done; done; cat $(CLOCK_DIR)/summary.txt; exit $$status
 
-clock-report-fails: $(FINAL_DB)
-	LAYOUT="$(LAYOUT_RUN)" tests/clock_report_fails.sh $(FINAL_DB)
+clock-report-fails: $(FINAL_DB) $(FLOW_DIR)/eco.spef
+	LAYOUT="$(LAYOUT_RUN)" tests/clock_report_fails.sh $(FINAL_DB) $(FLOW_DIR)/eco.spef
 
 l-utilization: $(FINAL_DB)
 	$(PYTHON) scripts/l_utilization.py --def $(FINAL_DEF) --settings flow/settings.tcl \

@@ -3,13 +3,14 @@
 # clock_report_fails.sh  Clock report on a missed limit and an open clock
 # ----------------------------------------------------------------------------
 # The report runs once on the routed database as given, where it must pass,
-# then with a skew limit that the design misses, and then on a copy in which
-# one register's clock pin is cut from its clock buffer. Each bad case must
-# fail with its own message.
+# then with skew and transition limits that the design misses, and then on a
+# copy in which one register's clock pin is cut from its clock buffer. Each
+# bad case must fail with its own message.
 set -uo pipefail
 cd "$(dirname "$0")/.."
 
 database=${1:-build/flow/eco.odb}
+spef=${2:-build/flow/eco.spef}
 layout=${LAYOUT:?the make include sets the layout command}
 work=build/clocks/fails
 rm -rf "$work"
@@ -20,7 +21,7 @@ failures=0
 report() {
   local name=$1 input=$2
   shift 2
-  env "$@" IN_DB="$input" CLOCK_MODE=func CLOCK_CORNER=slow_1p08V_125C CLOCK_TABLE="$work/$name.txt" \
+  env "$@" IN_DB="$input" CLOCK_SPEF="$spef" CLOCK_MODE=func CLOCK_CORNER=slow_1p08V_125C CLOCK_TABLE="$work/$name.txt" \
     $layout flow/clock_report.tcl > "$work/$name.log" 2>&1
 }
 
@@ -46,8 +47,10 @@ expect_failure() {
   fi
 }
 
-# Skew limit that the design misses
-expect_failure "skew limit" "skew .* over the limit" "$database" CLOCK_MAX_SKEW=0.01
+# Limits that the design misses, in place of the tree's targets
+expect_failure "skew limit" "other registers skew .* over the limit" "$database" CLOCK_MAX_SKEW=0.01
+expect_failure "capture skew limit" "bank capture skew .* over the limit" "$database" CLOCK_MAX_CAPTURE_SKEW=0.01
+expect_failure "transition limit" "clock slew .* over the limit" "$database" CLOCK_MAX_SLEW=0.05
 
 # Register cut from its clock buffer
 cat > "$work/cut.tcl" <<TCL
@@ -95,5 +98,5 @@ else
 fi
 rm -f "$work/unclocked.odb"
 
-echo "clock_report_fails: $((3 - failures)) of 3 cases behave"
+echo "clock_report_fails: $((5 - failures)) of 5 cases behave"
 exit $((failures > 0))
