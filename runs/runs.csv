@@ -24,3 +24,8 @@ r11,route,1,0.70,0.323,0.000,0.064,,,,0,,,,lane and buffer in the south leg; sig
 r11,eco,1,0.70,0.497,0.000,0.093,,,,0,,,54.2,capture band beside the buffer; tie buffers of scan_out removed; port buffers; sign-off slack clocks electrical structure pass
 r13,dpl,1,0.70,0.668,0.000,-0.510,,,,,,,,bank capture flops locked at their data pins; repair_design and setup repair before the tree
 r13,eco,1,0.70,0.347,0.000,0.092,,,,0,48007,882167,54.5,full sign-off PASS on 3df484f; figures recorded in runs/signoff.csv
+r14,eco,1,0.70,0.346,0.000,0.095,,,,0,,,,r13 flow timed with the sign-off extractor's SPEF scaled per corner; sign-off +0.347
+r15,eco,1,0.70,0.520,0.000,0.058,,,,0,,,,placement's rebuffer chains removed in detailed placement; clock port buffers
+r16,eco,1,0.70,0.556,0.000,0.094,,,,0,,,,test controls false in the tree stage's repair; clock groups and targets
+r18,eco,1,0.70,0.556,0.000,0.094,,,,0,,,,second strap set over the symbol buffer; fast-corner worst cut 0.725
+r19,eco,1,0.70,0.556,0.000,0.097,,,,0,45949,855354,53.9,full sign-off PASS on the flow of 3adae4e; figures recorded in runs/signoff.csv
