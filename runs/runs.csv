@@ -29,3 +29,4 @@ r15,eco,1,0.70,0.520,0.000,0.058,,,,0,,,,placement's rebuffer chains removed in 
 r16,eco,1,0.70,0.556,0.000,0.094,,,,0,,,,test controls false in the tree stage's repair; clock groups and targets
 r18,eco,1,0.70,0.556,0.000,0.094,,,,0,,,,second strap set over the symbol buffer; fast-corner worst cut 0.725
 r19,eco,1,0.70,0.556,0.000,0.097,,,,0,45949,855354,53.9,full sign-off PASS on the flow of 3adae4e; figures recorded in runs/signoff.csv
+r20,eco,1,0.70,0.556,0.000,0.097,,,,0,45949,855354,53.9,release 1.0: make signoff RELEASE=--release on a clean clone of 61d6268 gave SIGNOFF PASS in 28 min
