@@ -32,7 +32,7 @@ include tools/scan.mk
 .PHONY: ci xcheck xcheck-fails bist-fault bist-fault-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
         synth floorplan pdn scan place stitch dpl cts route eco gds views gds-fails views-fails signoff ci-flow equivalence early \
         check-floorplan check-floorplan-fails check-flow-fails clock-report clock-report-fails l-utilization l-utilization-fails \
-        routed-timing scan-shift scan-shift-fails tm2-spacing tm2-spacing-fails ir-em-report ir-em-report-fails picture picture-route clean FORCE
+        routed-timing abstract-route scan-shift scan-shift-fails tm2-spacing tm2-spacing-fails ir-em-report ir-em-report-fails picture picture-route clean FORCE
 
 synth:     $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -336,6 +336,11 @@ COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(co
 committed-views: views grid-report
 	@mkdir -p views
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+
+# A chip-level trial: a neighbour in the notch drives the symbol pins, and
+# the router must reach them through the committed abstract.
+abstract-route:
+	tests/abstract_route.sh
 
 gds-fails: $(FLOW_DIR)/$(DESIGN).gds
 	PYTHON=$(PYTHON_EXE) ROUTED_DEF=$(FINAL_DEF) tests/gds_fails.sh

@@ -419,9 +419,13 @@ The following was not checked in the block and must be checked in the chip:
 - The SRAM macros. DRC and LVS took them as the kit's black boxes.
 - Antennas into the SRAM pins, which the antenna check judged from the
   macros' LEF values, not from their layouts.
-- A chip route from the notch to the symbol pins. ``make views`` checks that
-  the abstract leaves each pin's strip open (section 5), but no router was
-  run against the abstract.
+- Power and wide wires of a chip route. ``make abstract-route`` places the
+  block by its abstract in a small test top, with one buffer in the notch for
+  each symbol pin, and routes those 102 nets on Metal1 to Metal5 with
+  OpenROAD: every net routed with no violation and no pin access error, while
+  a copy of the abstract with the notch closed stopped the router (run r21).
+  The trial has no supply nets, leaves the block's other pins open and puts
+  the block's origin on the 0.48 um track grid.
 - Chip wires over the block. Their spacing to the TopMetal2 straps and their
   coupling into the block's Metal5 signals were not checked (section 5).
 - The resets as asynchronous inputs at the chip level (section 4.3).
