@@ -37,7 +37,7 @@ layout = $(LAYOUT_RUN) $(1) > $(2) 2>&1 \
 # The RTL leaves some values open (reads past the end of an array and unique
 # case statements with no matching arm, which the reference writes as x). The
 # proof takes such an x as any value, so the netlist may hold any value there.
-EQUIV_DIR  = $(realpath build)/flow/eqcheck
+EQUIV_DIR  = $(realpath build)$(patsubst build%,%,$(FLOW_DIR))/eqcheck
 EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
              $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
              $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
