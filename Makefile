@@ -1,14 +1,12 @@
 # ----------------------------------------------------------------------------
 # Makefile  Implementation flow of douala_peq
 # ----------------------------------------------------------------------------
-DESIGN         := douala_peq
-FLOW_DIR       := build/flow
+# Two hardened blocks build from this repository, each in a build folder of
+# its own: douala_peq (release 1.0, one lane) and douala_peq_2lane.
+BLOCK          ?= douala_peq
+DESIGN         := $(BLOCK)
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/ihp-sg13g2
 SRAM_DIR       := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
-# One lane: the first synthesis gave 32,200 logic cells with one lane and
-# 42,685 with two, and one comes nearer the planned 33,000.
-NUM_LANES      ?= 1
-RTL_PARAMETERS := NUM_LANES=$(NUM_LANES)
 ifneq ($(wildcard rtl/files.f),)
 RTL_FILES      := $(shell sed -e 's/\#.*//' rtl/files.f | grep -v '^ *+incdir' | grep .)
 RTL_INCLUDES   := $(shell sed -n 's/^ *+incdir+\(.*\)/\1/p' rtl/files.f)
@@ -16,6 +14,26 @@ else
 RTL_FILES      := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))' 2>/dev/null)
 RTL_INCLUDES   := $(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["inc"] or []))' 2>/dev/null)
 endif
+
+ifeq ($(BLOCK),douala_peq)
+BUILD_DIR      := build
+DESIGN_JSON    := design.json
+BLOCK_SETTINGS :=
+# One lane: the first synthesis gave 32,200 logic cells with one lane and
+# 42,685 with two, and one comes nearer the planned 33,000.
+NUM_LANES      ?= 1
+RTL_PARAMETERS := NUM_LANES=$(NUM_LANES)
+else ifeq ($(BLOCK),douala_peq_2lane)
+BUILD_DIR      := build/2lane
+DESIGN_JSON    := design_2lane.json
+BLOCK_SETTINGS := flow/douala_peq_2lane.tcl
+RTL_FILES      += rtl/douala_peq_2lane.sv
+RTL_PARAMETERS :=
+else
+$(error BLOCK is douala_peq or douala_peq_2lane, not $(BLOCK))
+endif
+FLOW_DIR       := $(BUILD_DIR)/flow
+SETTINGS_FILES := flow/settings.tcl $(BLOCK_SETTINGS)
 SDC_FILE       := constraints/flow.sdc
 FUNC_SDC       := constraints/func.sdc
 SDC_SOURCES    := $(wildcard constraints/*.sdc constraints/*.tcl)
@@ -24,7 +42,7 @@ PYTHON         ?= python3
 PYTHON_EXE     ?= python3
 THREADS        := 8
 
-export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE
+export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE BLOCK_SETTINGS DESIGN BUILD_DIR SIGNOFF_CONFIG
 
 include tools/tools.mk
 include tools/scan.mk
@@ -52,7 +70,7 @@ gds:       $(FLOW_DIR)/$(DESIGN).gds
 # A stamp lists the checksums of a stage's inputs and is written again only
 # when one of them changes, so a stage is redone for content, not for dates.
 # Each stage reads the settings of the common section and its own sections.
-settings_of = awk '{ if (ruled && /^\# [A-Z]/) title = $$2; else if (title != "" && /^\# ---/) { keep = index("Common $(1)", title) > 0; title = "" } else title = ""; ruled = /^\# ---/ } keep' flow/settings.tcl \
+settings_of = awk '{ if (ruled && /^\# [A-Z]/) title = $$2; else if (title != "" && /^\# ---/) { keep = index("Common $(1)", title) > 0; title = "" } else title = ""; ruled = /^\# ---/ } keep' $(SETTINGS_FILES) \
   | sha1sum | sed 's/-$$/flow\/settings.tcl: $(1)/'
 
 define stamp
@@ -62,7 +80,7 @@ define stamp
 endef
 
 $(FLOW_DIR)/synth.stamp: FORCE
-	$(call stamp,$(RTL_FILES) tools/synth.tcl tools/tools.mk $(SDC_SOURCES),Synthesis,$(RTL_PARAMETERS))
+	$(call stamp,$(RTL_FILES) $(BLOCK_SETTINGS) tools/synth.tcl tools/tools.mk $(SDC_SOURCES),Synthesis,$(RTL_PARAMETERS))
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v FORCE
 	$(call stamp,$(FLOW_DIR)/synth.v flow/floorplan.tcl flow/load.tcl $(SDC_SOURCES),Floorplan Pins Scan)
 $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/floorplan.odb FORCE
@@ -145,7 +163,7 @@ $(FLOW_DIR)/%.spef: $(FLOW_DIR)/%_spef.stamp
 
 # The GDS merge reads the final DEF with the kit's LEF and cell layouts
 $(FLOW_DIR)/$(DESIGN).gds: $(FLOW_DIR)/eco.odb flow/gds.py
-	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/eco.def $@ > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
+	$(PYTHON_EXE) flow/gds.py $(FLOW_DIR)/eco.def $@ --top $(DESIGN) > $(FLOW_DIR)/gds.log 2>&1 || { tail -20 $(FLOW_DIR)/gds.log; exit 1; }
 	grep "^GDS merge:" $(FLOW_DIR)/gds.log
 
 $(FLOW_DIR)/dpl_func_timing.txt: $(FLOW_DIR)/timing.stamp $(FLOW_DIR)/dpl.odb
@@ -200,7 +218,7 @@ ci-flow:
 # without propagated sinks or a limit given in ns on the command line.
 FINAL_DB            := $(FLOW_DIR)/eco.odb
 FINAL_DEF           := $(FLOW_DIR)/eco.def
-CLOCK_DIR           := build/clocks
+CLOCK_DIR           := $(BUILD_DIR)/clocks
 CLOCK_MODES         := func shift bist
 CLOCK_CORNERS       := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_MAX_SKEW      ?=
@@ -236,7 +254,7 @@ l-utilization-fails: $(FINAL_DB)
 SCAN_SIM     = $(call scan_shift_sim,$$SCAN_NETLIST,$$SCAN_FOLDER)
 
 scan-shift: $(FINAL_DB)
-	SCAN_SIM='$(SCAN_SIM)' $(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/eco.v $(FLOW_DIR)/scan_chains.txt build/scan/final
+	SCAN_SIM='$(SCAN_SIM)' $(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/eco.v $(FLOW_DIR)/scan_chains.txt $(BUILD_DIR)/scan/final
 
 scan-shift-fails: $(FINAL_DB)
 	SCAN_SIM='$(SCAN_SIM)' tests/scan_shift_fails.sh $(FLOW_DIR)/eco.v $(FLOW_DIR)/scan_chains.txt
@@ -251,11 +269,11 @@ tm2-spacing-fails: $(FINAL_DB)
 # power_corner. A run's own verdict goes into the report, which judges every
 # corner, so only a run that wrote no report.json stops here.
 IR_EM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-IR_EM_DIR     := build/signoff
+IR_EM_DIR     := $(BUILD_DIR)/signoff
 IR_EM_RUNS    := $(foreach corner,$(IR_EM_CORNERS),$(IR_EM_DIR)/power_$(corner))
 IR_EM_REPORT  := $(IR_EM_DIR)/ir_em_report.rst
 IR_EM_SUMMARY := $(IR_EM_DIR)/ir_em_report.json
-GRID_REPORT   := build/views/$(DESIGN)_grid.rst
+GRID_REPORT   := $(BUILD_DIR)/views/$(DESIGN)_grid.rst
 
 .PHONY: grid-report
 
@@ -288,7 +306,7 @@ grid-report: $(IR_EM_SUMMARY) $(FINAL_DB)
 # Abstract LEF, netlist and one SDC per mode in one session, then SPEF and
 # Liberty in a session per corner, since with several corners loaded the fast
 # model would get the slow corner's delays.
-VIEWS_DIR    := build/views
+VIEWS_DIR    := $(BUILD_DIR)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift bist
 PIN_ORDER    := $(VIEWS_DIR)/$(DESIGN)_pins.rst
@@ -393,10 +411,14 @@ clean:
 # ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
+# The derivative's own checks stand in signoff/pending under keys that begin
+# with its name.
+LISTED_PREFIX := $(if $(filter douala_peq,$(BLOCK)),,$(BLOCK)_)
+
 # An own check that misses stands in signoff/pending under its own key, and
 # the run goes on only while it is listed there.
 listed-equivalence: $(FLOW_DIR)/dpl.odb
-	scripts/listed.sh equivalence $(MAKE) --no-print-directory equivalence
+	scripts/listed.sh $(LISTED_PREFIX)equivalence $(MAKE) --no-print-directory equivalence
 
 listed-fails:
 	tests/listed_fails.sh
@@ -406,16 +428,16 @@ listed-fails:
 PLACED_WNS_LIMIT := -0.41
 
 listed-placed-wns: $(FLOW_DIR)/dpl_func_timing.txt
-	scripts/listed.sh placed_wns scripts/check_placed_wns.sh $(FLOW_DIR)/dpl_func_timing.txt $(PLACED_WNS_LIMIT)
+	scripts/listed.sh $(LISTED_PREFIX)placed_wns scripts/check_placed_wns.sh $(FLOW_DIR)/dpl_func_timing.txt $(PLACED_WNS_LIMIT)
 
 # No control output may be unknown after reset, from an unknown start.
 xcheck:
-	@mkdir -p build/xcheck
-	$(call xcheck,,build/xcheck/sim.log)
+	@mkdir -p $(BUILD_DIR)/xcheck
+	$(call xcheck,,$(BUILD_DIR)/xcheck/sim.log)
 
 xcheck-fails:
-	@mkdir -p build/xcheck
-	@if ( $(call xcheck,+define+HOLD_CORE_RESET_UNKNOWN,build/xcheck/sim_bad.log) ) > /dev/null; then \
+	@mkdir -p $(BUILD_DIR)/xcheck
+	@if ( $(call xcheck,+define+HOLD_CORE_RESET_UNKNOWN,$(BUILD_DIR)/xcheck/sim_bad.log) ) > /dev/null; then \
 	  echo "xcheck passed with the core reset held unknown"; exit 1; \
 	else echo "xcheck: the unknown core reset is caught"; fi
 
@@ -423,8 +445,8 @@ xcheck-fails:
 # test may take one. Each failing input is a copy of an RTL module with one
 # index pushed past its array's end.
 X_CHECKS      := tb/peq_x_checks.sv
-X_CHECK_DIR   := build/verif/x_checks
-X_CHECK_TESTS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["bench"]["plusargs"]))'))
+X_CHECK_DIR   := $(BUILD_DIR)/verif/x_checks
+X_CHECK_TESTS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'))
 
 .PHONY: x-checks x-checks-fails
 
@@ -442,7 +464,7 @@ x-checks-fails:
 # element reads. The failing input is the RTL with port B never selected,
 # which sign-off's mutants check catches only with its extra bench
 # bist_port_b_tb, and not with the main bench.
-BIST_FAULT_DIR := build/bist_fault
+BIST_FAULT_DIR := $(BUILD_DIR)/bist_fault
 
 bist-fault:
 	@mkdir -p $(BIST_FAULT_DIR)
@@ -461,11 +483,15 @@ model-tests:
 	$(PYTHON) -m pytest -q tests/model
 
 function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out build/signoff/function
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
 
+# Both blocks run the function checks and the flow to placement. The checks'
+# failing inputs run once, on douala_peq.
 ci:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory model-tests listed-fails function xcheck xcheck-fails x-checks x-checks-fails \
 	  bist-fault bist-fault-fails ci-flow \
+	  && $(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault \
+	       dpl listed-placed-wns listed-equivalence early check-floorplan \
 	  && echo "ci: passed in $$(( $$(date +%s) - start )) s" \
 	  || { echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }

@@ -71,33 +71,46 @@ set column_x [list \
   [snap $bank_array_x 0.48] \
   [snap [expr {$bank_array_x + $bank_w + 2 * $macro_halo + $post_channel_width}] 0.48]]
 set pair_pitch [expr {2 * $bank_h + $bank_channel_height + $bank_pair_gap}]
+set bank_array_height [expr {3 * $pair_pitch - $bank_pair_gap}]
+
+# The array stands at the south or north edge of the west leg, at the same
+# distance from the die's edge.
+if {$bank_array_edge eq "north"} {
+  set bank_array_y0 [snap [expr {$die_height - $bank_array_y - $bank_array_height}] 0.01]
+} else {
+  set bank_array_y0 $bank_array_y
+}
 
 set bank 0
 foreach name $banks {
   set pair   [expr {$bank / 4}]
   set above  [expr {($bank / 2) % 2}]
   set column [expr {$bank % 2}]
-  set y [expr {$bank_array_y + $pair * $pair_pitch + $above * ($bank_h + $bank_channel_height)}]
+  set y [expr {$bank_array_y0 + $pair * $pair_pitch + $above * ($bank_h + $bank_channel_height)}]
   set orient [expr {$above ? "R0" : "MX"}]
   place_macro -macro_name $name -location [list [lindex $column_x $column] [snap $y 0.01]] \
     -orientation $orient -exact
   incr bank
 }
-set bank_array_top [expr {$bank_array_y + 3 * $pair_pitch - $bank_pair_gap}]
-puts [format "Floorplan: bank array from y %.2f to %.2f" $bank_array_y $bank_array_top]
+set bank_array_top [expr {$bank_array_y0 + $bank_array_height}]
+puts [format "Floorplan: bank array from y %.2f to %.2f" $bank_array_y0 $bank_array_top]
 
 # ----------------------------------------------------------------------------
 # Symbol buffers
 # ----------------------------------------------------------------------------
-# A lane sits either beside the notch's west edge above the bank array, or in
-# the south leg below the notch, and its buffer turns its pins towards it.
-# The slots for each lane count are in the settings.
+# A lane sits beside the notch's west edge above the bank array, in the south
+# leg below the notch, or in the band below a northern bank array, under the
+# east column. Its buffer turns its pins towards it. The slots for each lane
+# count are in the settings.
 set buffer_w_slot(west)  [snap [expr {$notch_x0 - $macro_halo - $buffer_w}] 0.48]
 set buffer_y_slot(west)  [snap [expr {$bank_array_top + 2 * $macro_halo}] 0.01]
 set buffer_o_slot(west)  MX
 set buffer_w_slot(south) [snap [expr {$core_x1 - $macro_halo - $buffer_w}] 0.48]
 set buffer_y_slot(south) [snap [expr {$notch_y0 - $macro_halo - $buffer_h}] 0.01]
 set buffer_o_slot(south) R0
+set buffer_w_slot(band)  [snap [expr {[lindex $column_x 1] + $bank_w - $buffer_w}] 0.48]
+set buffer_y_slot(band)  [snap [expr {$bank_array_y0 - 2 * $macro_halo - $buffer_h}] 0.01]
+set buffer_o_slot(band)  R0
 if {![dict exists $lane_slots [llength $buffers]]} {
   error "Floorplan: no lane slots for [llength $buffers] symbol buffers"
 }
@@ -191,8 +204,9 @@ for {set lane 0} {$lane < [expr {min($lane_count, 2)}]} {incr lane} {
     set x0 [expr {$x1 - $width}]
     set y1 [expr {min($core_y1, $y0 + $region_area / $width)}]
   } else {
-    set x1 $core_x1
-    set y1 [expr {$buffer_y_slot(south) - $macro_halo - $capture_band_height}]
+    set slot [lindex $slots $lane]
+    set x1 [expr {$slot eq "band" ? $buffer_w_slot(band) + $buffer_w : $core_x1}]
+    set y1 [expr {$buffer_y_slot($slot) - $macro_halo - $capture_band_height}]
     set width [expr {max($lane_region_width, $region_area / ($y1 - $core_margin_y))}]
     set x0 [expr {$x1 - $width}]
     set y0 [expr {max($core_margin_y, $y1 - $region_area / $width)}]
@@ -232,6 +246,14 @@ set mac_x0 [expr {[lindex $column_x 0] + $bank_w + $macro_halo}]
 set mac_x1 [expr {[lindex $column_x 1] - $macro_halo}]
 set mac_y0 $core_margin_y
 set mac_y1 [expr {$mac_y0 + $mac_area / $mac_region_density / ($mac_x1 - $mac_x0)}]
+
+# Below a northern array the band is lower than that. The region then keeps
+# a strip free under the array's halo for the rest of the post-processor, and
+# widens westwards from the channel's east side.
+if {$bank_array_edge eq "north"} {
+  set mac_y1 [expr {$bank_array_y0 - $macro_halo - $mac_band_clearance}]
+  set mac_x0 [expr {$mac_x1 - $mac_area / $mac_region_density / ($mac_y1 - $mac_y0)}]
+}
 set region [odb::dbRegion_create $block post_mac]
 $region setRegionType EXCLUSIVE
 odb::dbBox_create $region [dbu $mac_x0] [dbu $mac_y0] [dbu $mac_x1] [dbu $mac_y1]
@@ -304,8 +326,15 @@ foreach name $sym_pins {
   incr index
 }
 
-set west_low  [expr {$bank_array_top + $macro_halo}]
-set west_high [expr {$die_height - $macro_halo}]
+# The register port's pins take the west edge beside the part of the west leg
+# that the bank array leaves free.
+if {$bank_array_edge eq "north"} {
+  set west_low  $macro_halo
+  set west_high [expr {$bank_array_y0 - $macro_halo}]
+} else {
+  set west_low  [expr {$bank_array_top + $macro_halo}]
+  set west_high [expr {$die_height - $macro_halo}]
+}
 set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$west_low-$west_high
 set south_low  [expr {[lindex $column_x 0] + $bank_w + $macro_halo}]
 set south_high [expr {[lindex $column_x 1] - $macro_halo}]

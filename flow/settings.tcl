@@ -41,13 +41,15 @@ set outline_heights        {1 2010.96 2 2238.48}
 set core_margin_x          4.8
 set core_margin_y          3.78
 
-# Bank array in the west leg, lower part
+# Bank array in the west leg, at the die's edge that bank_array_edge names,
+# and bank_array_y from it.
 set macro_halo             20.0
 set bank_array_x           20.0
 set post_channel_width     300.0
 set bank_channel_height    100.0
 set bank_pair_gap          40.0
 set bank_array_y           20.0
+set bank_array_edge        south
 
 # Lane slots by lane count. One lane takes the south leg, which leaves the
 # upper west leg to the register port, sequencer and BIST and keeps the
@@ -61,6 +63,7 @@ set lane_patterns          {{gen_lane?0?.*} {gen_lane?1?.*}}
 set capture_band_height    40.0
 set mac_patterns           {*u_post.u_mac.*}
 set mac_region_density     0.45
+set mac_band_clearance     60.0
 set lane_region_width      760.0
 set lane_region_density    0.62
 
@@ -157,3 +160,12 @@ set eco_cap_margin         10
 # Sign-off found 18 ps of hold at the fast corner on the routed database, so
 # the routed round repairs hold with a smaller margin than the clock tree's.
 set eco_hold_margin        0.05
+
+# ----------------------------------------------------------------------------
+# Block
+# ----------------------------------------------------------------------------
+# A block other than douala_peq gives its own values in a file of its own,
+# which the build names and which overrides the values above.
+if {[info exists ::env(BLOCK_SETTINGS)] && $::env(BLOCK_SETTINGS) ne {}} {
+  source $::env(BLOCK_SETTINGS)
+}

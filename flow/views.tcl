@@ -108,8 +108,8 @@ proc check_first_line {path text line} {
 proc check_lef {path} {
   set text [read_view $path]
   check_first_line $path $text [own_line #]
-  if {![regexp -line {^\s*MACRO\s+douala_peq\s*$} $text]} {
-    error "Views: $path has no MACRO douala_peq"
+  if {![regexp -line "^\\s*MACRO\\s+$::design\\s*\$" $text]} {
+    error "Views: $path has no MACRO $::design"
   }
   set pins {}
   foreach {line name} [regexp -all -inline -line {^\s*PIN\s+(\S+)} $text] {
@@ -153,8 +153,8 @@ proc check_liberty {path} {
     }
   }
   report_missing $path "supply ports as pg_pin" $missing
-  if {![regexp {\mcell\s*\(\s*"?douala_peq"?\s*\)} $text]} {
-    error "Views: $path has no cell douala_peq"
+  if {![regexp "\\mcell\\s*\\(\\s*\"?$::design\"?\\s*\\)" $text]} {
+    error "Views: $path has no cell $::design"
   }
   puts "Views: $path has all [llength [port_names signal]] signal ports and [llength [port_names supply]] supply ports"
 }
@@ -169,15 +169,15 @@ proc check_spef {path} {
 
 proc check_verilog {path physical_cells} {
   set text [read_view $path]
-  if {![regexp -line {^\s*module\s+douala_peq\M} $text]} {
-    error "Views: $path has no module douala_peq"
+  if {![regexp -line "^\\s*module\\s+$::design\\M" $text]} {
+    error "Views: $path has no module $::design"
   }
   foreach cell $physical_cells {
     if {[regexp -line "^\\s*$cell\\s" $text]} {
       error "Views: $path still holds $cell"
     }
   }
-  puts "Views: $path holds module douala_peq without physical-only cells"
+  puts "Views: $path holds module $::design without physical-only cells"
 }
 
 proc check_sdc {path} {

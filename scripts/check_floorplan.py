@@ -54,9 +54,16 @@ def tcl_words(text):
 
 
 def read_settings(path):
+    """Values of the settings file, then of the block's own file when the
+    environment names one, as the flow's settings file reads them."""
     settings = {}
-    with open(path) as handle:
-        for line in handle:
+    paths = [path]
+    if os.environ.get("BLOCK_SETTINGS"):
+        paths.append(os.environ["BLOCK_SETTINGS"])
+    for path in paths:
+        with open(path) as handle:
+            lines = handle.readlines()
+        for line in lines:
             match = re.match(r"set\s+(\w+)\s+(.*?)\s*$", line)
             if not match:
                 continue

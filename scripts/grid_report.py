@@ -33,6 +33,7 @@ PITCH_TOLERANCE_UM = 0.02
 # ----------------------------------------------------------------------------
 class Grid:
     def __init__(self):
+        self.design = None
         self.scale = None
         self.die = None
         self.via_rules = {}
@@ -144,7 +145,9 @@ def read_grid(path):
             if not words:
                 continue
             if section is None:
-                if words[0] == "UNITS" and len(words) >= 4:
+                if words[0] == "DESIGN" and len(words) >= 2:
+                    grid.design = words[1]
+                elif words[0] == "UNITS" and len(words) >= 4:
                     grid.scale = float(words[3])
                 elif words[0] == "DIEAREA":
                     values = [float(word) / grid.scale for word in words if re.fullmatch(r"-?\d+", word)]
@@ -171,8 +174,8 @@ def read_grid(path):
                 read_special_net(grid, cursor)
     if section is not None:
         raise InputError(f"{path}: section {section} is not closed")
-    if grid.die is None or not grid.wires:
-        raise InputError(f"{path}: no die area or no special wiring")
+    if grid.design is None or grid.die is None or not grid.wires:
+        raise InputError(f"{path}: no design name, die area or special wiring")
     return grid
 
 
@@ -478,7 +481,7 @@ def main():
              f".. {arguments.def_path}, {arguments.config} and {arguments.summary}", "",
              "==================================", "Douala-PEQ power grid", "==================================", "",
              "1 Grid", "======", "",
-             f"The grid of douala_peq covers the L-shaped outline of {length(width)} x {length(height)} um. Metal1 "
+             f"The grid of {grid.design} covers the L-shaped outline of {length(width)} x {length(height)} um. Metal1 "
              f"rails are tied through stacked cut arrays to vertical TopMetal1 straps, which carry horizontal "
              f"TopMetal2 straps with the supply taps. Over each SRAM macro, {MACRO_LAYER} straps cross the macro's "
              f"Metal4 supply pins and are tied up to TopMetal1. Every figure below is read from the special nets "

@@ -114,8 +114,16 @@ committed = "views/douala_peq.lef"
 built     = "build/views/douala_peq.lef"
 
 [[rebuilt]]
-committed = "views/douala_peq_*.lib"
-built     = "build/views/douala_peq_*.lib"
+committed = "views/douala_peq_slow_1p08V_125C.lib"
+built     = "build/views/douala_peq_slow_1p08V_125C.lib"
+
+[[rebuilt]]
+committed = "views/douala_peq_typ_1p20V_25C.lib"
+built     = "build/views/douala_peq_typ_1p20V_25C.lib"
+
+[[rebuilt]]
+committed = "views/douala_peq_fast_1p32V_m40C.lib"
+built     = "build/views/douala_peq_fast_1p32V_m40C.lib"
 
 [[rebuilt]]
 committed = "views/douala_peq_pins.rst"

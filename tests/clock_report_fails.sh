@@ -12,7 +12,7 @@ cd "$(dirname "$0")/.."
 database=${1:-build/flow/eco.odb}
 spef=${2:-build/flow/eco.spef}
 layout=${LAYOUT:?the make include sets the layout command}
-work=build/clocks/fails
+work=${BUILD_DIR:-build}/clocks/fails
 rm -rf "$work"
 mkdir -p "$work"
 failures=0

@@ -11,7 +11,7 @@ flow_dir=${FLOW_DIR:-build/flow}
 python=${PYTHON:-python3}
 platform=$FLOW_HOME/platforms/ihp-sg13g2
 routed=${ROUTED_DEF:-$flow_dir/eco.def}
-work=build/gds/fails
+work=${BUILD_DIR:-build}/gds/fails
 rm -rf "$work"
 mkdir -p "$work"
 failures=0

@@ -11,7 +11,7 @@ cd "$(dirname "$0")/.."
 
 def=${1:-build/flow/eco.def}
 python=${PYTHON:-python3}
-work=build/clocks/utilization_fails
+work=${BUILD_DIR:-build}/clocks/utilization_fails
 rm -rf "$work"
 mkdir -p "$work"
 failures=0

@@ -13,7 +13,7 @@ cd "$(dirname "$0")/.."
 netlist=${1:?netlist}
 chains=${2:?chain list}
 : "${SCAN_SIM:?the make include sets the simulator command}"
-work=build/scan/fails
+work=${BUILD_DIR:-build}/scan/fails
 rm -rf "$work"
 mkdir -p "$work"
 failures=0

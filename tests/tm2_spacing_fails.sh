@@ -6,7 +6,7 @@
 set -u
 root=$(cd "$(dirname "$0")/.." && pwd)
 source_def=${1:-$root/build/flow/eco.def}
-work=$root/build/power/tm2_spacing_fails
+work=$root/${BUILD_DIR:-build}/power/tm2_spacing_fails
 python=${PYTHON:-python3}
 check="$python $root/scripts/check_tm2_spacing.py"
 failures=0

@@ -13,7 +13,7 @@ cd "$(dirname "$0")/.."
 
 : "${X_CHECK_SIM:?the make include sets the simulator command}"
 : "${RTL_FILES:?the Makefile sets the RTL files}"
-work=build/verif/x_checks_fails
+work=${BUILD_DIR:-build}/verif/x_checks_fails
 rm -rf "$work"
 mkdir -p "$work"
 failures=0

@@ -1,0 +1,21 @@
+# ----------------------------------------------------------------------------
+# douala_peq_2lane.tcl  Flow settings of the two-lane block
+# ----------------------------------------------------------------------------
+# Values that differ from douala_peq's, by stage. The flow reads them after
+# settings.tcl.
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+set design                 douala_peq_2lane
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+# The bank array moves to the north of the west leg, and both lanes, their
+# buffers, the capture and the post-processor's datapath share the band
+# below it and the south leg.
+set outline_heights        {2 2237.76}
+set bank_array_edge        north
+set lane_slots             {2 {south band}}
+set lane_patterns          {{u_peq.gen_lane?0?.*} {u_peq.gen_lane?1?.*}}
