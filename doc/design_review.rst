@@ -65,7 +65,7 @@ budgets.
      - high
      - A BIST start during lane reads violates the macro enable rule, and March C- leaves every stored set at zero.
      - A BIST start drains the block, enables are held at 0 around each BIST-enable change, and the store is initialized after BIST.
-     - ``bist`` (start in mid-burst, traffic after); BIST on the final netlist under gate simulation is not run yet
+     - ``bist`` (start in mid-burst, traffic after); runs/ r19 and r20, sign-off ``gatesim`` (22 of 22 items), which passes every bench run, ``bist`` among them, on the synthesized and on the final netlist
    * - D8
      - medium
      - Two bursts of one modem in flight apply the correction twice.
@@ -75,12 +75,12 @@ budgets.
      - high
      - A write-bus bit to a far bank passes hold at the fast corner and fails it at the slow one.
      - Hold is closed at both corners in every mode.
-     - sign-off ``slack`` hold items at slow and fast in each mode (routed sign-off not run yet)
+     - runs/ r19, sign-off ``slack`` on the routed layout: worst hold +0.287 ns at slow and +0.097 ns at fast in each of ``func``, ``shift`` and ``bist``; r20, the same 63 items passed on the same layout built from a clean checkout
    * - D10
      - medium
      - The south leg reaches the rest only through a 20 um strip of 82 tracks.
      - An 80 um link channel east of the bank array and a 2,030 um west leg.
-     - global-route congestion at the inner corner (first routed run, not run yet)
+     - runs/ r10 and r11. With the lane beside the notch's west edge, r10's first clock tree overflowed global routing at the inner corner (the chosen tree had no overflow), and repair after global routing stopped at 735% demand near it, at (1900.8, 993.6) um. In r11 the ECO round left 686 router violations within 200 um of (1900, 1300) um, beside the notch's west edge. With the lane in the south leg the same netlist routed and passed its ECO round with none, as did routed runs r13 to r20 (0 in the runs table)
    * - D11
      - low
      - The plan's size ceiling read 66,000 cells against a sign-off bar of 1.5 times that.

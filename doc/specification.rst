@@ -21,21 +21,65 @@ The block is one flat level, ``douala_peq``, in IHP SG13G2. The core clock
 The register port runs on its own clock ``reg_clk`` at 50 MHz (20 ns),
 asynchronous to the core.
 
-The table below lists the units. Instance counts are the planned split.
+The table below lists the units.
 
 .. table::
 
-   ===================  =====================  =========  ================================================
-   Unit                 Module                 Instances  Function
-   ===================  =====================  =========  ================================================
-   Burst capture        ``peq_capture``        600        rounding, tag check, lane choice, symbol buffers
-   LMS lane (x1)        ``peq_lane``           10,000     filter, slicer and error, tap update
-   Post-processor       ``peq_post``           9,000      normalization, convolution, write-back, send
-   Tap store            ``peq_tap_store``      1,500      12 banks, read capture, tap select, write bus
-   Sequencer            ``peq_sequencer``      400        hand-off order, store ownership, maintenance
-   Register port        ``peq_regs``           1,000      handshake, crossings, registers, store access
-   Memory BIST          ``peq_mbist``          500        March C- on all 14 macros
-   ===================  =====================  =========  ================================================
+   ===================  =====================  ======================================================
+   Unit                 Module                 Function
+   ===================  =====================  ======================================================
+   Burst capture        ``peq_capture``        rounding, tag check, lane choice, symbol buffers
+   LMS lane             ``peq_lane``           filter, slicer and error, tap update
+   Post-processor       ``peq_post``           normalization, convolution, write-back, send
+   Tap store            ``peq_tap_store``      12 banks, read capture, tap select, write bus
+   Sequencer            ``peq_sequencer``      hand-off order, store ownership, maintenance
+   Register port        ``peq_regs``           handshake, crossings, registers, store access
+   Memory BIST          ``peq_mbist``          March C- on every macro, 13 with one lane, 14 with two
+   ===================  =====================  ======================================================
+
+The table below gives the planned and synthesized cells of each unit, for one
+lane (release 1.0, ``douala_peq``) and for two lanes (``douala_peq_2lane``).
+Cells are counted as sign-off counts them, with buffers and without macros.
+The one-lane figures come from the netlist of release 1.0 (33,976 cells, runs
+r19 and r20) and the two-lane figures from the first synthesis of
+``douala_peq_2lane``, both counted per unit in run r22. Synthesis keeps only
+the lanes and the post-processor's multiplier whole, so
+``scripts/unit_cells.py`` counts a cell that synthesis named at the top level
+with the unit that it feeds. Cells that feed more than one unit, the reset
+synchronizers and the ``scan_out`` buffers are counted as other logic.
+
+.. table::
+
+   =======================  ===========  ===========  ===========  ===========
+   Unit                     Planned      Synthesized  Planned      Synthesized
+                            one lane     one lane     two lanes    two lanes
+   =======================  ===========  ===========  ===========  ===========
+   Burst capture            4,000        3,926        4,000        4,309
+   LMS lane 0               10,000       9,918        10,000       9,947
+   LMS lane 1                                         10,000       9,896
+   Post-processor           14,300       15,455       14,300       15,480
+   Tap store                3,000        2,987        3,000        3,104
+   Sequencer                400          194          400          318
+   Register port            1,000        1,132        1,000        1,129
+   Memory BIST              500          218          500          221
+   Other logic                           146                       158
+   Total                    33,200       33,976       43,200       44,562
+   =======================  ===========  ===========  ===========  ===========
+
+Three planned sizes are corrected from the first split of the estimate, which
+gave capture 600, the post-processor 9,000 and the tap store 1,500 cells. The
+post-processor's comes from the first synthesis (run r01), and those of
+capture and the tap store from the release netlist (run r22). The
+post-processor's complex multiply-accumulate alone takes about 8,800 cells,
+because each of its three 20 x 21-bit products is split into three partial
+products and summed to 42 bits over seven stages, with rounding and
+saturation for both output formats. The post-processor also holds three whole
+sets in flops (the input buffer beside the set being merged, the merge set and
+the result buffer, about 2,750 cells) with 24-way read selects of about 1,470
+cells, while the iterative reciprocal takes about 560. Capture holds a busy
+flag for each of the 512 modems, which takes about 2,500 cells with its set,
+clear and lookup logic. The tap store's bank channels take about 2,150 cells
+for the 768 capture flops with their BIST compare and first tap select.
 
 SRAMs, clock gates and synchronizers sit behind the wrappers
 ``peq_sram_1p512x64``, ``peq_sram_2p256x32``, ``peq_clock_gate``,
@@ -285,9 +329,10 @@ holds that symbol, outside the drain condition, until maintenance ends. The
 lanes finish their queued bursts, the post-processor merges every set and the
 output sends every beat. The drain therefore waits for ``coef_ready``.
 
-Once drained, a BIST request runs March C- on all 14 macros through their BIST
-ports: up w0, up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0), up r0,
-with solid data and every mask bit set. A symbol buffer is written and read on
+Once drained, a BIST request runs March C- on every macro through its BIST
+ports, on 13 macros with one lane and on 14 with two. The elements are up w0,
+up (r0, w1), up (r1, w0), down (r0, w1), down (r1, w0) and up r0, with solid
+data and every mask bit set. A symbol buffer is written and read on
 port A, and its last element reads on port B. Every functional and BIST
 enable of a macro is held at 0 for one cycle on each side of a change of its
 BIST enable. BIST reports done, a pass flag and a fail flag per macro. It

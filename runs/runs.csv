@@ -31,3 +31,4 @@ r18,eco,1,0.70,0.556,0.000,0.094,,,,0,,,,second strap set over the symbol buffer
 r19,eco,1,0.70,0.556,0.000,0.097,,,,0,45949,855354,53.9,full sign-off PASS on the flow of 3adae4e; figures recorded in runs/signoff.csv
 r20,eco,1,0.70,0.556,0.000,0.097,,,,0,45949,855354,53.9,release 1.0: make signoff RELEASE=--release on a clean clone of 61d6268 gave SIGNOFF PASS in 28 min
 r21,abstract,1,,,,,,,,0,,,,test top routes 102 nets from a stand-in neighbour in the notch to the symbol pins through views/douala_peq.lef with 0 violations
+r22,synth,2,,,,,,,,,44576,816937,,douala_peq_2lane first synthesis; 44562 cells without macros and 43033 logic cells; cells per unit in r22
