@@ -4,11 +4,14 @@
 # flow/load.tcl sources this file when LAYOUT_HOOKS names it. Each proc takes
 # the place of a plain default there, so the flow also runs without it.
 
-# The tree builder aims at this slew at the registers' clock pins. A bound on
-# skew (-max_skew) was tried at 0.15 and 0.25 ns and gave more skew on the
-# routed tree, so none is given.
+# The tree builder aims at this slew at the registers' clock pins, and keeps
+# to the block's bound on skew where the settings give one.
 proc clock_tree_options {} {
-  return [list -max_slew $::cts_max_slew]
+  set options [list -max_slew $::cts_max_slew]
+  if {$::cts_max_skew ne {}} {
+    lappend options -max_skew $::cts_max_skew
+  }
+  return $options
 }
 
 # Setup repair closes the endpoints that it can reach before the worst one.
