@@ -221,7 +221,7 @@ FINAL_DEF           := $(FLOW_DIR)/eco.def
 CLOCK_DIR           := $(BUILD_DIR)/clocks
 CLOCK_MODES         := func shift bist
 CLOCK_CORNERS       := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-CLOCK_MAX_SKEW      ?=
+CLOCK_MAX_OFFSET    ?=
 CLOCK_MAX_INSERTION ?=
 CLOCK_MAX_SLEW      ?=
 L_UTILIZATION_MIN   := 45
@@ -230,7 +230,7 @@ L_UTILIZATION_MAX   := 60
 clock-report: $(FINAL_DB) $(FLOW_DIR)/eco.spef
 	@mkdir -p $(CLOCK_DIR) && rm -f $(CLOCK_DIR)/summary.txt
 	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
-	  ( CLOCK_MAX_SKEW="$(CLOCK_MAX_SKEW)" CLOCK_MAX_INSERTION="$(CLOCK_MAX_INSERTION)" CLOCK_MAX_SLEW="$(CLOCK_MAX_SLEW)" \
+	  ( CLOCK_MAX_OFFSET="$(CLOCK_MAX_OFFSET)" CLOCK_MAX_INSERTION="$(CLOCK_MAX_INSERTION)" CLOCK_MAX_SLEW="$(CLOCK_MAX_SLEW)" \
 	    IN_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_DIR)/eco.spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	    CLOCK_TABLE=$(CLOCK_DIR)/$${mode}_$${corner}.txt CLOCK_SUMMARY=$(CLOCK_DIR)/summary.txt \
 	    $(call layout,flow/clock_report.tcl,$(CLOCK_DIR)/$${mode}_$${corner}.log) ) || status=1; \

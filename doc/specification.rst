@@ -369,26 +369,48 @@ port. Its sinks form two groups. The 768 bank capture flops are clocked behind
 their banks on purpose, because a bank's read data comes late in the cycle,
 and every capture flop must be clocked no earlier than its bank. All other
 registers form the second group. The tree builder may clock the SRAM macros
-early where that gives their read paths time, so the macros have no skew
-target of their own. Port budgets count from the mean arrival at the
-registers.
+early where that gives their read paths time, so the macros have no target of
+their own.
 
-The targets below hold on the routed block at each corner. The skew targets
-bound the spread that the hold repair and the port budgets were closed with.
+The targets follow from what the ports and the read path need. Port budgets
+count from the mean clock arrival at the registers, so a register on a port
+path that is clocked d ns early or late moves its port's budget by d. Every
+register outside the capture group is therefore held within 0.40 ns of its
+clock's mean register arrival, at every corner. That is 5% of the period, the
+share that the placement target leaves to the tree and its repair, and it
+keeps a port register well inside the 0.5 ns about the mean within which the
+interface budgets hold for a block with macros. The capture flops
+lag their banks by design, and their spread bounds the time that the latest
+of them takes from the tap-select stage behind it. That spread is held to
+0.60 ns at slow, 7% of the period, and to 0.40 and 0.30 ns at typical and
+fast, where the tree's insertion delay is about two thirds and one half of
+its slow figure. Hold needs no target of its own.
+The shortest register-to-register paths have 0.12 to 0.19 ns of
+clock-to-output at the fast corner, against 0.05 ns of hold uncertainty, and
+the hold repair pads every path that skew leaves short. Its margin is checked
+by sign-off's hold slack at both corners.
+
 The transition target at typical extends sign-off's 150 ps at register clock
-pins by 50 ps to the tree's own pins, which drive only tree cells. At the
-slow corner, where cells are about 1.5 times slower, it is 0.30 ns. At the
-fast corner the typical figure stands, because edges are sharper there.
+pins by 50 ps to the tree's own pins, which drive only tree cells. At the slow
+corner, where cells are about 1.5 times slower, it is 0.30 ns. At the fast
+corner the typical figure stands, because edges are sharper there. A clock net
+whose loads see more than 90% of the slow target in the routed repair round
+gets a buffer halfway along its wire.
 
 .. table::
 
-   ======================================  ========  =========  ========
-   Target                                  Slow      Typical    Fast
-   ======================================  ========  =========  ========
-   Skew among registers, capture aside     0.60 ns   0.40 ns    0.30 ns
-   Skew among the bank capture flops       0.60 ns   0.40 ns    0.30 ns
-   Transition at every clock network pin   0.30 ns   0.20 ns    0.20 ns
-   ======================================  ========  =========  ========
+   ================================================  ========  =========  ========
+   Target                                            Slow      Typical    Fast
+   ================================================  ========  =========  ========
+   Offset of a register from the clock's mean,       0.40 ns   0.40 ns    0.40 ns
+   capture flops aside
+   Skew among the bank capture flops                 0.60 ns   0.40 ns    0.30 ns
+   Transition at every clock network pin             0.30 ns   0.20 ns    0.20 ns
+   ================================================  ========  =========  ========
+
+The skew among all registers other than the capture flops is recorded for
+each block at each corner, with the earliest and the latest register where it
+exceeds 0.4 ns at the slow corner.
 
 5.3 Resets
 ----------

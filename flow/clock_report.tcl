@@ -25,7 +25,7 @@ proc limit {name targets} {
   }
   return [dict get $targets $::corner]
 }
-set max_skew         [limit CLOCK_MAX_SKEW $clock_skew_targets]
+set max_offset       [limit CLOCK_MAX_OFFSET $clock_offset_targets]
 set max_capture_skew [limit CLOCK_MAX_CAPTURE_SKEW $capture_skew_targets]
 set max_insertion    [limit CLOCK_MAX_INSERTION {}]
 set max_slew         [limit CLOCK_MAX_SLEW $clock_slew_targets]
@@ -324,17 +324,27 @@ foreach clock $clocks {
   if {[dict exists $local_skew $clock]} {
     append figures [format ", local skew %.3f" [lindex [dict get $local_skew $clock] 0]]
   }
-  foreach {group arrivals limit} [list sinks $other_arrivals $max_skew capture $capture_arrivals $max_capture_skew] {
+  # The registers other than the capture flops are held to their offset from
+  # the mean arrival of all the clock's registers, from which port budgets
+  # count, and the capture flops to their skew.
+  set clock_mean [lindex [spread [dict get $registers $clock]] 2]
+  foreach {group arrivals} [list sinks $other_arrivals capture $capture_arrivals] {
     if {![dict exists $arrivals $clock]} {
       continue
     }
     lassign [spread [dict get $arrivals $clock]] count least mean most
     set group_skew [expr {$most - $least}]
+    set offset [expr {max($clock_mean - $least, $most - $clock_mean)}]
     set label [expr {$group eq "sinks" ? "other registers" : "bank capture"}]
     lappend lines [format "%-8s %-10s %6d %8.3f %8.3f %8.3f %8.3f" $clock [lindex $label 0] $count $least $mean $most $group_skew]
-    append figures [format ", %s %d skew %.3f" $label $count $group_skew]
-    if {$limit ne {} && $group_skew > $limit} {
-      lappend failures [format "clock %s %s skew %.3f ns over the limit of %.3f ns" $clock $label $group_skew $limit]
+    append figures [format ", %s %d skew %.3f offset %.3f" $label $count $group_skew $offset]
+    if {$group eq "sinks" && $max_offset ne {} && $offset > $max_offset} {
+      lappend failures [format "clock %s %s offset %.3f ns from the mean over the limit of %.3f ns" \
+        $clock $label $offset $max_offset]
+    }
+    if {$group eq "capture" && $max_capture_skew ne {} && $group_skew > $max_capture_skew} {
+      lappend failures [format "clock %s %s skew %.3f ns over the limit of %.3f ns" \
+        $clock $label $group_skew $max_capture_skew]
     }
   }
   lappend summary_lines "$mode $corner $clock $figures"

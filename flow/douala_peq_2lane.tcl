@@ -19,3 +19,14 @@ set outline_heights        {2 2237.76}
 set bank_array_edge        north
 set lane_slots             {2 {south band}}
 set lane_patterns          {{u_peq.gen_lane?0?.*} {u_peq.gen_lane?1?.*}}
+# Lane 1 stands east of its buffer by the width of the input buffer's region,
+# into the free rows at the foot of the south leg.
+set band_lane_offset       260.0
+set input_buffer_patterns  {*u_post.gen_input?*}
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+# Without a bound the tree spread the registers over 0.92 ns at the slow
+# corner. A bound of 0.30 ns gave 0.63, and 0.20 gave 0.96.
+set cts_max_skew           0.30

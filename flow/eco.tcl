@@ -36,6 +36,40 @@ foreach net [$block getNets] {
 }
 
 global_route -start_incremental
+
+# Clock nets fall outside the design repair. Where a clock net's loads see
+# more than the slow corner's transition target, less the slew margin, its
+# wire is long, since the tree's cells are strong. A buffer halfway between
+# the driver and those loads then drives them, so that each half of the wire
+# has a quarter of its delay.
+set clock_slew_limit [expr {[dict get $clock_slew_targets $slow_corner] * (1.0 - $eco_slew_margin / 100.0)}]
+set dbu [$block getDbUnitsPerMicron]
+set slow_clock_pins [dict create]
+foreach pin [get_pins -hierarchical *] {
+  if {![sta::is_clock $pin] || [get_property $pin direction] ne "input"} {
+    continue
+  }
+  set slew [get_property $pin slew_max]
+  if {[string is double -strict $slew] && $slew > $clock_slew_limit} {
+    dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
+  }
+}
+dict for {net pins} $slow_clock_pins {
+  set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
+  lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
+  set load_x 0.0
+  set load_y 0.0
+  foreach pin $pins {
+    lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] px py
+    set load_x [expr {$load_x + $px / double([llength $pins])}]
+    set load_y [expr {$load_y + $py / double([llength $pins])}]
+  }
+  insert_buffer -load_pins $pins -buffer_cell $clock_midpoint_buffer \
+    -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
+    -buffer_name clock_midpoint -net_name clock_midpoint
+}
+puts [format "ECO: %d clock nets split halfway for slews over %.3f ns" [dict size $slow_clock_pins] $clock_slew_limit]
+
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin

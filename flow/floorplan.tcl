@@ -148,6 +148,16 @@ foreach row [$block getRows] {
 }
 
 odb::dbBlockage_create $block {*}$notch_box
+
+# Beside a northern bank array the strip between its east column and the
+# notch takes no cells, so that no symbol path or buffer net is drawn into it.
+if {$bank_array_edge eq "north"} {
+  set strip_x0 [expr {[lindex $column_x 1] + $bank_w + $macro_halo}]
+  set strip_y0 [expr {$bank_array_y0 - $macro_halo}]
+  odb::dbBlockage_create $block [dbu $strip_x0] [dbu $strip_y0] [dbu $notch_x0] [dbu $die_height]
+  puts [format "Floorplan: link strip blocked from (%.1f %.1f) to (%.1f %.1f)" \
+    $strip_x0 $strip_y0 $notch_x0 $die_height]
+}
 foreach layer [$tech getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
     odb::dbObstruction_create $block $layer {*}$notch_box
@@ -205,7 +215,7 @@ for {set lane 0} {$lane < [expr {min($lane_count, 2)}]} {incr lane} {
     set y1 [expr {min($core_y1, $y0 + $region_area / $width)}]
   } else {
     set slot [lindex $slots $lane]
-    set x1 [expr {$slot eq "band" ? $buffer_w_slot(band) + $buffer_w : $core_x1}]
+    set x1 [expr {$slot eq "band" ? $buffer_w_slot(band) + $buffer_w + $band_lane_offset : $core_x1}]
     set y1 [expr {$buffer_y_slot($slot) - $macro_halo - $capture_band_height}]
     set width [expr {max($lane_region_width, $region_area / ($y1 - $core_margin_y))}]
     set x0 [expr {$x1 - $width}]
@@ -263,6 +273,44 @@ foreach inst $mac_cells {
 }
 puts [format "Floorplan: multiplier region (%.1f %.1f) (%.1f %.1f), %d cells, %.0f um2 with scan" \
   $mac_x0 $mac_y0 $mac_x1 $mac_y1 [llength $mac_cells] $mac_area]
+
+# ----------------------------------------------------------------------------
+# Post-processor input buffer
+# ----------------------------------------------------------------------------
+# With a lane in the south band, the words of the post-processor's input
+# buffer are held between the multiplier and that lane. Each word has a clock
+# gate of its own, and left free its flops spread over some 600 um between the
+# lanes and the multiplier, which made the gated nets long and late.
+set input_cells {}
+set input_area 0.0
+foreach inst [$block getInsts] {
+  set name [string map {\\ {}} [$inst getName]]
+  foreach pattern $input_buffer_patterns {
+    if {[string match $pattern $name]} {
+      lappend input_cells $inst
+      set input_area [expr {$input_area + [cell_area $inst]}]
+      break
+    }
+  }
+}
+if {[llength $input_buffer_patterns] && ![llength $input_cells]} {
+  error "Floorplan: no cell matches the input buffer patterns"
+}
+if {[llength $input_cells]} {
+  set input_x0 [expr {$mac_x1 + $input_buffer_gap}]
+  set input_y0 $core_margin_y
+  set input_y1 $mac_y1
+  set input_x1 [expr {$input_x0 + $input_area / $input_buffer_density / ($input_y1 - $input_y0)}]
+  set region [odb::dbRegion_create $block post_input]
+  $region setRegionType EXCLUSIVE
+  odb::dbBox_create $region [dbu $input_x0] [dbu $input_y0] [dbu $input_x1] [dbu $input_y1]
+  set group [odb::dbGroup_create $region post_input]
+  foreach inst $input_cells {
+    $group addInst $inst
+  }
+  puts [format "Floorplan: input buffer region (%.1f %.1f) (%.1f %.1f), %d cells, %.0f um2 with scan" \
+    $input_x0 $input_y0 $input_x1 $input_y1 [llength $input_cells] $input_area]
+}
 
 # ----------------------------------------------------------------------------
 # Utilization of the L

@@ -64,6 +64,10 @@ set capture_band_height    40.0
 set mac_patterns           {*u_post.u_mac.*}
 set mac_region_density     0.45
 set mac_band_clearance     60.0
+set input_buffer_patterns  {}
+set input_buffer_density   0.50
+set input_buffer_gap       10.0
+set band_lane_offset       0.0
 set lane_region_width      760.0
 set lane_region_density    0.62
 
@@ -124,14 +128,18 @@ set cts_cluster_size       8
 # typical, so the tree starts at drive four.
 set cts_buffers            {sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16 sg13g2_inv_4 sg13g2_inv_8 sg13g2_inv_16}
 set cts_max_slew           0.150
+# A bound on the tree's skew, with the tree builder's reserve for routing, or
+# none. With one lane a bound of 0.15 or 0.25 ns gave more skew on the routed
+# tree, so douala_peq gives none.
+set cts_max_skew           {}
 set capture_delay_cell     sg13g2_buf_4
 set clock_port_buffer      sg13g2_buf_16
 set capture_delay_rounds   6
-# Targets of the finished tree by corner, in ns: skew among the sinks other
-# than the bank capture flops, skew among those flops, and transition at
-# every pin of the clock network, as the block specification derives them
-# in its section on the clock tree.
-set clock_skew_targets     {slow_1p08V_125C 0.60 typ_1p20V_25C 0.40 fast_1p32V_m40C 0.30}
+# Targets of the finished tree by corner, in ns: offset of the registers
+# other than the bank capture flops from the clock's mean register arrival,
+# skew among those flops, and transition at every pin of the clock network,
+# as the block specification derives them in its section on the clock tree.
+set clock_offset_targets   {slow_1p08V_125C 0.40 typ_1p20V_25C 0.40 fast_1p32V_m40C 0.40}
 set capture_skew_targets   {slow_1p08V_125C 0.60 typ_1p20V_25C 0.40 fast_1p32V_m40C 0.30}
 set clock_slew_targets     {slow_1p08V_125C 0.30 typ_1p20V_25C 0.20 fast_1p32V_m40C 0.20}
 set setup_margin           0.05
@@ -157,6 +165,7 @@ set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fil
 # Margins on the Liberty slew and capacitance limits for the routed round
 set eco_slew_margin        10
 set eco_cap_margin         10
+set clock_midpoint_buffer  sg13g2_buf_8
 # Sign-off found 18 ps of hold at the fast corner on the routed database, so
 # the routed round repairs hold with a smaller margin than the clock tree's.
 set eco_hold_margin        0.05

@@ -387,7 +387,63 @@ def check(design, settings, sizes, directions, chain_path, report):
                   f"signals on {', '.join(sorted(pin_layers | wire_layers)) or 'none'}, supply straps on "
                   f"{', '.join(sorted(supply_layers))}, flow layers {settings.get('signal_layers')}")
 
+    # Link strip beside a northern bank array
+    if settings.get("bank_array_edge") == "north":
+        check_link_strip(design, settings, placed, boxes, macros, notch, report)
+
     check_chains(design, settings, directions, chain_path, report)
+
+
+def route_segments(entry, dbu):
+    """Wire segments of a routed net, in um. A '*' repeats the coordinate of
+    the point before it."""
+    segments = []
+    for part in re.split(r"\b(?:ROUTED|NEW)\b", entry)[1:]:
+        previous = None
+        for x, y in re.findall(r"\(\s*(\*|-?\d+)\s+(\*|-?\d+)(?:\s+-?\d+)?\s*\)", part):
+            point = (previous[0] if x == "*" else int(x) / dbu, previous[1] if y == "*" else int(y) / dbu)
+            if previous is not None:
+                segments.append((previous, point))
+            previous = point
+    return segments
+
+
+def check_link_strip(design, settings, placed, boxes, macros, notch, report):
+    """No net of a symbol buffer and no symbol port's net may reach into the
+    strip between the bank array's east column and the notch: its pins stay
+    clear of the strip and, once routed, so do its wires."""
+    halo = number(settings, "macro_halo")
+    bank_master, buffer_master = settings["bank_master"], settings["buffer_master"]
+    bank_boxes = [boxes[name] for name in macros if placed[name][0] == bank_master]
+    strip = (max(box[2] for box in bank_boxes) + halo, min(box[1] for box in bank_boxes) - halo,
+             notch[0], design.die[3])
+    patterns = settings["notch_pins"] if isinstance(settings["notch_pins"], list) else tcl_words(settings["notch_pins"])
+    buffers = {name for name in macros if placed[name][0] == buffer_master}
+    clocks = {settings.get("scan_core_clock", "clk"), settings.get("scan_register_clock", "reg_clk")}
+    crossing = []
+    checked = 0
+    for net, (connections, wires, entry) in design.nets.items():
+        if re.search(r"\+\s+USE\s+CLOCK", entry) or any(component == "PIN" and pin in clocks for component, pin in connections):
+            continue
+        if not any(component in buffers or (component == "PIN" and any(fnmatch.fnmatchcase(pin, p) for p in patterns))
+                   for component, pin in connections):
+            continue
+        checked += 1
+        points = []
+        for component, pin in connections:
+            if component == "PIN":
+                if design.pins.get(pin):
+                    points.append(design.pins[pin][1:])
+            elif component in boxes:
+                box = boxes[component]
+                points.append(((box[0] + box[2]) / 2.0, (box[1] + box[3]) / 2.0))
+        segments = [(point, point) for point in points] + route_segments(entry, design.dbu)
+        if any(overlaps((min(a[0], b[0]), min(a[1], b[1]), max(a[0], b[0]), max(a[1], b[1])), strip, 1e-3)
+               for a, b in segments):
+            crossing.append(unescape(net))
+    report.result("link strip clear", checked > 0 and not crossing,
+                  f"{checked} symbol and symbol-buffer nets, {len(crossing)} reaching into x {strip[0]:.1f} to "
+                  f"{strip[2]:.1f} above y {strip[1]:.1f}" + (f": {', '.join(crossing[:4])}" if crossing else ""))
 
 
 def check_chains(design, settings, directions, chain_path, report):

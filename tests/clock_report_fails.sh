@@ -48,7 +48,7 @@ expect_failure() {
 }
 
 # Limits that the design misses, in place of the tree's targets
-expect_failure "skew limit" "other registers skew .* over the limit" "$database" CLOCK_MAX_SKEW=0.01
+expect_failure "offset limit" "other registers offset .* over the limit" "$database" CLOCK_MAX_OFFSET=0.01
 expect_failure "capture skew limit" "bank capture skew .* over the limit" "$database" CLOCK_MAX_CAPTURE_SKEW=0.01
 expect_failure "transition limit" "clock slew .* over the limit" "$database" CLOCK_MAX_SLEW=0.05
 
