@@ -98,7 +98,7 @@ KIT_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
                $(SRAM_DIR)/verilog/RM_IHPSG13_1P_512x64_c2_bm_bist.v \
                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
-xcheck = $(SIM_TOOL) sim +define+FUNCTIONAL $(1) -nospecify --top x_after_reset_tb \
+xcheck = $(SIM_TOOL) sim +define+FUNCTIONAL $(TOP_DEFINE) $(1) -nospecify --top x_after_reset_tb \
   $(KIT_MODELS) $(RTL_FILES) tests/xcheck/x_after_reset_tb.sv $(X_CHECKS) > $(2) 2>&1; \
   status=$$?; tail -3 $(2); exit $$status
 
@@ -107,7 +107,7 @@ xcheck = $(SIM_TOOL) sim +define+FUNCTIONAL $(1) -nospecify --top x_after_reset_
 # ----------------------------------------------------------------------------
 # $(call bist_fault,RTL,LOG) runs BIST on the RTL with a stuck bit forced on a
 # symbol buffer's port B; it exits 1 when the bench fails.
-bist_fault = $(SIM_TOOL) sim +define+FUNCTIONAL -nospecify --top bist_fault_tb $(KIT_MODELS) \
+bist_fault = $(SIM_TOOL) sim +define+FUNCTIONAL $(TOP_DEFINE) -nospecify --top bist_fault_tb $(KIT_MODELS) \
   $(1) tests/bist_fault/bist_fault_tb.sv $(X_CHECKS) > $(2) 2>&1; \
   status=$$?; tail -2 $(2); \
   if [ $$status -ne 0 ] || ! tail -1 $(2) | grep -q "^BENCH PASS"; then exit 1; fi
@@ -117,6 +117,6 @@ bist_fault = $(SIM_TOOL) sim +define+FUNCTIONAL -nospecify --top bist_fault_tb $
 # ----------------------------------------------------------------------------
 # $(call bench_test,RTL,TEST,LOG) runs one test of the top-level testbench on
 # the RTL, with the array checks bound in; it exits 1 when the test fails.
-bench_test = $(SIM_TOOL) sim +define+FUNCTIONAL -nospecify --top douala_peq_tb $(KIT_MODELS) \
+bench_test = $(SIM_TOOL) sim +define+FUNCTIONAL $(TOP_DEFINE) $(BENCH_DEFINES) -nospecify --top douala_peq_tb $(KIT_MODELS) \
   $(1) tb/douala_peq_tb.sv $(X_CHECKS) +test=$(2) > $(3) 2>&1; \
   status=$$?; if [ $$status -ne 0 ] || ! tail -1 $(3) | grep -q "^BENCH PASS"; then tail -3 $(3); exit 1; fi
