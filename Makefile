@@ -19,6 +19,7 @@ ifeq ($(BLOCK),douala_peq)
 BUILD_DIR      := build
 DESIGN_JSON    := design.json
 BLOCK_SETTINGS :=
+BENCH_DEFINES  :=
 # One lane: the first synthesis gave 32,200 logic cells with one lane and
 # 42,685 with two, and one comes nearer the planned 33,000.
 NUM_LANES      ?= 1
@@ -27,12 +28,15 @@ else ifeq ($(BLOCK),douala_peq_2lane)
 BUILD_DIR      := build/2lane
 DESIGN_JSON    := design_2lane.json
 BLOCK_SETTINGS := flow/douala_peq_2lane.tcl
+BENCH_DEFINES  := +define+PEQ_CASES=\"tests/cases/two_lane\"
 RTL_FILES      += rtl/douala_peq_2lane.sv
 RTL_PARAMETERS :=
 else
 $(error BLOCK is douala_peq or douala_peq_2lane, not $(BLOCK))
 endif
 FLOW_DIR       := $(BUILD_DIR)/flow
+# The benches instantiate the block that the build names
+TOP_DEFINE     := +define+PEQ_TOP=$(DESIGN)
 SETTINGS_FILES := flow/settings.tcl $(BLOCK_SETTINGS)
 SDC_FILE       := constraints/flow.sdc
 FUNC_SDC       := constraints/func.sdc
