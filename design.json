@@ -68,7 +68,8 @@
       "+test=bist",
       "+test=resets",
       "+test=busy",
-      "+test=ready_room"
+      "+test=ready_room",
+      "+test=sustained"
     ]
   },
   "spec": "doc/specification.rst",

@@ -24,6 +24,9 @@ power_corner = "typ_1p20V_25C"
 [power]
 mode = "func"
 corner = "$power_corner"
+workload = "test=sustained"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal2", 338.47, 1977.18], ["TopMetal2", 1015.20, 1977.18], ["TopMetal2", 1691.93, 1977.18], ["TopMetal2", 3035.80, 261.37], ["TopMetal2", 3035.80, 764.11]]
 sources.VSS = [["TopMetal2", 338.47, 2000.96], ["TopMetal2", 1015.20, 2000.96], ["TopMetal2", 1691.93, 2000.96], ["TopMetal2", 3035.80, 241.37], ["TopMetal2", 3035.80, 744.11]]
 

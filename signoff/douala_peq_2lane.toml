@@ -24,6 +24,9 @@ power_corner = "typ_1p20V_25C"
 [power]
 mode = "func"
 corner = "$power_corner"
+workload = "test=sustained"
+from_ns = "peak_from_ns"
+to_ns = "peak_to_ns"
 sources.VDD = [["TopMetal2", 338.47, 2203.98], ["TopMetal2", 1015.20, 2203.98], ["TopMetal2", 1691.93, 2203.98], ["TopMetal2", 3035.80, 289.72], ["TopMetal2", 3035.80, 849.16]]
 sources.VSS = [["TopMetal2", 338.47, 2227.76], ["TopMetal2", 1015.20, 2227.76], ["TopMetal2", 1691.93, 2227.76], ["TopMetal2", 3035.80, 269.72], ["TopMetal2", 3035.80, 829.16]]
 
@@ -104,6 +107,7 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 [[extra_bench]]
 top      = "bist_port_b_tb"
 files    = ["tests/bist_fault/sram_2p256x32_stuck.sv", "tests/bist_fault/bist_port_b_tb.sv"]
+defines  = ["PEQ_TOP=douala_peq_2lane"]
 plusargs = ["+test=bist_port_b"]
 
 # ----------------------------------------------------------------------------

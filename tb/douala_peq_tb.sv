@@ -4,6 +4,15 @@
 
 `timescale 1ns/1ps
 
+// The one-lane block is the default top. The two-lane block's description
+// defines PEQ_TOP and PEQ_CASES, so the same bench runs its own cases.
+`ifndef PEQ_TOP
+`define PEQ_TOP douala_peq
+`endif
+`ifndef PEQ_CASES
+`define PEQ_CASES "tests/cases"
+`endif
+
 module douala_peq_tb;
 
   // ==========================================================================
@@ -35,6 +44,9 @@ module douala_peq_tb;
   localparam int OP_DELTA       = 19;
   localparam int OP_LANES       = 20;
   localparam int OP_FILES       = 21;
+  localparam int OP_GAP         = 22;
+  localparam int OP_ORDER       = 23;
+  localparam int OP_FIGURE      = 24;
   localparam int OP_END         = 63;
 
   localparam int CALL_CORE_RESET_TRAFFIC = 1;
@@ -47,6 +59,11 @@ module douala_peq_tb;
   localparam int CALL_READY_IN_BURST     = 8;
   localparam int CALL_READY_ONE_LANE     = 9;
   localparam int CALL_TEST_MODE_PORT     = 10;
+
+  localparam int FIGURE_CYCLES = 1;
+  localparam int FIGURE_POST   = 2;
+  localparam int FIGURE_SHORT  = 3;
+  localparam int FIGURE_PEAK   = 4;
 
   // last word of every case file
   localparam logic [31:0] END_WORD = 32'h5045_5145;
@@ -109,7 +126,7 @@ module douala_peq_tb;
   logic [7:0]  scan_in    = '0;
   wire  [7:0]  scan_out;
 
-  douala_peq dut (
+  `PEQ_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .reg_clk    (reg_clk),
@@ -148,6 +165,7 @@ module douala_peq_tb;
   logic [31:0] aux    [AUX_WORDS];
 
   string test_name;
+  string case_folder = `PEQ_CASES;
   int    num_lanes   = 0;
   int    case_lanes  = 0;
   int    min_sets    = 0;
@@ -170,7 +188,12 @@ module douala_peq_tb;
   int     set_alt        [SCRIPT_WORDS];
   longint set_first_beat [SCRIPT_WORDS];
   longint set_last_beat  [SCRIPT_WORDS];
+  realtime set_last_ns   [SCRIPT_WORDS];
+  int     set_position   [SCRIPT_WORDS];
+  longint first_accept   [SCRIPT_WORDS];
   int     set_order[$];
+  int     window_sets[$];
+  int     order_pairs    = 0;
 
   // modem expectations
   int     expect_entry [NUM_MODEMS];
@@ -186,7 +209,7 @@ module douala_peq_tb;
   int     gap_max        = 0;
   bit     idle_junk      = 1'b1;
   longint symbols_accepted = 0;
-  longint sym_ready_fall = -1;
+  longint ready_falls[$];
   int     watch_entry    = -2;
   longint watch_cycles[$];
   longint watch_next_cycles[$];
@@ -248,6 +271,7 @@ module douala_peq_tb;
     end
     $display("%s: %0d sets checked of %0d received, %0d beats, %0d symbols, %0d cycles, %0d errors",
              test_name, set_order.size(), sets_received, beats_transferred, symbols_accepted, cycle, errors);
+    if (order_pairs > 0) $display("%s: %0d pairs of sets checked for finishing order", test_name, order_pairs);
     if (errors == 0) begin
       $display("BENCH PASS");
     end else begin
@@ -344,6 +368,11 @@ module douala_peq_tb;
     int entry;
     int sync;
 
+    // a gap entry leaves exactly that many idle cycles before the next burst
+    while (drive_entry < 0 && drive_gap == 0 && drive_queue.size() > 0 && op_of(drive_queue[0]) == OP_GAP) begin
+      drive_gap = int'(script[drive_queue.pop_front()][15:0]);
+    end
+
     if (drive_entry < 0 && drive_gap > 0) begin
       drive_gap--;
     end else if (drive_entry < 0 && drive_queue.size() > 0) begin
@@ -405,6 +434,7 @@ module douala_peq_tb;
     tag = burst_tag(entry);
     op  = op_of(entry);
     symbols_accepted++;
+    if (position == 0) first_accept[entry] = cycle + 1;
     if (position == 0 && op != OP_STRAY) begin
       if (op == OP_DROP_TAG && tag < NUM_MODEMS) begin
         fail($sformatf("script entry %0d: tag %0d is not a dropped tag", entry, tag));
@@ -452,6 +482,8 @@ module douala_peq_tb;
       set_done[entry]      = 1'b1;
       set_alt[entry]       = beat_match0 ? 0 : 1;
       set_last_beat[entry] = cycle + 1;
+      set_last_ns[entry]   = $realtime + clk_period / 2.0;
+      set_position[entry]  = set_order.size();
       set_order.push_back(entry);
       expect_entry[beat_tag] = -1;
       expect_count--;
@@ -554,8 +586,8 @@ module douala_peq_tb;
     if (sym_ready && rst_n) begin
       sym_ready_seen_high = 1'b1;
     end
-    if (sym_ready_before && !sym_ready && rst_n && sym_ready_seen_high && sym_ready_fall < 0) begin
-      sym_ready_fall = cycle;
+    if (sym_ready_before && !sym_ready && rst_n && sym_ready_seen_high) begin
+      ready_falls.push_back(cycle);
     end
     sym_ready_before = sym_ready;
 
@@ -858,11 +890,15 @@ module douala_peq_tb;
     end
   endtask
 
-  task automatic poll_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value);
+  // A poll with a clk cycle limit must also end within that many cycles
+  task automatic poll_register(input logic [11:0] address, input logic [31:0] mask, input logic [31:0] value,
+                               input int within_cycles);
     logic [31:0] data;
     realtime start;
+    longint  first_cycle;
 
-    start = $realtime;
+    start       = $realtime;
+    first_cycle = cycle;
     forever begin
       reg_read(address, data);
       if ((data & mask) == value) break;
@@ -870,6 +906,10 @@ module douala_peq_tb;
         fail($sformatf("register %03h reads %08h, waiting for %08h under mask %08h", address, data, value, mask));
         finish_run();
       end
+    end
+    if (within_cycles > 0 && cycle - first_cycle > within_cycles) begin
+      fail($sformatf("register %03h reached %08h under mask %08h after %0d cycles, more than %0d", address, value,
+                     mask, cycle - first_cycle, within_cycles));
     end
   endtask
 
@@ -885,8 +925,14 @@ module douala_peq_tb;
       word = script[entry];
       op   = int'(word[63:58]);
       case (op)
-        OP_BURST, OP_DROP_TAG, OP_DROP_BUSY, OP_BURST_ALT, OP_STRAY: begin
+        OP_BURST, OP_DROP_TAG, OP_DROP_BUSY, OP_BURST_ALT, OP_STRAY, OP_GAP: begin
           drive_queue.push_back(entry);
+        end
+        OP_ORDER: begin
+          check_order(int'(word[15:0]), int'(word[31:16]));
+        end
+        OP_FIGURE: begin
+          figure(int'(word[35:32]), int'(word[15:0]), int'(word[31:16]), int'(word[57:36]));
         end
         OP_WRITE: begin
           reg_write_data(word[43:32], word[31:0]);
@@ -929,7 +975,7 @@ module douala_peq_tb;
           store_check(int'(word[40:32]), int'(word[15:0]), int'(word[31:16]));
         end
         OP_POLL: begin
-          poll_register(word[43:32], 32'(word[15:0]), 32'(word[31:16]));
+          poll_register(word[43:32], 32'(word[15:0]), 32'(word[31:16]), int'(word[57:44]));
         end
         OP_DELTA: begin
           check_delta(int'(word[15:0]), int'(word[31:16]), int'(word[57:32]));
@@ -1555,38 +1601,78 @@ module douala_peq_tb;
   endtask
 
   // ==========================================================================
+  // Set order
+  // ==========================================================================
+
+  // The script lists pairs of bursts whose sets must leave in that order,
+  // because the earlier one finishes first.
+  task automatic check_order(input int base, input int count);
+    int earlier;
+    int later;
+
+    for (int i = 0; i < count; i++) begin
+      earlier = int'(aux[base + 2 * i]);
+      later   = int'(aux[base + 2 * i + 1]);
+      order_pairs++;
+      if (!set_done[earlier] || !set_done[later]) begin
+        fail($sformatf("order of bursts %0d and %0d checked before both sets left", earlier, later));
+      end else if (set_position[earlier] > set_position[later]) begin
+        fail($sformatf("set of burst %0d (modem %0d) left at cycle %0d, before that of burst %0d (modem %0d) at cycle %0d, which finished earlier",
+                       later, burst_tag(later), set_first_beat[later], earlier, burst_tag(earlier), set_first_beat[earlier]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Figures
   // ==========================================================================
 
-  // Lane count times the cycles from the last beat of the first set after
-  // sym_ready first fell to the last beat of the run's last set, over the
-  // symbols of the bursts whose sets left in between.
-  task automatic figure_cycles_per_symbol();
-    int     first;
-    longint start;
-    longint stop;
-    longint symbols;
-    real    value;
-
-    first = -1;
+  // Sets of the bursts from script entry first_entry up to last_entry, in
+  // the order in which they left
+  function automatic void select_sets(input int first_entry, input int last_entry);
+    window_sets.delete();
     foreach (set_order[i]) begin
-      if (first < 0 && sym_ready_fall >= 0 && set_last_beat[set_order[i]] > sym_ready_fall) first = i;
+      if (set_order[i] >= first_entry && set_order[i] < last_entry) window_sets.push_back(set_order[i]);
     end
-    if (first < 0 || first >= set_order.size() - 1) begin
-      fail("cycles_per_symbol: sym_ready never fell before the last sets");
-      return;
+  endfunction
+
+  // Lane count times the cycles from the last beat of the first set after
+  // sym_ready fell to the last beat of the last set, over the symbols of the
+  // bursts whose sets left in between. Only a fall after the first symbol of
+  // the selected bursts counts.
+  function automatic bit cycles_per_symbol(output real value, output int first);
+    longint begun;
+    longint fall;
+    longint symbols;
+    int     last;
+
+    value = 0.0;
+    first = -1;
+    if (window_sets.size() < 2) return 1'b0;
+    begun = first_accept[window_sets[0]];
+    foreach (window_sets[i]) begin
+      if (first_accept[window_sets[i]] < begun) begun = first_accept[window_sets[i]];
     end
-    start   = set_last_beat[set_order[first]];
-    stop    = set_last_beat[set_order[set_order.size() - 1]];
+    fall = -1;
+    foreach (ready_falls[i]) begin
+      if (fall < 0 && ready_falls[i] >= begun) fall = ready_falls[i];
+    end
+    foreach (window_sets[i]) begin
+      if (first < 0 && fall >= 0 && set_last_beat[window_sets[i]] > fall) first = i;
+    end
+    last = window_sets.size() - 1;
+    if (first < 0 || first >= last) return 1'b0;
+
     symbols = 0;
-    for (int i = first + 1; i < set_order.size(); i++) begin
-      symbols += burst_length(set_order[i]);
+    for (int i = first + 1; i <= last; i++) begin
+      symbols += burst_length(window_sets[i]);
     end
-    value = real'(num_lanes) * real'(stop - start) / real'(symbols);
-    $display("%s: %0d sets from cycle %0d to %0d, %0d symbols, %0d lanes", test_name,
-             set_order.size() - first - 1, start, stop, symbols, num_lanes);
-    $display("FIGURE cycles_per_symbol %0.4f", value);
-  endtask
+    value = real'(num_lanes) * real'(set_last_beat[window_sets[last]] - set_last_beat[window_sets[first]])
+          / real'(symbols);
+    $display("%s: %0d sets from cycle %0d to %0d, %0d symbols, %0d lanes", test_name, last - first,
+             set_last_beat[window_sets[first]], set_last_beat[window_sets[last]], symbols, num_lanes);
+    return 1'b1;
+  endfunction
 
   // Longest interval between first beats of consecutive sets while the
   // post-processor is saturated: at the earlier first beat, at least one more
@@ -1599,10 +1685,10 @@ module douala_peq_tb;
 
     longest = 0;
     counted = 0;
-    total   = set_order.size();
+    total   = window_sets.size();
     for (int i = 1; i < total; i++) begin
       if (total - i >= num_lanes + 1) begin
-        interval = set_first_beat[set_order[i]] - set_first_beat[set_order[i - 1]];
+        interval = set_first_beat[window_sets[i]] - set_first_beat[window_sets[i - 1]];
         if (interval > longest) longest = interval;
         counted++;
       end
@@ -1613,6 +1699,93 @@ module douala_peq_tb;
     end
     $display("%s: %0d intervals between first beats while lanes wait", test_name, counted);
     $display("FIGURE post_cycles %0d", longest);
+  endtask
+
+  // Bursts too short for the lanes to keep pace: the lanes wait for the
+  // post-processor, and the rate must be the one the script expects from
+  // the merge time, within 2%.
+  task automatic figure_short(input real expected);
+    real value;
+    int  first;
+
+    if (!cycles_per_symbol(value, first)) begin
+      fail("short_cycles_per_symbol: sym_ready never fell before the last sets");
+      return;
+    end
+    $display("FIGURE short_cycles_per_symbol %0.4f", value);
+    if (value < 0.98 * expected || value > 1.02 * expected) begin
+      fail($sformatf("short bursts give %0.4f cycles per symbol, %0.4f expected", value, expected));
+    end
+  endtask
+
+  // Peak workload: back-to-back bursts on every lane while the post-processor
+  // merges one set after another. The merge time is the shortest interval
+  // between first beats in the run, and the post-processor's duty is that
+  // time for each set that leaves in the window, over the window. The window
+  // runs from the start of the cycles_per_symbol measurement to the last beat
+  // of the set that leaves lane count plus one sets before the last, so that
+  // every lane still has a burst to finish.
+  task automatic figure_peak(input real expected_duty);
+    real    value;
+    real    duty;
+    int     first;
+    int     last;
+    longint merge;
+    longint interval;
+
+    if (!cycles_per_symbol(value, first)) begin
+      fail("peak_cycles_per_symbol: sym_ready never fell before the last sets");
+      return;
+    end
+
+    // Named apart from the workload run's figure, which the throughput goal
+    // takes, while this run gives the power check its activity.
+    $display("FIGURE peak_cycles_per_symbol %0.4f", value);
+
+    // A lane that waits shows as more than 1% over 24 cycles per symbol
+    if (value > 24.24) begin
+      fail($sformatf("%0.4f cycles per symbol, so a lane waited for the post-processor", value));
+    end
+
+    // merge time and window
+    merge = 0;
+    for (int i = 1; i < set_order.size(); i++) begin
+      interval = set_first_beat[set_order[i]] - set_first_beat[set_order[i - 1]];
+      if (merge == 0 || interval < merge) merge = interval;
+    end
+    last = window_sets.size() - 2 - num_lanes;
+    if (last <= first) begin
+      fail("post_duty_pct: no set in the peak window");
+      return;
+    end
+    duty = 100.0 * real'(merge) * real'(last - first)
+         / real'(set_last_beat[window_sets[last]] - set_last_beat[window_sets[first]]);
+    $display("%s: merge %0d cycles, %0d sets from cycle %0d to %0d", test_name, merge, last - first,
+             set_last_beat[window_sets[first]], set_last_beat[window_sets[last]]);
+    $display("FIGURE post_duty_pct %0.2f", duty);
+    $display("FIGURE peak_from_ns %0.3f", set_last_ns[window_sets[first]]);
+    $display("FIGURE peak_to_ns %0.3f", set_last_ns[window_sets[last]]);
+    if (duty < expected_duty - 2.0 || duty > 100.0) begin
+      fail($sformatf("post-processor duty %0.2f%%, %0.2f%% expected", duty, expected_duty));
+    end
+  endtask
+
+  // The expected value comes in thousandths
+  task automatic figure(input int kind, input int first_entry, input int last_entry, input int expected);
+    real value;
+    int  first;
+
+    select_sets(first_entry, last_entry);
+    case (kind)
+      FIGURE_CYCLES: begin
+        if (cycles_per_symbol(value, first)) $display("FIGURE cycles_per_symbol %0.4f", value);
+        else fail("cycles_per_symbol: sym_ready never fell before the last sets");
+      end
+      FIGURE_POST:  figure_post_cycles();
+      FIGURE_SHORT: figure_short(real'(expected) / 1000.0);
+      FIGURE_PEAK:  figure_peak(real'(expected) / 1000.0);
+      default:      fail($sformatf("unknown figure %0d", kind));
+    endcase
   endtask
 
   // ==========================================================================
@@ -1692,6 +1865,7 @@ module douala_peq_tb;
       "resets":       return 2_000_000;
       "backpressure": return 4_000_000;
       "busy":         return 6_000_000;
+      "lanes":        return 10_000_000;
       default:        return 2_000_000;
     endcase
   endfunction
@@ -1703,8 +1877,8 @@ module douala_peq_tb;
     for (int i = 0; i < MAX_SETS * 12; i++) sets[i] = '0;
     for (int i = 0; i < AUX_WORDS; i++) aux[i] = '0;
     for (int i = 0; i < POOL_WORDS; i++) pool[i] = '0;
-    base = {"tests/cases/", test_name};
-    $readmemh("tests/cases/symbols.hex", pool);
+    base = {case_folder, "/", test_name};
+    $readmemh({case_folder, "/symbols.hex"}, pool);
     $readmemh({base, "_script.hex"}, script);
     $readmemh({base, "_sets.hex"}, sets);
     $readmemh({base, "_aux.hex"}, aux);
@@ -1719,7 +1893,7 @@ module douala_peq_tb;
     int aux_words;
 
     if (script[0][63:58] != 6'(OP_LANES) || script[1][63:58] != 6'(OP_FILES)) begin
-      fail($sformatf("tests/cases/%s_script.hex is missing or has no header", test_name));
+      fail($sformatf("%s/%s_script.hex is missing or has no header", case_folder, test_name));
       return;
     end
     case_lanes = int'(script[0][3:0]);
@@ -1730,13 +1904,13 @@ module douala_peq_tb;
     if (case_lanes < 1 || case_lanes > 3) fail($sformatf("cases are for %0d lanes", case_lanes));
     if (min_sets < 1) fail("the case expects no set");
     if (pool_words >= POOL_WORDS || pool[pool_words] !== END_WORD) begin
-      fail($sformatf("tests/cases/symbols.hex does not end after %0d words", pool_words));
+      fail($sformatf("%s/symbols.hex does not end after %0d words", case_folder, pool_words));
     end
     if (set_count >= MAX_SETS || sets[set_count * 12] !== END_BEAT) begin
-      fail($sformatf("tests/cases/%s_sets.hex does not end after %0d sets", test_name, set_count));
+      fail($sformatf("%s/%s_sets.hex does not end after %0d sets", case_folder, test_name, set_count));
     end
     if (aux_words >= AUX_WORDS || aux[aux_words] !== END_WORD) begin
-      fail($sformatf("tests/cases/%s_aux.hex does not end after %0d words", test_name, aux_words));
+      fail($sformatf("%s/%s_aux.hex does not end after %0d words", case_folder, test_name, aux_words));
     end
   endfunction
 
@@ -1766,6 +1940,9 @@ module douala_peq_tb;
       set_alt[i]        = 0;
       set_first_beat[i] = 0;
       set_last_beat[i]  = 0;
+      set_last_ns[i]    = 0.0;
+      set_position[i]   = -1;
+      first_accept[i]   = -1;
     end
     for (int tag = 0; tag < NUM_MODEMS; tag++) begin
       expect_entry[tag] = -1;
@@ -1779,7 +1956,7 @@ module douala_peq_tb;
       if (script[i][63:58] == 6'(OP_END)) found = 1;
     end
     if (!found || errors != 0) begin
-      fail($sformatf("no complete case for test %s in tests/cases", test_name));
+      fail($sformatf("no complete case for test %s in %s", test_name, case_folder));
       finish_run();
     end
 
@@ -1816,8 +1993,6 @@ module douala_peq_tb;
     run_script();
     script_done = 1'b1;
 
-    if (test_name == "workload") figure_cycles_per_symbol();
-    if (test_name == "post_rate") figure_post_cycles();
     finish_run();
   end
 

@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef PEQ_TOP
+`define PEQ_TOP douala_peq
+`endif
+
 module bist_fault_tb;
 
   localparam logic [11:0] ADDR_CONTROL   = 12'h002;
@@ -35,7 +39,7 @@ module bist_fault_tb;
   logic        coef_last;
   logic [7:0]  scan_out;
 
-  douala_peq u_dut (
+  `PEQ_TOP u_dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .reg_clk    (reg_clk),
@@ -102,6 +106,8 @@ module bist_fault_tb;
   end
 
   // Stuck-at-1 fault on one read data bit of lane 0's buffer, port B
+  bit stuck = 1'b0;
+
   initial begin
     logic [31:0] status;
     logic [31:0] fail_bits;
@@ -113,7 +119,7 @@ module bist_fault_tb;
 
     do reg_access(1'b0, ADDR_STATUS, '0, status); while (!status[STATUS_IDLE]);
 
-    force u_dut.u_capture.gen_lane[0].u_buffer.b_dout[3] = 1'b1;
+    stuck = 1'b1;
     reg_access(1'b1, ADDR_CONTROL, 32'h2, unused);
     do reg_access(1'b0, ADDR_STATUS, '0, status); while (!status[STATUS_BIST_DONE]);
     reg_access(1'b0, ADDR_BIST_FAIL, '0, fail_bits);
@@ -128,3 +134,16 @@ module bist_fault_tb;
   end
 
 endmodule
+
+// The fault is forced from inside capture, so that the path does not depend
+// on the level above the block.
+module peq_stuck_port_b;
+
+  initial begin
+    wait (bist_fault_tb.stuck);
+    force gen_lane[0].u_buffer.b_dout[3] = 1'b1;
+  end
+
+endmodule
+
+bind peq_capture peq_stuck_port_b u_stuck_port_b ();

@@ -4,8 +4,13 @@
 
 `timescale 1ns/1ps
 
+`ifndef PEQ_TOP
+`define PEQ_TOP douala_peq
+`endif
+
 module bist_port_b_tb;
 
+  localparam logic [11:0] ADDR_ID          = 12'h000;
   localparam logic [11:0] ADDR_CONTROL     = 12'h002;
   localparam logic [11:0] ADDR_STATUS      = 12'h003;
   localparam logic [11:0] ADDR_BIST_FAIL   = 12'h004;
@@ -36,7 +41,7 @@ module bist_port_b_tb;
   logic        coef_last;
   logic [7:0]  scan_out;
 
-  douala_peq dut (
+  `PEQ_TOP dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .reg_clk    (reg_clk),
@@ -107,6 +112,8 @@ module bist_port_b_tb;
     logic [31:0] status;
     logic [31:0] fail_bits;
     logic [31:0] unused;
+    logic [31:0] id_value;
+    logic [31:0] buffer_bits;
 
     repeat (8) @(posedge reg_clk);
     rst_n     = 1'b1;
@@ -114,14 +121,21 @@ module bist_port_b_tb;
 
     do reg_access(1'b0, ADDR_STATUS, '0, status); while (!status[STATUS_IDLE]);
 
+    // Every buffer macro has the stuck bit, so each lane's buffer must fail
+    reg_access(1'b0, ADDR_ID, '0, id_value);
+    if (id_value[31:4] !== 28'h5045511 || id_value[3:0] < 4'd1 || id_value[3:0] > 4'd3) begin
+      finish(1'b0, $sformatf("ID reads %08h", id_value));
+    end
+    buffer_bits = ((32'h1 << id_value[3:0]) - 32'h1) << BUFFER_FAIL_BIT;
+
     reg_access(1'b1, ADDR_CONTROL, CONTROL_BIST, unused);
     do reg_access(1'b0, ADDR_STATUS, '0, status); while (!status[STATUS_BIST_DONE]);
     reg_access(1'b0, ADDR_BIST_FAIL, '0, fail_bits);
 
     if (status[STATUS_BIST_PASS]) begin
       finish(1'b0, $sformatf("BIST passed, BIST_FAIL %08h", fail_bits));
-    end else if (fail_bits !== 32'h1 << BUFFER_FAIL_BIT) begin
-      finish(1'b0, $sformatf("BIST_FAIL reads %08h, expected only the buffer's bit", fail_bits));
+    end else if (fail_bits !== buffer_bits) begin
+      finish(1'b0, $sformatf("BIST_FAIL reads %08h, expected only the buffers' bits %08h", fail_bits, buffer_bits));
     end else begin
       finish(1'b1, $sformatf("buffer reported, BIST_FAIL %08h", fail_bits));
     end

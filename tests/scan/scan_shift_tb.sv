@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef PEQ_TOP
+`define PEQ_TOP douala_peq
+`endif
+
 module scan_shift_tb;
 
   `include "scan_chains.svh"
@@ -40,7 +44,7 @@ module scan_shift_tb;
   wire  [31:0] reg_rdata;
 
   // Shift mode with both resets held inactive
-  douala_peq u_dut (
+  `PEQ_TOP u_dut (
     .clk        (clk),
     .rst_n      (1'b1),
     .reg_clk    (reg_clk),

@@ -4,6 +4,10 @@
 
 `timescale 1ns/1ps
 
+`ifndef PEQ_TOP
+`define PEQ_TOP douala_peq
+`endif
+
 module x_after_reset_tb;
 
   logic        clk       = 1'b0;
@@ -24,7 +28,7 @@ module x_after_reset_tb;
   int          checked_cycles = 0;
   int          ack_seen = 0;
 
-  douala_peq u_dut (
+  `PEQ_TOP u_dut (
     .clk        (clk),
     .rst_n      (rst_n),
     .reg_clk    (reg_clk),
