@@ -82,6 +82,7 @@ module douala_peq #(
   logic [NUM_LANES-1:0][8:0]   lane_keep_ptr;
   logic [NUM_LANES-1:0]        lane_idle;
   logic [NUM_LANES-1:0]        handoff_req;
+  logic [NUM_LANES-1:0]        handoff_waiting;
   logic [NUM_LANES-1:0]        handoff_grant;
   logic [NUM_LANES-1:0]        tap_valid;
   logic [NUM_LANES-1:0][4:0]   tap_index;
@@ -201,26 +202,27 @@ module douala_peq #(
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : gen_lane
     peq_lane u_lane (
-      .clk           (clk),
-      .rst_n         (core_rst_n),
-      .scan_en       (scan_en),
-      .buf_rd_en     (buf_rd_en[l]),
-      .buf_rd_addr   (buf_rd_addr[l]),
-      .buf_rd_data   (buf_rd_data[l]),
-      .buf_wr_ptr    (buf_wr_ptr[l]),
-      .lane_read_ptr (lane_read_ptr[l]),
-      .lane_keep_ptr (lane_keep_ptr[l]),
-      .lane_idle     (lane_idle[l]),
-      .main_tap      (main_tap),
-      .mu_shift      (mu_shift),
-      .ref_level     (ref_level),
-      .maint_quiet   (maint_quiet),
-      .handoff_req   (handoff_req[l]),
-      .handoff_grant (handoff_grant[l]),
-      .tap_valid     (tap_valid[l]),
-      .tap_index     (tap_index[l]),
-      .tap_data      (tap_data[l]),
-      .tap_tag       (tap_tag[l])
+      .clk             (clk),
+      .rst_n           (core_rst_n),
+      .scan_en         (scan_en),
+      .buf_rd_en       (buf_rd_en[l]),
+      .buf_rd_addr     (buf_rd_addr[l]),
+      .buf_rd_data     (buf_rd_data[l]),
+      .buf_wr_ptr      (buf_wr_ptr[l]),
+      .lane_read_ptr   (lane_read_ptr[l]),
+      .lane_keep_ptr   (lane_keep_ptr[l]),
+      .lane_idle       (lane_idle[l]),
+      .main_tap        (main_tap),
+      .mu_shift        (mu_shift),
+      .ref_level       (ref_level),
+      .maint_quiet     (maint_quiet),
+      .handoff_req     (handoff_req[l]),
+      .handoff_waiting (handoff_waiting[l]),
+      .handoff_grant   (handoff_grant[l]),
+      .tap_valid       (tap_valid[l]),
+      .tap_index       (tap_index[l]),
+      .tap_data        (tap_data[l]),
+      .tap_tag         (tap_tag[l])
     );
   end
 
@@ -299,6 +301,7 @@ module douala_peq #(
     .clk              (clk),
     .rst_n            (core_rst_n),
     .handoff_req      (handoff_req),
+    .handoff_waiting  (handoff_waiting),
     .handoff_grant    (handoff_grant),
     .tap_valid        (tap_valid),
     .tap_index        (tap_index),

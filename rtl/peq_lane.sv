@@ -26,6 +26,7 @@ module peq_lane (
 
   // Hand-off
   output logic        handoff_req,
+  output logic        handoff_waiting,
   input  logic        handoff_grant,
   output logic        tap_valid,
   output logic [4:0]  tap_index,
@@ -470,7 +471,10 @@ module peq_lane (
   // --------------------------------------------------------------------------
 
   // After tap 23 the grant is taken as stale until the sequencer has lowered
-  // it once, so the next burst's hand-off waits for a grant of its own.
+  // it once, so the next burst's hand-off waits for a grant of its own. A
+  // burst that ends while the one before it is still handed off is flagged
+  // at once, so that it takes its place in the hand-off order when it ends
+  // and not when the grant before it is released.
   logic [1:0] pending_next;
   logic       active_next;
   logic       stale_next;
@@ -485,11 +489,13 @@ module peq_lane (
       handoff_active  <= 1'b0;
       grant_stale     <= 1'b0;
       handoff_req     <= 1'b0;
+      handoff_waiting <= 1'b0;
     end else begin
       handoff_pending <= pending_next;
       handoff_active  <= active_next;
       grant_stale     <= stale_next;
       handoff_req     <= ((pending_next != 2'd0) | active_next) & ~stale_next;
+      handoff_waiting <= active_next & (pending_next != 2'd0);
     end
   end
 

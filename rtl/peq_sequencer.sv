@@ -10,6 +10,7 @@ module peq_sequencer #(
 
   // Lane hand-off
   input  logic [NUM_LANES-1:0]        handoff_req,
+  input  logic [NUM_LANES-1:0]        handoff_waiting,
   output logic [NUM_LANES-1:0]        handoff_grant,
   input  logic [NUM_LANES-1:0]        tap_valid,
   input  logic [NUM_LANES-1:0][4:0]   tap_index,
@@ -68,6 +69,7 @@ module peq_sequencer #(
   logic [NUM_LANES-1:0]                queued_q;
   logic [NUM_LANES-1:0]                served_q;
   logic [NUM_LANES-1:0]                push;
+  logic [NUM_LANES-1:0]                granted;
   logic                                grant_valid_q;
   logic [LANE_BITS-1:0]                grant_lane_q;
   logic [1:0]                          blank_q;
@@ -79,10 +81,14 @@ module peq_sequencer #(
   assign last_tap = grant_valid_q & tap_valid[grant_lane_q] & (tap_index[grant_lane_q] == 5'd23);
   assign pop      = ~grant_valid_q & (count_q != '0) & inbuf_free & (blank_q == 2'd0);
 
+  // A lane that holds the grant queues its next burst as soon as that burst
+  // ends. Queued only once the grant was released, it came behind any lane
+  // that ended a burst in between, and sets left out of finishing order.
   always_comb begin
     for (int l = 0; l < NUM_LANES; l++) begin
-      push[l] = handoff_req[l] & ~queued_q[l] & ~served_q[l]
-              & ~(grant_valid_q & (32'(grant_lane_q) == l));
+      granted[l] = grant_valid_q & (32'(grant_lane_q) == l);
+      push[l]    = ~queued_q[l]
+                 & ((handoff_req[l] & ~served_q[l] & ~granted[l]) | (granted[l] & handoff_waiting[l]));
     end
   end
 
