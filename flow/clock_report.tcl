@@ -354,14 +354,16 @@ foreach clock $clocks {
 }
 
 lappend lines ""
-lappend lines "Earliest and latest register clock pins"
+lappend lines "Earliest and latest register clock pins of each group"
 foreach clock $clocks {
-  if {![dict exists $registers $clock]} {
-    continue
+  foreach {label arrivals} [list other $other_arrivals bank $capture_arrivals] {
+    if {![dict exists $arrivals $clock]} {
+      continue
+    }
+    set ranked [lsort -real -stride 2 -index 1 [dict get $arrivals $clock]]
+    lappend lines [format "  %-8s %-6s earliest %8.3f %s" $clock $label [lindex $ranked 1] [lindex $ranked 0]]
+    lappend lines [format "  %-8s %-6s latest   %8.3f %s" $clock $label [lindex $ranked end] [lindex $ranked end-1]]
   }
-  set ranked [lsort -real -stride 2 -index 1 [dict get $registers $clock]]
-  lappend lines [format "  %-8s earliest %8.3f %s" $clock [lindex $ranked 1] [lindex $ranked 0]]
-  lappend lines [format "  %-8s latest   %8.3f %s" $clock [lindex $ranked end] [lindex $ranked end-1]]
 }
 
 lappend lines ""
