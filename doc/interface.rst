@@ -85,8 +85,16 @@ block's outputs undefined until the next core reset.
 A beat is transferred at a rising edge of ``clk`` at which ``coef_valid`` and
 ``coef_ready`` are both high. Once ``coef_valid`` is high, the beat stays on
 ``coef_data``, ``coef_tag`` and ``coef_last`` until it is transferred. A set
-is 12 beats in tap order, with ``coef_last`` on beat 11. Sets leave in the
-order in which the lanes finish their bursts.
+is 12 beats in tap order, with ``coef_last`` on beat 11.
+
+Sets leave in the order in which the last filter passes of their bursts end.
+A lane filters its bursts in the order of their first symbols, so the sets of
+one lane always leave in that order. Sets of bursts on different lanes whose
+last passes end fewer than 3 cycles apart may leave in either order. A lane
+that waits for the post-processor delays its later passes and their ends.
+The pass ends are not visible at the ports. They follow from the lane choice
+and the pass timing given in the Douala-PEQ block specification, sections 4.1
+and 4.2.
 
 ``coef_ready`` is not registered at the pin. It enables the output register
 in the same cycle, because a registered ready cannot drive a valid/ready
@@ -97,9 +105,19 @@ the other ``coef_*`` ports.
 --------------
 
 A lane takes one symbol every 24 cycles with no turnaround between bursts. A
-merge takes about 500 cycles, under the 699-cycle limit. With back-to-back
-bursts of 48 to 80 symbols on both lanes the block sustains 24.25 cycles per
-symbol or fewer.
+merge takes 466 cycles at the reset value of ``MAIN_TAP`` (7) and at most 486
+(``MAIN_TAP`` 11 or 12), under the 699-cycle limit. With back-to-back bursts
+of 48 to 80 symbols on every lane the block sustains 24.25 cycles per symbol
+or fewer.
+
+With back-to-back bursts of N symbols, L lanes deliver a set every 24 N / L
+cycles, so they keep pace with the post-processor for bursts of at least
+L x merge / 24 symbols. With two lanes that is 39 symbols at ``MAIN_TAP`` 7
+and 41 at the longest merge, and with one lane 20 and 21. With shorter bursts
+the post-processor sets the pace at one set per merge. A lane that has
+finished a burst waits for the post-processor's input buffer, and once the
+symbol buffers fill, ``sym_ready`` falls as section 2.1 states. No symbol or
+set is lost, and sets leave in the order of section 2.2.
 
 3 Register port
 ===============
@@ -192,6 +210,10 @@ outcomes are correct.
    BIST and INIT requested together or while draining   one sequence, BIST first, then one initialization
    BIST or INIT request during an initialization        a further sequence follows it
    BIST request during a BIST sequence                  ignored
+   Two lanes ask for the post-processor's input buffer  granted in the order in which their bursts' last passes
+                                                        end. Sets of bursts whose last passes end fewer than 3
+                                                        cycles apart leave in either order; free (section 2.2)
+   A lane finishes while the input buffer is full       the lane waits for it, and nothing is lost (section 2.3)
    Second burst of a busy modem                         dropped and counted (section 2.1)
    Burst with a tag of 512 or more                      dropped and counted
    Register write during the register's own update      counters and status are updated by the core every cycle,

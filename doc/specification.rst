@@ -89,14 +89,33 @@ SRAMs, clock gates and synchronizers sit behind the wrappers
 ======================
 
 The parameter ``NUM_LANES`` sets the number of LMS lanes and symbol buffers.
-1 to 3 are allowed, and the block is built with 1. The plan had 2, but the
-first synthesis gave 32,393 logic cells with one lane and 42,580 with two,
-against the planned 33,000 (run record r01), so one lane and 13 macros were
-chosen. With one lane the block trains one burst at a time at 24 cycles per
-symbol, which keeps pace with one 5.12 Msym/s channel. The RTL, the model
-and the bench support every allowed count. The modes are ``func``, ``shift`` and
-``bist``. The ports and registers are specified in the Douala-PEQ interface
-specification.
+1 to 3 are allowed, and the RTL, the model and the bench support every
+allowed count. Two blocks are built from the same RTL, and the table below
+gives them.
+
+.. table::
+
+   ======================  =====  ======  =============================================
+   Block                   Lanes  Macros  Keeps pace with
+   ======================  =====  ======  =============================================
+   ``douala_peq`` (1.0)    1      13      one 5.12 Msym/s channel
+   ``douala_peq_2lane``    2      14      two 5.12 Msym/s channels, for bursts of
+                                          41 symbols or more
+   ======================  =====  ======  =============================================
+
+Release 1.0 has one lane, because the first synthesis gave 32,393 logic cells
+with one lane and 42,580 with two, against the planned 33,000 (run r01). A
+lane trains one burst at a time at 24 cycles per symbol. Two lanes deliver a
+set every 12 N cycles for bursts of N symbols, and a merge takes up to 486
+cycles (section 4.3). Below 41 symbols the lanes can therefore wait for the
+post-processor's input buffer.
+
+``douala_peq_2lane`` is ``douala_peq`` with ``NUM_LANES`` = 2, instantiated
+as ``u_peq`` behind a top of its own name, so that the abstracts and timing
+models of both blocks can sit in one library. Both blocks have the same
+ports, clocks, resets, modes and budgets. The modes are ``func``, ``shift``
+and ``bist``. The ports and registers are specified in the Douala-PEQ
+interface specification.
 
 3 Number formats
 ================
@@ -297,8 +316,11 @@ normalized lane set.
 
 The sequencer grants the post-processor's input buffer to lanes in the order
 in which they ask, lower lane first on a tie, and holds the grant until the
-24th tap has been written. It also grants the store to one owner at a time
-and runs the maintenance sequence of section 4.7.
+24th tap has been written. A lane that ends a burst while it still hands off
+the burst before raises ``handoff_waiting``, and the sequencer queues it at
+once, so that the burst takes its place in the order when it ends and not
+when the grant is released. The sequencer also grants the store to one
+owner at a time and runs the maintenance sequence of section 4.7.
 
 4.6 Register port
 -----------------
@@ -496,22 +518,21 @@ every layer. Symbol pins sit on the notch's inner edges near the inner
 corner, coefficient pins on the south edge below the post-processor, and the
 register, clock, reset and test pins on the west edge.
 
-The table below gives the regions, which follow the data flow.
+The table below gives the regions of ``douala_peq``, which follow the data
+flow. The regions of ``douala_peq_2lane`` are given in section 7.2.
 
 .. table::
 
    ==========================  =====================================================
    Region                      Contents
    ==========================  =====================================================
-   West leg, lower 1,450 um    tap store in two columns of six banks, post-processor
+   West leg, lower 1,548 um    tap store in two columns of six banks, post-processor
                                in a vertical channel of about 300 um between the
                                columns reaching the south edge, 80 um link channel
                                on the east side
-   West leg, upper part        with two lanes, lane 0 and its buffer beside the
-                               notch's west edge; register port at the west edge,
-                               sequencer and BIST between them
-   South leg                   the single lane and its buffer, or lane 1 with two
-                               lanes; burst capture at the inner corner
+   West leg, upper part        register port at the west edge, free rows
+   South leg                   the lane and its buffer, burst capture at the inner
+                               corner
    Notch                       no rows, blockages on every layer
    ==========================  =====================================================
 
@@ -523,21 +544,21 @@ leaves it about 6.8 ns after its clock at the slow corner, so each capture
 flop is placed in one of the three rows beside its data pin before global
 placement (the pins are 11.24 um apart and a scan flop is 16.8 um wide).
 
-With one lane, the lane and its buffer take the south leg, and every symbol
-pin sits on the notch's south edge. In the first routed pass the lane stood
-beside the notch's west edge, and the symbol path, the register port and the
-repair buffers then met at the inner corner, where routing after the ECO
-round left 686 violations. In the south leg the same netlist routed without
-a violation and met setup and hold in every mode (runs r11).
+The lane and its buffer take the south leg, and every symbol pin sits on the
+notch's south edge. In the first routed pass the lane stood beside the
+notch's west edge, and the symbol path, the register port and the repair
+buffers then met at the inner corner, where routing after the ECO round left
+686 violations. In the south leg the same netlist routed without a violation
+and met setup and hold in every mode (runs r10 and r11).
 
 Each lane's region is exclusive and holds the cells of ``peq_lane``. A band
 of 40 um between the region and its buffer's halo is left outside it, and
 holds the capture flops of the buffer's read ports with their selects, so
 that every buffer output drives a short net within its 64 fF limit.
 
-With one lane the 13 macros cover 1.897 mm2. Utilization is macro and cell
-area over the area of the L, and it starts at 52%. The outline derived from
-the first synthesis is given in section 7.1.
+Utilization is macro and cell area over the area of the L, and it starts at
+52%. The outline of ``douala_peq`` is derived in section 7.1 and that of
+``douala_peq_2lane`` in section 7.3.
 
 7.1 Outline
 -----------
@@ -571,11 +592,115 @@ and select logic, so the bank array ends at 1,548 um. With one lane the south
 leg holds the lane, its buffer and burst capture. The plan's first outline of
 3,045 x 2,156 um assumed two lanes.
 
+7.2 Two-lane floorplan
+----------------------
+
+In the first routed pass of ``douala_peq`` the lane stood above the bank
+array, and its buffer was fed through the link channel, the 80 um strip
+between the array's east column and the notch. The buffer's nets reached
+3.7 ns of transition and 424 fF against their 64 fF limit, global routing
+reached 735% of capacity beside the strip, and the ECO round left 686 router
+violations there (runs r10 and r11). A second lane therefore does not go above
+the bank array. In ``douala_peq_2lane`` the bank array stands at the north
+edge of the west leg instead, with the columns, channels and orientations of
+``douala_peq``. Both lanes, their buffers, burst capture and the
+post-processor's datapath lie in a band along the south of the L that joins
+the south leg at the inner corner.
+
+The table below gives the regions of run r23. Boxes are given by their lower
+left and upper right corners in um.
+
+.. table::
+
+   ============================  =============================  ==========================================
+   Region                        Place                          Contents
+   ============================  =============================  ==========================================
+   Bank array                    y 689.72 to 2,217.76           12 banks and three bank channels, 20 um
+                                                                below the die's top edge
+   Link strip                    x 1,948.8 to 2,030.4,          placement blockage
+                                 above y 669.7
+   Post-processor multiplier     (649.3, 3.8) (1,124.3, 609.7)  multiply-accumulate
+   Post-processor input buffer   (1,134.3, 3.8)                 input buffer, 792 cells at density 0.5
+                                 (1,297.7, 609.7)
+   Lane 1                        (1,428.8, 39.0)                ``peq_lane`` of lane 1
+                                 (2,188.8, 452.8)
+   Lane 1 buffer                 below the east bank column     R0 with its pins down, right-aligned
+                                                                with the column
+   Lane 0                        (2,280.8, 487.7)               ``peq_lane`` of lane 0 and its buffer,
+                                 (3,040.8, 901.9)               placed as in ``douala_peq``
+   Burst capture                 inner corner                   free placement between the two buffers
+   Notch                         above y 1,118.88,              no rows, blockages on every layer
+                                 east of x 2,030.4
+   ============================  =============================  ==========================================
+
+The multiplier's region lies below the post-processor channel and keeps
+60 um clear under the bank array's halo for the rest of the post-processor.
+Because the band is too low for the region at the channel's width, the
+region widens westwards from the channel's east side. All 51 symbol pins sit
+on the notch's south edge, starting at the inner corner. The register,
+clock, reset and test pins take the west edge below the bank array, and the
+coefficient pins the south edge below the post-processor channel.
+
+With the bank array at the north edge the link strip leads to no lane, but
+placement and routing could still draw the symbol path into it. The strip is
+therefore a placement blockage, and the floorplan check requires every
+symbol net and every net of a symbol buffer to keep its pins and routed wires
+out of it. In the final layout none of the 715 such nets reaches into it (run r23).
+
+The post-processor's input buffer holds each of its 24 words in 32 flops
+behind a clock gate of its own. Left to free placement, the flops of each
+word spread over about 600 um between the lanes and the multiplier, so the
+gated clock nets were long and late, with a worst clock transition of
+0.42 ns at the slow corner against the 0.30 ns target of section 5.2. The
+input buffer is therefore held in a region of its own, 10 um east of the
+multiplier's. To leave room for it, lane 1's region ends 260 um east of its
+buffer's east edge, in the free foot of the south leg. The worst clock transition at
+the slow corner is then 0.247 ns, and 0.257 ns in the final layout (run r23).
+
+The figures of the final layout, built from the RTL with the hand-off fix of
+run r23, are these. Placement met setup in ``func`` at the slow corner with
+0.676 ns to spare. Global routing left no edge over its real capacity, and
+94 edges over the adjusted capacity by 109 tracks in all: none at the inner
+corner, 5 in the south band with at most 1 track over and 72 in the
+post-processor channel with at most 4. Detailed routing and the ECO round
+ended without a violation (run r23).
+
+7.3 Two-lane outline
+--------------------
+
+As in section 7.1 the bank array fixes the width, and the bounding box of
+``douala_peq_2lane`` is 3,045.6 um wide. The height follows from 52%
+utilization of the L, with the cells of the first two-lane synthesis
+(44,562 cells, run r22) counted at their scan size. The fitting height of
+2,239.6 um is rounded to the nearest even number of 3.78 um rows, 592 in the
+die and 590 in the core, so that the notch's south edge lies on a row
+boundary. The table below gives the derivation.
+
+.. table::
+
+   ==================================  ====================
+   Figure                              Value
+   ==================================  ====================
+   Cells with scan                     0.962 mm2
+   Macros (12 banks, 2 buffers)        1.994 mm2
+   Height at 52%                       2,239.6 um
+   Outline                             3,045.6 x 2,237.76 um
+   Notch                               1,015.2 x 1,118.88 um
+   L area                              5.679 mm2
+   Die area                            6,815,322 um2
+   Utilization at floorplan            52.0%
+   Utilization at placement (run r23)  53.1%
+   Utilization routed (run r23)        53.9%
+   ==================================  ====================
+
+The bank array takes 1,528 um of the height and leaves about 670 um below
+its halo for the band.
+
 8 Power grid
 ============
 
 Signals use Metal1 to Metal5. Power uses Metal5, TopMetal1 and TopMetal2 above
-the Metal1 rails.
+the Metal1 rails, as the table below gives.
 
 .. table::
 
@@ -584,7 +709,7 @@ the Metal1 rails.
    ===========  ==========  ==================================================
    Metal1       horizontal  cell rails
    Metal5       horizontal  straps over every macro, crossing its Metal4 pins,
-                            at half the pitch over the symbol buffer
+                            at half the pitch over every symbol buffer
    TopMetal1    vertical    straps over the L, stacked to rails and Metal5
    TopMetal2    horizontal  straps with the chip's five VDD and five VSS taps
    ===========  ==========  ==================================================
@@ -596,11 +721,28 @@ stays out of the notch, and a TopMetal2 line wider than 5 um keeps 5 um from
 a neighbour that runs beside it for over 50 um. Every stack from the rails up
 is a cut array sized for 70% of the cut layers' current limit.
 
+Each tap is placed on the centre line of the nearest TopMetal2 strap of its
+net. The table below gives the taps of
+``douala_peq_2lane`` in um (run r23).
+
+.. table::
+
+   =====  ==============================================  ==========================
+   Net    North edge of the west leg                      East edge of the south leg
+   =====  ==============================================  ==========================
+   VDD    (338.47, 2,203.98), (1,015.20, 2,203.98),       (3,035.80, 289.72),
+          (1,691.93, 2,203.98)                            (3,035.80, 849.16)
+   VSS    (338.47, 2,227.76), (1,015.20, 2,227.76),       (3,035.80, 269.72),
+          (1,691.93, 2,227.76)                            (3,035.80, 829.16)
+   =====  ==============================================  ==========================
+
 The rail current is highest at the fast corner, so current density is judged
-there. The symbol buffer, nearest the east taps, takes the most current
-through its Metal4 to Metal5 cuts. Its Metal5 straps therefore come at 15 um
-instead of 30 um, the second set between the first, so that each of its pins
-has twice the crossings and cut arrays.
+there. In ``douala_peq`` the symbol buffer, nearest the east taps, takes the
+most current through its Metal4 to Metal5 cuts. Its Metal5 straps therefore
+come at 15 um instead of 30 um, the second set between the first, so that
+each of its pins has twice the crossings and cut arrays. The buffer's grid
+applies to every symbol buffer, and both buffers of ``douala_peq_2lane``
+therefore have the second set.
 
 9 Budgets and targets
 =====================
@@ -624,14 +766,63 @@ Timing is closed for setup and hold at slow_1p08V_125C and for hold at
 fast_1p32V_m40C, in every mode, with 0.25 ns setup and 0.05 ns hold
 uncertainty and 5% OCV.
 
+The table below gives the other targets. Only the size bar and the die area
+differ between the two blocks.
+
 .. table::
 
-   ==============================================  ==============  ===============================
-   Target                                          Limit           Measured by
-   ==============================================  ==============  ===============================
-   Lane cycles per symbol, back-to-back bursts     24.25 at most   workload run
-   Post-processor cycles per modem, saturated      699 at most     post_rate run
-   Static IR drop per rail at peak                 1.6%            sign-off, and own report at 1.25x
-   Current density on supply wires and vias        70% of limit    own report at 1.25 times peak
-   Synthesized logic cells                         99,000 at most  sign-off
-   ==============================================  ==============  ===============================
+   ==============================================  ==================  ===============================
+   Target                                          Limit               Measured by
+   ==============================================  ==================  ===============================
+   Lane cycles per symbol, back-to-back bursts     24.25 at most       workload run
+   Post-processor cycles per modem, saturated      699 at most         post_rate run
+   Static IR drop per rail at peak                 1.6%                sign-off, and own report at 1.25x
+   Current density on supply wires and vias        70% of limit        own report at 1.25 times peak
+   Synthesized logic cells, ``douala_peq``         99,000 at most      sign-off
+   Synthesized logic cells, ``douala_peq_2lane``   129,000 at most     sign-off
+   Die area, ``douala_peq``                        6,125,000 um2       sign-off goal
+   Die area, ``douala_peq_2lane``                  6,816,000 um2       sign-off goal
+   ==============================================  ==================  ===============================
+
+Each size bar is 1.5 times the block's cell limit, which is twice its
+estimate, 66,000 cells for one lane and 86,000 for two. The die area of
+``douala_peq_2lane`` comes from section 7.3 and is a goal of the block's
+sign-off configuration until the outline joins its limits.
+
+The peak workload of both blocks, for power and for the IR and EM report, is
+the bench's sustained run. It offers 136 back-to-back bursts of N symbols on
+all eight channels, each with its own tag, at one symbol per cycle with
+``coef_ready`` high. N is the shortest length at which L lanes deliver a set
+no faster than the post-processor merges one, ceil(L x 466 / 24) at
+``MAIN_TAP`` 7, so the post-processor merges back to back while no lane waits.
+Every set is checked bit-exact and in burst order. Four-symbol bursts at the
+end of the run saturate the post-processor, and the merge time is the
+shortest interval between the first beats of consecutive sets. The window
+starts at the last beat of the first set after ``sym_ready`` first falls and
+ends at the last beat of the set that leaves L + 1 sets before the last, so
+that every lane still has a burst to finish. The post-processor's duty is
+the merge time times the number of sets that leave in the window, over the
+window's length. The run fails above 24.24 cycles per symbol, which shows a
+lane wait, or when the duty falls more than 2 points below
+L x 466 / (24 N). Sign-off's power check takes the window from
+``peak_from_ns`` to ``peak_to_ns``. The throughput target above still comes
+from the workload run.
+
+The post_rate run's second part offers 40 bursts of 32 symbols, below the
+length at which two lanes keep pace, checks every set bit-exact and in
+order, and measures the cycles per symbol. It fails when the figure is more
+than 2% from the larger of 24 and L x 466 / 32. ``post_cycles`` still comes
+from its first part. The table below gives the figures of both runs, from
+the bench on the RTL with the hand-off change of section 4.5.
+
+.. table::
+
+   ==============================================  ==============  ====================
+   Figure                                          ``douala_peq``  ``douala_peq_2lane``
+   ==============================================  ==============  ====================
+   Sustained burst length N                        20              39
+   Expected duty, L x 466 / (24 N)                 97.08%          99.57%
+   ``peak_cycles_per_symbol``                      24.0000         23.9992
+   ``post_duty_pct``                               97.08%          99.57%
+   ``short_cycles_per_symbol``, 32-symbol bursts   24.0000         29.1250
+   ==============================================  ==============  ====================

@@ -32,3 +32,6 @@ r19,eco,1,0.70,0.556,0.000,0.097,,,,0,45949,855354,53.9,full sign-off PASS on th
 r20,eco,1,0.70,0.556,0.000,0.097,,,,0,45949,855354,53.9,release 1.0: make signoff RELEASE=--release on a clean clone of 61d6268 gave SIGNOFF PASS in 28 min
 r21,abstract,1,,,,,,,,0,,,,test top routes 102 nets from a stand-in neighbour in the notch to the symbol pins through views/douala_peq.lef with 0 violations
 r22,synth,2,,,,,,,,,44576,816937,,douala_peq_2lane first synthesis; 44562 cells without macros and 43033 logic cells; cells per unit in r22
+r23,eco,2,0.70,0.625,0.000,0.081,0.0961,,,0,,,54.2,douala_peq_2lane first layout from the r22 netlist: clock rows A to L; sign-off --only all but function power and decks plus LVS 19 of 19
+r23,eco,2,0.70,,,,,,,0,,,53.9,douala_peq_2lane rebuilt from the hand-off fix (d56ef0a): placed WNS +0.676; 94 GR edges over adjusted capacity
+r23,eco,1,0.70,,,,,,,0,,,53.8,douala_peq rebuilt from the hand-off fix (d56ef0a): placed WNS +0.674; sign-off in r24
