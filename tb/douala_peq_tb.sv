@@ -47,6 +47,7 @@ module douala_peq_tb;
   localparam int OP_GAP         = 22;
   localparam int OP_ORDER       = 23;
   localparam int OP_FIGURE      = 24;
+  localparam int OP_REPEAT      = 25;
   localparam int OP_END         = 63;
 
   localparam int CALL_CORE_RESET_TRAFFIC = 1;
@@ -913,6 +914,22 @@ module douala_peq_tb;
     end
   endtask
 
+  // Offers the bursts and gaps from first up to before entry count more
+  // times. Each repeated burst is checked against the set of its entry.
+  task automatic repeat_offers(input int first, input int entry, input int count);
+    for (int e = first; e < entry; e++) begin
+      if (op_of(e) != OP_BURST && op_of(e) != OP_GAP) begin
+        fail($sformatf("script entry %0d: entry %0d cannot be repeated", entry, e));
+        finish_run();
+      end
+    end
+    repeat (count) begin
+      for (int e = first; e < entry; e++) begin
+        drive_queue.push_back(e);
+      end
+    end
+  endtask
+
   task automatic run_script();
     int entry;
     int op;
@@ -933,6 +950,9 @@ module douala_peq_tb;
         end
         OP_FIGURE: begin
           figure(int'(word[35:32]), int'(word[15:0]), int'(word[31:16]), int'(word[57:36]));
+        end
+        OP_REPEAT: begin
+          repeat_offers(int'(word[15:0]), entry, int'(word[31:16]));
         end
         OP_WRITE: begin
           reg_write_data(word[43:32], word[31:0]);
@@ -1864,7 +1884,7 @@ module douala_peq_tb;
       "bist":         return 2_000_000;
       "resets":       return 2_000_000;
       "backpressure": return 4_000_000;
-      "busy":         return 6_000_000;
+      "busy":         return 20_000_000;
       "lanes":        return 10_000_000;
       default:        return 2_000_000;
     endcase

@@ -44,6 +44,7 @@ OP_FILES = 21
 OP_GAP = 22
 OP_ORDER = 23
 OP_FIGURE = 24
+OP_REPEAT = 25
 OP_END = 63
 
 FIGURE_CYCLES = 1
@@ -198,6 +199,7 @@ class Case:
         self.sets = []
         self.aux = []
         self.lengths = {}
+        self.offers = {}
         self.kept = 0
         self.queued = 0
         self.lost = 0
@@ -262,6 +264,7 @@ class Case:
         self.lengths[entry] = len(symbols)
         if op == OP_BURST:
             self._count_kept()
+            self.offers[entry] = (tag, chan, list(symbols), wait, set_index)
         return entry
 
     def _count_kept(self):
@@ -291,6 +294,33 @@ class Case:
         self._count_kept()
         base = self._add_aux(store_after + store_before)
         return entry, base
+
+    def repeat(self, first_entry, count):
+        """Offer the kept bursts and gaps from first_entry on count more times.
+
+        Every repeated burst must be kept again and leave the set of its first
+        offer, because the bench checks it against that set."""
+        body = list(range(first_entry, len(self.ops)))
+        for entry in body:
+            if self.ops[entry] >> 58 not in (OP_BURST, OP_GAP) or (self.ops[entry] >> 58 == OP_BURST
+                                                                   and entry not in self.offers):
+                raise ValueError("%s: entry %d cannot be repeated" % (self.name, entry))
+        if not body or not 0 < count < 1 << 16 or first_entry >= 1 << 16:
+            raise ValueError("%s: repeat of %d entries %d times" % (self.name, len(body), count))
+        for _ in range(count):
+            for entry in body:
+                if entry not in self.offers:
+                    continue
+                tag, chan, symbols, wait, set_index = self.offers[entry]
+                if wait and tag in self.model.pending:
+                    self.model.set_sent(tag)
+                record = self.model.burst(tag, chan, symbols)
+                if not record.kept:
+                    raise AssertionError("%s: repeated burst of modem %d is not kept" % (self.name, tag))
+                if self.model.expected_set(tag).beats != self.sets[set_index]:
+                    raise AssertionError("%s: repeated burst of modem %d leaves another set" % (self.name, tag))
+                self._count_kept()
+        return self._op(OP_REPEAT, (count << 16) | first_entry)
 
     def stray(self, symbols):
         offset = self.pool.add(symbols)
@@ -941,6 +971,14 @@ def registers(pool, traffic, lanes):
     else:
         print("registers: no burst with a zero main tap found")
 
+    # lane sets with taps just below the 16-bit limit, on each lane
+    case.write(pm.ADDR_CONFIG, 7 | (256 << 16))
+    case.read(pm.ADDR_CONFIG)
+    for index, symbols in enumerate(find_near_limit(rng, 7, 0, 256)):
+        case.burst(60 + index, index, symbols)
+    case.drain()
+    case.write(pm.ADDR_CONFIG, pm.CONFIG_RESET)
+
     case.counters()
     case.read(pm.ADDR_STATUS, pm.STATUS_IDLE)
     return case
@@ -954,6 +992,34 @@ def find_zero_main_tap(rng):
         if pm.lane_burst(lane_symbols, 7, 7, 0)[7] == (0, 0):
             return 7, symbols
     return None
+
+
+# Top eighth below the limit of a set tap, sat(rnd(w, 4), 16)
+NEAR_LIMIT = (28672, 32766)
+
+
+def find_near_limit(rng, main_tap, mu_shift, ref_level, count=2):
+    """Bursts whose lane sets hold an I and a Q part in NEAR_LIMIT.
+
+    A burst is taken only if its set, merged with the unity set, would change
+    with those parts clamped to the limit, so a clamp that starts early shows
+    on coef_data."""
+    unity = pm.unity_taps(main_tap)
+    found = []
+    for trial in range(2000):
+        symbols = channel_symbols(rng, rng.randint(30, 60), level=480, noise=0.3)
+        lane = pm.lane_burst([pm.capture_symbol(symbol) for symbol in symbols], main_tap, mu_shift, ref_level)
+        merged = pm.post_merge(lane, unity, main_tap)
+        shown = []
+        for part in (0, 1):
+            clamped = [tuple(32767 if index == part and NEAR_LIMIT[0] <= value <= NEAR_LIMIT[1] else value
+                             for index, value in enumerate(tap)) for tap in lane]
+            shown.append(clamped != lane and pm.post_merge(clamped, unity, main_tap) != merged)
+        if all(shown):
+            found.append(symbols)
+            if len(found) == count:
+                return found
+    raise AssertionError("no %d bursts with set taps near the limit in 2,000 trials" % count)
 
 
 def tags_run(pool, traffic, lanes):
@@ -1293,6 +1359,10 @@ def resets(pool, traffic, lanes):
     return case
 
 
+# Lowest count with bit 12 of a 16-bit counter set
+COUNTER_BIT_12 = 1 << 12
+
+
 def busy(pool, traffic, lanes):
     case = Case("busy", pool, 20, lanes)
     rng = case.rng
@@ -1325,6 +1395,21 @@ def busy(pool, traffic, lanes):
             case.model.set_sent(first)
         case.counters()
 
+    # BURSTS and SETS past bit 12. The register map has no preset, so clean
+    # one-symbol bursts cycle over 256 modems until 4,096 bursts have been
+    # kept, at one merge each (354 cycles at MAIN_TAP 0). A clean burst's
+    # lane set is the unity set, so every round sends the stored sets again.
+    needed = COUNTER_BIT_12 - case.model.bursts
+    rounds = -(-needed // 256)
+    first = case.next_entry()
+    for tag in range(256):
+        case.burst(tag, tag % 8, clean_symbols(rng, 1), wait=True, expect="kept")
+    case.repeat(first, rounds - 1)
+    case.drain()
+    if not COUNTER_BIT_12 <= case.model.bursts < 2 * COUNTER_BIT_12:
+        raise AssertionError("busy: BURSTS ends at %d" % case.model.bursts)
+    case.counters()
+
     case.write(pm.ADDR_CONFIG, pm.CONFIG_RESET)
     case.write(pm.ADDR_CONTROL, 1)
     case.poll(pm.ADDR_CONTROL, 0x3, 0)
@@ -1355,6 +1440,7 @@ def ready_room(pool, traffic, lanes):
             entry = case.burst(112 + 3 * index, 5, channel_symbols(rng, 100 + 20 * index))
             case.call(CALL_READY_IN_BURST, entry)
             case.drain()
+        fill_waiting_lanes(case, rng, 120)
         case.counters()
         return case
 
@@ -1370,8 +1456,51 @@ def ready_room(pool, traffic, lanes):
         entry = case.burst(tag + 1, 2, channel_symbols(rng, 100 + 20 * index))
         case.call(CALL_READY_IN_BURST, entry)
         case.drain()
+    fill_waiting_lanes(case, rng, 120)
     case.counters()
     return case
+
+
+# Free words of a lane whose symbols have all started a pass: 256 less the
+# 24 that its keep pointer still covers
+ROOM_READ_LANE = 256 - 24
+
+
+def fill_waiting_lanes(case, rng, tag):
+    """Bursts that fill lanes waiting for the post-processor, to the last word.
+
+    With coef_ready low, one set waits in the result buffer and one in the
+    input buffer, so a lane that then ends a burst waits for the grant and
+    reads nothing more. Each burst below has room for all its symbols, so
+    sym_ready must not fall within it."""
+    case.param(sym_pct=100, ready_mode=READY_LOW, junk=False)
+
+    # sets for the result buffer and the input buffer
+    for index in range(2):
+        case.burst(tag, index, channel_symbols(rng, 4))
+        tag += 1
+    case.wait(1500)
+
+    # a burst on every lane, whose hand-off then waits
+    for lane in range(case.lanes):
+        case.burst(tag, lane, channel_symbols(rng, 4))
+        tag += 1
+    case.wait(600)
+
+    # A short burst on lane 0 sends the next one to lane 1. Lane 0 is
+    # filled last, with what the short burst left.
+    filler = 8 if case.lanes > 1 else 0
+    if filler:
+        case.burst(tag, 5, channel_symbols(rng, filler))
+        tag += 1
+    for lane in list(range(1, case.lanes)) + [0]:
+        room = ROOM_READ_LANE - (filler if lane == 0 else 0)
+        entry = case.burst(tag, 6, channel_symbols(rng, room))
+        tag += 1
+        case.call(CALL_READY_IN_BURST, entry)
+
+    case.param(sym_pct=100, ready_mode=READY_HIGH, junk=False)
+    case.drain()
 
 
 # ============================================================================
