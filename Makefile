@@ -281,7 +281,10 @@ GRID_REPORT   := $(BUILD_DIR)/views/$(DESIGN)_grid.rst
 
 .PHONY: grid-report
 
-$(IR_EM_DIR)/power_%/report.json: $(FINAL_DB) $(FLOW_DIR)/$(DESIGN).gds $(SIGNOFF_CONFIG)
+# The workload is the bench's sustained run, so its bench and cases count too.
+POWER_BENCH   := $(DESIGN_JSON) $(wildcard tb/*.sv) $(wildcard tests/cases/*.hex tests/cases/two_lane/*.hex)
+
+$(IR_EM_DIR)/power_%/report.json: $(FINAL_DB) $(FLOW_DIR)/$(DESIGN).gds $(SIGNOFF_CONFIG) $(POWER_BENCH)
 	@mkdir -p $(IR_EM_DIR)
 	signoff run $(SIGNOFF_CONFIG) -D power_corner=$* --only power,ir -j $(THREADS) --out $(@D) > $(IR_EM_DIR)/power_$*.log 2>&1; \
 	  tail -3 $(IR_EM_DIR)/power_$*.log; test -s $@
