@@ -3,6 +3,10 @@
 # ----------------------------------------------------------------------------
 include = "signoff/douala_peq.limits.toml"
 design  = "design.json"
+# The bench's busy run counts 4,096 kept bursts, about 1.5 million cycles,
+# which on the final netlist took 16 minutes or more in gate simulation,
+# against a time-out of 20, so every time-out is doubled.
+patience = 2
 
 [files]
 synth = "build/flow/synth.v"
