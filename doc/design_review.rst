@@ -179,3 +179,40 @@ plan or the flow.
      - The abstract's obstructions covered the notch on every layer, so the chip could neither place its neighbor there nor reach the 51 symbol pins.
      - The abstract keeps its obstructions to the L, opens each notch pin to the notch and gives the L on the OVERLAP layer.
      - ``make views-fails``, integration notes section on placement
+
+5 Derivative review
+===================
+
+The two-lane derivative ``douala_peq_2lane`` was reviewed in the same way,
+with cases worked through its outline, its power workload, its throughput and
+the order of its hand-offs.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Change
+     - Covered by
+   * - V1
+     - high
+     - One-symbol bursts B1 and B3 on lane 0 and B2 on lane 1, from idle. Lane 0 still holds the grant for B1's last taps when B3 ends, and lane 1 asks for B2 in between, so the grant order can stop both lanes or put two sets into the input buffer in the same cycles. The RTL had been tested with one lane only.
+     - Bench cases on both lane counts. With two lanes they showed no hang and no data error, but 22 of 510 order pairs left out of finishing order. In the first, one-symbol bursts B1 and B2 on lane 0 and B3 on lane 1, B2 ended 3 cycles before B3 but was queued only when lane 0's grant for B1 was released, 33 cycles later, and B3's set left first. A lane now raises ``handoff_waiting`` when a burst ends while the one before it is still handed off, and the sequencer queues it at once (specification section 4.5). One lane passed before the change too.
+     - ``lanes`` on both lane counts: one-symbol bursts from idle, and a burst followed on its lane by a one-symbol burst while the other lane finishes a burst, swept over that burst's length. Every set is checked bit-exact, and the order of bursts whose last passes end at least 3 cycles apart. Bursts whose timing depends on a wait for the input buffer are left out of the order check. With two lanes 510 order pairs, none out of order, and all 12 bench runs pass on both lane counts. Sign-off's ``bench`` and ``gatesim`` runs of both blocks from this RTL, runs r24 and r25
+   * - V2
+     - high
+     - Lane 1's buffer above the bank array lies 477 um above the inner corner, and every net from capture to it runs through the link strip between the bank array and the notch. In ``douala_peq`` that arrangement reached 3.7 ns of transition, 424 fF against 64 fF and 735% global-route demand (run r10), and the ECO round left 686 router violations (run r11).
+     - The bank array moves to the north of the west leg. Both lanes, burst capture and the post-processor's datapath lie in a band along the south of the L, and the link strip is a placement blockage that no symbol or symbol-buffer net may cross (specification section 7.2).
+     - Run r23: none of the 715 symbol and symbol-buffer nets in the strip, no global-route edge over its real capacity (6 at the inner corner over the adjusted capacity by at most 1 track, 25 in the south band by at most 2), 0 router violations after the ECO round. Sign-off on the routed layout from the fixed RTL, runs r24 and r25
+   * - V3
+     - medium
+     - With bursts of 48 to 80 symbols two lanes deliver a set every 768 cycles on average against a merge of 466, so the post-processor idles 39% of the workload run that power and the IR and EM report used. With one lane it idles about 70%.
+     - A sustained run of back-to-back bursts just long enough that the post-processor merges one set after another while no lane waits, 20 symbols with one lane and 39 with two. Both blocks take its peak window as the workload of power and the IR and EM report (specification section 9).
+     - ``sustained``: 24.0000 cycles per symbol and 97.08% post-processor duty with one lane, 23.9992 and 99.57% with two. Power and the IR and EM report of both blocks on it, runs r24 and r25: at typical 42.67 mW with one lane and 65.32 mW with two, and at 1.25 times peak a worst drop of 0.305% and 0.578% of the supply
+   * - V4
+     - medium
+     - Two lanes deliver a set every 12 N cycles for bursts of N symbols, against a merge of 466 to 486 cycles, so below about 41 symbols the lanes wait. Bursts of 32 symbols give about 29 cycles per symbol.
+     - None. The specification allows a merge of up to 699 cycles, with which two lanes would keep pace only from 59 symbols, and a second multiply-accumulate would enlarge the largest unit. The interface specification states the bound, 39 symbols at the default main tap and 41 at the longest merge, and that below it the lanes wait, nothing is lost and sets leave in finishing order (interface section 2.3).
+     - ``post_rate``, second part: 40 bursts of 32 symbols give 29.125 cycles per symbol with two lanes (2 x 466 / 32) and 24.0 with one, every set bit-exact and in order. ``post_cycles`` (466) still comes from the first part

@@ -35,3 +35,5 @@ r22,synth,2,,,,,,,,,44576,816937,,douala_peq_2lane first synthesis; 44562 cells 
 r23,eco,2,0.70,0.625,0.000,0.081,0.0961,,,0,,,54.2,douala_peq_2lane first layout from the r22 netlist: clock rows A to L; sign-off --only all but function power and decks plus LVS 19 of 19
 r23,eco,2,0.70,,,,,,,0,,,53.9,douala_peq_2lane rebuilt from the hand-off fix (d56ef0a): placed WNS +0.676; 94 GR edges over adjusted capacity
 r23,eco,1,0.70,,,,,,,0,,,53.8,douala_peq rebuilt from the hand-off fix (d56ef0a): placed WNS +0.674; sign-off in r24
+r24,signoff,1,0.70,0.279,0.000,0.085,,,,0,34157,846853,53.8,douala_peq after the hand-off fix: SIGNOFF PASS 30 passed; power 42.67 mW typical on the sustained run
+r24,signoff,2,0.70,0.264,0.000,0.083,,,,0,44527,1068130,53.9,douala_peq_2lane: 29 passed and gatesim failed on the busy run's 20-minute time-out (passes alone in 13 min); patience doubled
