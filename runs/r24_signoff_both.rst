@@ -73,7 +73,8 @@ on the throughput run of release 1.0.
 ------------------
 
 The project's own checks of the final layouts were stopped when the
-configurations changed, after ``douala_peq``'s scan shift had passed; run r25
-runs every one of them on both blocks. The IR and EM reports at every corner
+configurations changed. By then the scan shift of both blocks and
+``douala_peq``'s TopMetal2 spacing (10.00 um) had passed; run r25 runs every
+one of them on both blocks. The IR and EM reports at every corner
 and the views were built before this run, from the same layouts and
 workload, and are committed in ``views/``.
