@@ -37,3 +37,5 @@ r23,eco,2,0.70,,,,,,,0,,,53.9,douala_peq_2lane rebuilt from the hand-off fix (d5
 r23,eco,1,0.70,,,,,,,0,,,53.8,douala_peq rebuilt from the hand-off fix (d56ef0a): placed WNS +0.674; sign-off in r24
 r24,signoff,1,0.70,0.279,0.000,0.085,,,,0,34157,846853,53.8,douala_peq after the hand-off fix: SIGNOFF PASS 30 passed; power 42.67 mW typical on the sustained run
 r24,signoff,2,0.70,0.264,0.000,0.083,,,,0,44527,1068130,53.9,douala_peq_2lane: 29 passed and gatesim failed on the busy run's 20-minute time-out (passes alone in 13 min); patience doubled
+r25,release,1,0.70,0.279,0.000,0.085,,,,0,34157,846853,53.8,release 1.1 (5a63029): make -j3 signoff RELEASE=--release from a clean checkout: SIGNOFF PASS 31 passed in 3051 s; own checks pass
+r25,release,2,0.70,0.264,0.000,0.083,,,,0,44527,1068130,53.9,release 1.1 (5a63029): make -j3 signoff BLOCK=douala_peq_2lane RELEASE=--release: SIGNOFF PASS 31 passed in 3401 s; own checks pass
