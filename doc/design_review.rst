@@ -65,7 +65,7 @@ budgets.
      - high
      - A BIST start during lane reads violates the macro enable rule, and March C- leaves every stored set at zero.
      - A BIST start drains the block, enables are held at 0 around each BIST-enable change, and the store is initialized after BIST.
-     - ``bist`` (start in mid-burst, traffic after); runs/ r19 and r20, sign-off ``gatesim`` (22 of 22 items), which passes every bench run, ``bist`` among them, on the synthesized and on the final netlist
+     - ``bist`` (start in mid-burst, traffic after); runs/ r19 and r20 for release 1.0, and r25 for both blocks of release 1.1, sign-off ``gatesim`` (24 of 24 items in r25), which passes every bench run, ``bist`` among them, on the synthesized and on the final netlist
    * - D8
      - medium
      - Two bursts of one modem in flight apply the correction twice.
@@ -75,7 +75,7 @@ budgets.
      - high
      - A write-bus bit to a far bank passes hold at the fast corner and fails it at the slow one.
      - Hold is closed at both corners in every mode.
-     - runs/ r19, sign-off ``slack`` on the routed layout: worst hold +0.287 ns at slow and +0.097 ns at fast in each of ``func``, ``shift`` and ``bist``; r20, the same 63 items passed on the same layout built from a clean checkout
+     - runs/ r19 and r20 for release 1.0 (worst hold +0.287 ns at slow and +0.097 ns at fast), and r25 for release 1.1, sign-off ``slack`` on the routed layouts in each of ``func``, ``shift`` and ``bist``: worst hold +0.236 ns at slow and +0.085 ns at fast with one lane, +0.293 and +0.083 ns with two
    * - D10
      - medium
      - The south leg reaches the rest only through a 20 um strip of 82 tracks.

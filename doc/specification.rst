@@ -582,7 +582,7 @@ derivation for the netlist of run r06.
    Outline                             3,045.6 x 2,010.96 um
    Notch                               1,015.2 x 1,005.48 um
    Utilization at placement            53.4%
-   Utilization routed (run r19)        53.9%
+   Utilization routed (run r25)        53.8%
    ==================================  ====================
 
 The height is rounded to an even number of 3.78 um rows, so that the notch's
