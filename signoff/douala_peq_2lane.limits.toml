@@ -79,3 +79,8 @@ max = 24.25
 figure = "bench_post_cycles"         # post_rate run, post-processor saturated
 max = 699
 
+# Outline, derived from the first two-lane synthesis
+
+[[goal]]
+figure = "die_area_um2"              # L bounding box 3,045.6 x 2,237.76 um, 52% utilization of the L at floorplan
+max = 6816000

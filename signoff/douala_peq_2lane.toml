@@ -35,16 +35,6 @@ sources.VDD = [["TopMetal2", 338.47, 2203.98], ["TopMetal2", 1015.20, 2203.98], 
 sources.VSS = [["TopMetal2", 338.47, 2227.76], ["TopMetal2", 1015.20, 2227.76], ["TopMetal2", 1691.93, 2227.76], ["TopMetal2", 3035.80, 269.72], ["TopMetal2", 3035.80, 829.16]]
 
 # ----------------------------------------------------------------------------
-# Outline
-# ----------------------------------------------------------------------------
-# The derivative's outline, derived from its first synthesis as the
-# specification's section on the two-lane outline gives it: 3,045.6 x
-# 2,237.76 um, 52% utilization of the L with cells at scan size.
-[[goal]]
-figure = "die_area_um2"
-max = 6816000
-
-# ----------------------------------------------------------------------------
 # Modes
 # ----------------------------------------------------------------------------
 [[mode]]
