@@ -41,7 +41,40 @@ SETTINGS_FILES := flow/settings.tcl $(BLOCK_SETTINGS)
 SDC_FILE       := constraints/flow.sdc
 FUNC_SDC       := constraints/func.sdc
 SDC_SOURCES    := $(wildcard constraints/*.sdc constraints/*.tcl)
+
+# Release 1.1's final database of each block is the start of ECO 1, whose
+# layout, checks and views sit in a folder of their own. ECO=eco1 selects
+# them, and the release's stages still build the start database.
+ECO ?=
+ifeq ($(ECO),)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
+FINAL_STEM     := $(FLOW_DIR)/eco
+FINAL_GDS      := $(FLOW_DIR)/$(DESIGN).gds
+SCAN_CHAINS    := $(FLOW_DIR)/scan_chains.txt
+CHECK_DIR      := $(BUILD_DIR)
+COMMITTED_DIR  := views
+SIM_RTL_FILES   = $(RTL_FILES)
+BENCH_DIR      := tb
+CASE_FILES      = $(wildcard tests/cases/*.hex tests/cases/two_lane/*.hex)
+else ifeq ($(ECO),eco1)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
+DESIGN_JSON    := eco/$(basename $(DESIGN_JSON))_eco1.json
+FINAL_STEM     := $(BUILD_DIR)/eco1/final
+FINAL_GDS      := $(BUILD_DIR)/eco1/$(DESIGN).gds
+SCAN_CHAINS    := $(BUILD_DIR)/eco1/scan_chains.txt
+CHECK_DIR      := $(BUILD_DIR)/eco1
+COMMITTED_DIR  := views/eco1
+SIM_RTL_FILES   = $(ECO_RTL_FILES)
+BENCH_DIR      := $(BUILD_DIR)/eco1/src/tb
+BENCH_DEFINES  := +define+PEQ_CASES=\"$(BUILD_DIR)/eco1/src/tests/cases$(if $(filter douala_peq_2lane,$(BLOCK)),/two_lane)\"
+CASE_FILES      = $(BUILD_DIR)/eco1/src/patched
+else
+$(error ECO is empty or eco1, not $(ECO))
+endif
+FINAL_DB       := $(FINAL_STEM).odb
+FINAL_DEF      := $(FINAL_STEM).def
+FINAL_SPEF     := $(FINAL_STEM).spef
+FINAL_NETLIST  := $(FINAL_STEM).v
 PYTHON         ?= python3
 PYTHON_EXE     ?= python3
 THREADS        := 8
@@ -50,6 +83,7 @@ export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE BLOCK_SETTINGS DESIGN BUILD_
 
 include tools/tools.mk
 include tools/scan.mk
+include eco/eco1.mk
 
 .PHONY: ci xcheck xcheck-fails bist-fault bist-fault-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
         synth floorplan pdn scan place stitch dpl cts route eco gds views gds-fails views-fails signoff ci-flow equivalence early \
@@ -220,9 +254,7 @@ ci-flow:
 # The final database is the one after the ECO round. The clock report gives
 # insertion delay, skew and slew, and fails on an unclocked register, a clock
 # without propagated sinks or a limit given in ns on the command line.
-FINAL_DB            := $(FLOW_DIR)/eco.odb
-FINAL_DEF           := $(FLOW_DIR)/eco.def
-CLOCK_DIR           := $(BUILD_DIR)/clocks
+CLOCK_DIR           := $(CHECK_DIR)/clocks
 CLOCK_MODES         := func shift bist
 CLOCK_CORNERS       := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 CLOCK_MAX_OFFSET    ?=
@@ -231,24 +263,24 @@ CLOCK_MAX_SLEW      ?=
 L_UTILIZATION_MIN   := 45
 L_UTILIZATION_MAX   := 60
 
-clock-report: $(FINAL_DB) $(FLOW_DIR)/eco.spef
+clock-report: $(FINAL_DB) $(FINAL_SPEF)
 	@mkdir -p $(CLOCK_DIR) && rm -f $(CLOCK_DIR)/summary.txt
 	@status=0; for mode in $(CLOCK_MODES); do for corner in $(CLOCK_CORNERS); do \
 	  ( CLOCK_MAX_OFFSET="$(CLOCK_MAX_OFFSET)" CLOCK_MAX_INSERTION="$(CLOCK_MAX_INSERTION)" CLOCK_MAX_SLEW="$(CLOCK_MAX_SLEW)" \
-	    IN_DB=$(FINAL_DB) CLOCK_SPEF=$(FLOW_DIR)/eco.spef CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
+	    IN_DB=$(FINAL_DB) CLOCK_SPEF=$(FINAL_SPEF) CLOCK_MODE=$$mode CLOCK_CORNER=$$corner \
 	    CLOCK_TABLE=$(CLOCK_DIR)/$${mode}_$${corner}.txt CLOCK_SUMMARY=$(CLOCK_DIR)/summary.txt \
 	    $(call layout,flow/clock_report.tcl,$(CLOCK_DIR)/$${mode}_$${corner}.log) ) || status=1; \
 	done; done; cat $(CLOCK_DIR)/summary.txt; exit $$status
 
-clock-report-fails: $(FINAL_DB) $(FLOW_DIR)/eco.spef
-	LAYOUT="$(LAYOUT_RUN)" tests/clock_report_fails.sh $(FINAL_DB) $(FLOW_DIR)/eco.spef
+clock-report-fails: $(FINAL_DB) $(FINAL_SPEF)
+	LAYOUT="$(LAYOUT_RUN)" BUILD_DIR=$(CHECK_DIR) tests/clock_report_fails.sh $(FINAL_DB) $(FINAL_SPEF)
 
 l-utilization: $(FINAL_DB)
 	$(PYTHON) scripts/l_utilization.py --def $(FINAL_DEF) --settings flow/settings.tcl \
 	  --min $(L_UTILIZATION_MIN) --max $(L_UTILIZATION_MAX)
 
 l-utilization-fails: $(FINAL_DB)
-	PYTHON=$(PYTHON) tests/l_utilization_fails.sh $(FINAL_DEF)
+	PYTHON=$(PYTHON) BUILD_DIR=$(CHECK_DIR) tests/l_utilization_fails.sh $(FINAL_DEF)
 
 # ----------------------------------------------------------------------------
 # Scan shift, TopMetal2 spacing, IR and EM
@@ -258,33 +290,33 @@ l-utilization-fails: $(FINAL_DB)
 SCAN_SIM     = $(call scan_shift_sim,$$SCAN_NETLIST,$$SCAN_FOLDER)
 
 scan-shift: $(FINAL_DB)
-	SCAN_SIM='$(SCAN_SIM)' $(PYTHON) scripts/scan_shift.py $(FLOW_DIR)/eco.v $(FLOW_DIR)/scan_chains.txt $(BUILD_DIR)/scan/final
+	SCAN_SIM='$(SCAN_SIM)' $(PYTHON) scripts/scan_shift.py $(FINAL_NETLIST) $(SCAN_CHAINS) $(CHECK_DIR)/scan/final
 
 scan-shift-fails: $(FINAL_DB)
-	SCAN_SIM='$(SCAN_SIM)' tests/scan_shift_fails.sh $(FLOW_DIR)/eco.v $(FLOW_DIR)/scan_chains.txt
+	SCAN_SIM='$(SCAN_SIM)' BUILD_DIR=$(CHECK_DIR) tests/scan_shift_fails.sh $(FINAL_NETLIST) $(SCAN_CHAINS)
 
 tm2-spacing: $(FINAL_DB)
-	$(PYTHON) scripts/check_tm2_spacing.py $(FINAL_DEF) --report $(FLOW_DIR)/tm2_spacing.txt
+	$(PYTHON) scripts/check_tm2_spacing.py $(FINAL_DEF) --report $(CHECK_DIR)/tm2_spacing.txt
 
 tm2-spacing-fails: $(FINAL_DB)
-	PYTHON=$(PYTHON) tests/tm2_spacing_fails.sh $(FINAL_DEF)
+	PYTHON=$(PYTHON) BUILD_DIR=$(CHECK_DIR) tests/tm2_spacing_fails.sh $(FINAL_DEF)
 
 # Sign-off's power and ir checks run once per corner, the corner given as
 # power_corner. A run's own verdict goes into the report, which judges every
 # corner, so only a run that wrote no report.json stops here.
 IR_EM_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
-IR_EM_DIR     := $(BUILD_DIR)/signoff
+IR_EM_DIR     := $(CHECK_DIR)/signoff
 IR_EM_RUNS    := $(foreach corner,$(IR_EM_CORNERS),$(IR_EM_DIR)/power_$(corner))
 IR_EM_REPORT  := $(IR_EM_DIR)/ir_em_report.rst
 IR_EM_SUMMARY := $(IR_EM_DIR)/ir_em_report.json
-GRID_REPORT   := $(BUILD_DIR)/views/$(DESIGN)_grid.rst
+GRID_REPORT   := $(CHECK_DIR)/views/$(DESIGN)_grid.rst
 
 .PHONY: grid-report
 
 # The workload is the bench's sustained run, so its bench and cases count too.
-POWER_BENCH   := $(DESIGN_JSON) $(wildcard tb/*.sv) $(wildcard tests/cases/*.hex tests/cases/two_lane/*.hex)
+POWER_BENCH   := $(DESIGN_JSON) $(wildcard tb/*.sv) $(CASE_FILES)
 
-$(IR_EM_DIR)/power_%/report.json: $(FINAL_DB) $(FLOW_DIR)/$(DESIGN).gds $(SIGNOFF_CONFIG) $(POWER_BENCH)
+$(IR_EM_DIR)/power_%/report.json: $(FINAL_DB) $(FINAL_GDS) $(SIGNOFF_CONFIG) $(POWER_BENCH)
 	@mkdir -p $(IR_EM_DIR)
 	signoff run $(SIGNOFF_CONFIG) -D power_corner=$* --only power,ir -j $(THREADS) --out $(@D) > $(IR_EM_DIR)/power_$*.log 2>&1; \
 	  tail -3 $(IR_EM_DIR)/power_$*.log; test -s $@
@@ -313,7 +345,7 @@ grid-report: $(IR_EM_SUMMARY) $(FINAL_DB)
 # Abstract LEF, netlist and one SDC per mode in one session, then SPEF and
 # Liberty in a session per corner, since with several corners loaded the fast
 # model would get the slow corner's delays.
-VIEWS_DIR    := $(BUILD_DIR)/views
+VIEWS_DIR    := $(CHECK_DIR)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift bist
 PIN_ORDER    := $(VIEWS_DIR)/$(DESIGN)_pins.rst
@@ -328,9 +360,9 @@ $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(foreach mode,$(VIEW_MODES)
 	IN_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) $(call layout,flow/views.tcl,$(VIEWS_DIR)/views.log)
 	grep "^Views:" $(VIEWS_DIR)/views.log
 
-$(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(FLOW_DIR)/eco.spef $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc \
+$(VIEWS_DIR)/$(DESIGN)_%.spef $(VIEWS_DIR)/$(DESIGN)_%.lib: $(FINAL_DB) $(FINAL_SPEF) $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc \
   flow/views.tcl flow/settings.tcl flow/parasitics.tcl
-	IN_DB=$(FINAL_DB) FINAL_SPEF=$(FLOW_DIR)/eco.spef VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
+	IN_DB=$(FINAL_DB) FINAL_SPEF=$(FINAL_SPEF) VIEWS_DIR=$(VIEWS_DIR) VIEW_CORNER=$* $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_$*.log)
 	grep "^Views:" $(VIEWS_DIR)/views_$*.log
 
 # The pin order takes each pin's domain from the first mode's constraints. It
@@ -349,7 +381,7 @@ $(PIN_ORDER): $(FINAL_DB) scripts/pin_order.py flow/views.tcl flow/settings.tcl 
 # The grid report comes from scripts/grid_report.py and is checked where it is
 # committed, so this fails until views/ holds it.
 views-check: $(PIN_ORDER)
-	IN_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_TABLES="pins grid" VIEW_GRID_REPORT=views/$(DESIGN)_grid.rst \
+	IN_DB=$(FINAL_DB) VIEWS_DIR=$(VIEWS_DIR) VIEW_TABLES="pins grid" VIEW_GRID_REPORT=$(COMMITTED_DIR)/$(DESIGN)_grid.rst \
 	  $(call layout,flow/views.tcl,$(VIEWS_DIR)/views_tables.log)
 	grep "^Views:" $(VIEWS_DIR)/views_tables.log
 
@@ -359,16 +391,16 @@ COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(co
                    $(DESIGN)_grid.rst
 
 committed-views: views grid-report
-	@mkdir -p views
-	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) views/
+	@mkdir -p $(COMMITTED_DIR)
+	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_DIR)/
 
 # A chip-level trial: a neighbour in the notch drives the symbol pins, and
 # the router must reach them through the committed abstract.
 abstract-route:
 	tests/abstract_route.sh
 
-gds-fails: $(FLOW_DIR)/$(DESIGN).gds
-	PYTHON=$(PYTHON_EXE) ROUTED_DEF=$(FINAL_DEF) tests/gds_fails.sh
+gds-fails: $(FINAL_GDS)
+	PYTHON=$(PYTHON_EXE) ROUTED_DEF=$(FINAL_DEF) BUILD_DIR=$(CHECK_DIR) tests/gds_fails.sh
 
 views-fails: views
 	LAYOUT="$(LAYOUT_RUN)" FINAL_DB=$(FINAL_DB) FINAL_DEF=$(FINAL_DEF) VIEWS_DIR=$(VIEWS_DIR) PYTHON=$(PYTHON) \
@@ -387,7 +419,7 @@ OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report
 RECORD     ?=
 RELEASE    ?=
 
-signoff: gds views grid-report
+signoff: $(FINAL_GDS) views grid-report
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(RECORD) $(RELEASE) || status=1; \
 	for target in $(OWN_CHECKS) $(OWN_FAILS); do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "== $$target FAILED"; status=1; }; \
@@ -438,29 +470,29 @@ listed-placed-wns: $(FLOW_DIR)/dpl_func_timing.txt
 	scripts/listed.sh $(LISTED_PREFIX)placed_wns scripts/check_placed_wns.sh $(FLOW_DIR)/dpl_func_timing.txt $(PLACED_WNS_LIMIT)
 
 # No control output may be unknown after reset, from an unknown start.
-xcheck:
-	@mkdir -p $(BUILD_DIR)/xcheck
-	$(call xcheck,,$(BUILD_DIR)/xcheck/sim.log)
+xcheck: $(CASE_FILES)
+	@mkdir -p $(CHECK_DIR)/xcheck
+	$(call xcheck,,$(CHECK_DIR)/xcheck/sim.log)
 
 xcheck-fails:
-	@mkdir -p $(BUILD_DIR)/xcheck
-	@if ( $(call xcheck,+define+HOLD_CORE_RESET_UNKNOWN,$(BUILD_DIR)/xcheck/sim_bad.log) ) > /dev/null; then \
+	@mkdir -p $(CHECK_DIR)/xcheck
+	@if ( $(call xcheck,+define+HOLD_CORE_RESET_UNKNOWN,$(CHECK_DIR)/xcheck/sim_bad.log) ) > /dev/null; then \
 	  echo "xcheck passed with the core reset held unknown"; exit 1; \
 	else echo "xcheck: the unknown core reset is caught"; fi
 
 # The equivalence proof takes a read past an array's end as any value, so no
 # test may take one. Each failing input is a copy of an RTL module with one
 # index pushed past its array's end.
-X_CHECKS      := tb/peq_x_checks.sv
-X_CHECK_DIR   := $(BUILD_DIR)/verif/x_checks
+X_CHECKS      := $(BENCH_DIR)/peq_x_checks.sv
+X_CHECK_DIR   := $(CHECK_DIR)/verif/x_checks
 X_CHECK_TESTS := $(patsubst +test=%,%,$(shell python3 -c 'import json; print(" ".join(json.load(open("$(DESIGN_JSON)"))["bench"]["plusargs"]))'))
 
 .PHONY: x-checks x-checks-fails
 
-x-checks:
+x-checks: $(CASE_FILES)
 	@mkdir -p $(X_CHECK_DIR)
 	@status=0; for test in $(X_CHECK_TESTS); do \
-	  ( $(call bench_test,$(RTL_FILES),$$test,$(X_CHECK_DIR)/$$test.log) ) || { echo "x-checks: $$test failed"; status=1; }; \
+	  ( $(call bench_test,$(SIM_RTL_FILES),$$test,$(X_CHECK_DIR)/$$test.log) ) || { echo "x-checks: $$test failed"; status=1; }; \
 	done; test $$status -eq 0 && echo "x-checks: $(words $(X_CHECK_TESTS)) tests passed"
 
 x-checks-fails:
@@ -471,11 +503,11 @@ x-checks-fails:
 # element reads. The failing input is the RTL with port B never selected,
 # which sign-off's mutants check catches only with its extra bench
 # bist_port_b_tb, and not with the main bench.
-BIST_FAULT_DIR := $(BUILD_DIR)/bist_fault
+BIST_FAULT_DIR := $(CHECK_DIR)/bist_fault
 
-bist-fault:
+bist-fault: $(CASE_FILES)
 	@mkdir -p $(BIST_FAULT_DIR)
-	$(call bist_fault,$(RTL_FILES),$(BIST_FAULT_DIR)/sim.log)
+	$(call bist_fault,$(SIM_RTL_FILES),$(BIST_FAULT_DIR)/sim.log)
 
 bist-fault-fails:
 	@mkdir -p $(BIST_FAULT_DIR)
@@ -489,8 +521,8 @@ bist-fault-fails:
 model-tests:
 	$(PYTHON) -m pytest -q tests/model
 
-function:
-	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(BUILD_DIR)/signoff/function
+function: $(CASE_FILES)
+	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff/function
 
 # Both blocks run the function checks and the flow to placement. The checks'
 # failing inputs run once, on douala_peq.

@@ -1,0 +1,72 @@
+# ----------------------------------------------------------------------------
+# eco1.mk  ECO 1 sources, synthesis and layout rules
+# ----------------------------------------------------------------------------
+# Release 1.1's RTL, bench and cases stay as they are. The ECO's changes are
+# patches that are applied here to a copy in the block's build folder, and the
+# ECO's layout starts from the block's final database of release 1.1.
+ECO_DIR         := $(BUILD_DIR)/eco1
+ECO_SRC         := $(ECO_DIR)/src
+ECO_RTL_PATCH   ?= eco/rtl.patch
+ECO_PATCHES     := $(ECO_RTL_PATCH)
+ECO_RTL_FILES   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
+ECO_START_DB    := $(FLOW_DIR)/eco.odb
+ECO_START_DEF   := $(FLOW_DIR)/eco.def
+
+# ----------------------------------------------------------------------------
+# Patched sources
+# ----------------------------------------------------------------------------
+$(ECO_DIR)/src.stamp: FORCE
+	$(call stamp,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/cases/*.py),,)
+
+$(ECO_SRC)/patched: $(ECO_DIR)/src.stamp
+	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
+	cp -r rtl tb $(ECO_SRC)/
+	cp -r tests/cases $(ECO_SRC)/tests/
+	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$(ECO_RTL_PATCH)
+	touch $@
+
+.PHONY: eco1-src eco1-synth eco1-equivalence
+
+eco1-src: $(ECO_SRC)/patched
+
+# ----------------------------------------------------------------------------
+# Synthesis of the patched RTL
+# ----------------------------------------------------------------------------
+# Same script and settings as the release's synthesis, so that registers keep
+# their names and the changed cones can be found by comparison.
+$(ECO_DIR)/synth.stamp: $(ECO_SRC)/patched FORCE
+	$(call stamp,$(ECO_RTL_FILES) $(BLOCK_SETTINGS) tools/synth.tcl tools/tools.mk $(SDC_SOURCES),Synthesis,$(RTL_PARAMETERS))
+
+$(ECO_DIR)/synth.v: RTL_FILES := $(ECO_RTL_FILES)
+$(ECO_DIR)/synth.v: $(ECO_DIR)/synth.stamp
+	rm -rf $(ECO_DIR)/synth_stages
+	FLOW_DIR=$(ECO_DIR) $(call synthesize,$(ECO_DIR)/synth.log)
+	grep -A3 "Chip area\|Design area" $(ECO_DIR)/synth.log | head -8
+
+eco1-synth: $(ECO_DIR)/synth.v
+
+# The patched netlist against the patched RTL, in a folder of its own
+eco1-equivalence: RTL_FILES := $(ECO_RTL_FILES)
+eco1-equivalence: EQUIV_DIR = $(realpath build)$(patsubst build%,%,$(ECO_DIR))/eqcheck
+eco1-equivalence: $(ECO_DIR)/synth.v
+	$(call equivalence_synthesis,$(abspath $(ECO_DIR))/synth.v,$(ECO_DIR)/synth_stages)
+
+# ----------------------------------------------------------------------------
+# Start database
+# ----------------------------------------------------------------------------
+# Release 1.1's sign-off stands for the start only if make rebuilt the same
+# final DEF, so its checksum must be the recorded one. The check reads the
+# start and never makes it, since a stale stamp of a release stage would
+# otherwise have this rule write into the release's folder.
+$(ECO_DIR)/start.checked: eco/start_databases.txt FORCE
+	@mkdir -p $(ECO_DIR)
+	@expected=$$(awk '$$1 == "$(DESIGN)" { print $$2 }' eco/start_databases.txt); \
+	actual=$$(md5sum < $(ECO_START_DEF) | cut -d' ' -f1); \
+	if [ -z "$$expected" ] || [ "$$actual" != "$$expected" ]; then \
+	  echo "ECO start: $(ECO_START_DEF) has md5 $$actual, release 1.1's is $${expected:-not recorded}"; exit 1; fi; \
+	echo "ECO start: $(ECO_START_DEF) is release 1.1's final DEF ($$actual)" | tee $@
+
+# ----------------------------------------------------------------------------
+# Layout
+# ----------------------------------------------------------------------------
+include eco/eco1_layout.mk
