@@ -64,23 +64,38 @@ equivalence_run = cd $(1) && $(EQUIV_TOOL) --config job.yaml > run.log 2>&1; \
 # $(call equivalence,SYNTHESIZED,PLACED,STAGES)
 define equivalence
 	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in $(EQUIV_DIR)/layout/in
-	$(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) \
-	  $(addprefix -G ,$(RTL_PARAMETERS)) $(addprefix -I ,$(RTL_INCLUDES)) \
-	  --remove-port scan_out --findings $(EQUIV_DIR)/rtl/findings.txt \
-	  -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/rtl/ref.log 2>&1 \
-	  || { tail -20 $(EQUIV_DIR)/rtl/ref.log; exit 1; }
+	$(call equivalence_reference)
 	$(call without_scan_out,$(1),$(EQUIV_DIR)/rtl/in/net.v)
 	$(call without_scan_out,$(2),$(EQUIV_DIR)/layout/in/placed.v)
 	cp $(EQUIV_DIR)/rtl/in/net.v $(EQUIV_DIR)/layout/in/synth.v
 	cp -r $(3) $(EQUIV_DIR)/rtl/in/stages
-	$(call equivalence_job,$(EQUIV_DIR)/rtl,'in/ref.v'$(comma) 'in/ref.v.boxes',\
-	  'in/net.v'$(comma) 'in/ref.v.boxes',"mode: replace" "reset: {rst_n: 0$(comma) reg_rst_n: 0}" \
-	  "reset_cycles: 8" "unset_registers: chosen_after_reset" "golden_x: dont_care" "coarse_cells: true" \
-	  "hints: ['in/stages']" "budget_wall_s: 600")
+	$(call equivalence_rtl_job)
 	$(call equivalence_job,$(EQUIV_DIR)/layout,'in/synth.v','in/placed.v',"registers: paired" "budget_wall_s: 600")
 	$(call equivalence_run,$(EQUIV_DIR)/layout,placed against synthesized)
 	$(call equivalence_run,$(EQUIV_DIR)/rtl,synthesized against RTL)
 endef
+
+# $(call equivalence_synthesis,SYNTHESIZED,STAGES) proves the synthesized
+# netlist alone against the RTL
+define equivalence_synthesis
+	rm -rf $(EQUIV_DIR) && mkdir -p $(EQUIV_DIR)/rtl/in
+	$(call equivalence_reference)
+	$(call without_scan_out,$(1),$(EQUIV_DIR)/rtl/in/net.v)
+	cp -r $(2) $(EQUIV_DIR)/rtl/in/stages
+	$(call equivalence_rtl_job)
+	$(call equivalence_run,$(EQUIV_DIR)/rtl,synthesized against RTL)
+endef
+
+equivalence_reference = $(SYNTH_TOOL) ref --top $(DESIGN) $(addprefix --lib ,$(EQUIV_LIBS)) \
+	  $(addprefix -G ,$(RTL_PARAMETERS)) $(addprefix -I ,$(RTL_INCLUDES)) \
+	  --remove-port scan_out --findings $(EQUIV_DIR)/rtl/findings.txt \
+	  -o $(EQUIV_DIR)/rtl/in/ref.v $(RTL_FILES) > $(EQUIV_DIR)/rtl/ref.log 2>&1 \
+	  || { tail -20 $(EQUIV_DIR)/rtl/ref.log; exit 1; }
+
+equivalence_rtl_job = $(call equivalence_job,$(EQUIV_DIR)/rtl,'in/ref.v'$(comma) 'in/ref.v.boxes',\
+	  'in/net.v'$(comma) 'in/ref.v.boxes',"mode: replace" "reset: {rst_n: 0$(comma) reg_rst_n: 0}" \
+	  "reset_cycles: 8" "unset_registers: chosen_after_reset" "golden_x: dont_care" "coarse_cells: true" \
+	  "hints: ['in/stages']" "budget_wall_s: 600")
 
 empty :=
 space := $(empty) $(empty)
@@ -99,7 +114,7 @@ KIT_MODELS   = $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/verilog/sg13g2_udp
                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_core_behavioral_bm_bist_ideal.v \
                $(SRAM_DIR)/verilog/RM_IHPSG13_2P_256x32_c2_bm_bist.v
 xcheck = $(SIM_TOOL) sim +define+FUNCTIONAL $(TOP_DEFINE) $(1) -nospecify --top x_after_reset_tb \
-  $(KIT_MODELS) $(RTL_FILES) tests/xcheck/x_after_reset_tb.sv $(X_CHECKS) > $(2) 2>&1; \
+  $(KIT_MODELS) $(SIM_RTL_FILES) tests/xcheck/x_after_reset_tb.sv $(X_CHECKS) > $(2) 2>&1; \
   status=$$?; tail -3 $(2); exit $$status
 
 # ----------------------------------------------------------------------------
@@ -118,5 +133,5 @@ bist_fault = $(SIM_TOOL) sim +define+FUNCTIONAL $(TOP_DEFINE) -nospecify --top b
 # $(call bench_test,RTL,TEST,LOG) runs one test of the top-level testbench on
 # the RTL, with the array checks bound in; it exits 1 when the test fails.
 bench_test = $(SIM_TOOL) sim +define+FUNCTIONAL $(TOP_DEFINE) $(BENCH_DEFINES) -nospecify --top douala_peq_tb $(KIT_MODELS) \
-  $(1) tb/douala_peq_tb.sv $(X_CHECKS) +test=$(2) > $(3) 2>&1; \
+  $(1) $(BENCH_DIR)/douala_peq_tb.sv $(X_CHECKS) +test=$(2) > $(3) 2>&1; \
   status=$$?; if [ $$status -ne 0 ] || ! tail -1 $(3) | grep -q "^BENCH PASS"; then tail -3 $(3); exit 1; fi
