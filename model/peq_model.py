@@ -24,6 +24,7 @@ ADDR_SETS = 0x006
 ADDR_DROPS_TAG = 0x007
 ADDR_DROPS_BUSY = 0x008
 ADDR_DROP_LAST = 0x009
+ADDR_DROPS_CUT = 0x00A
 ADDR_STORE_SEL = 0x010
 ADDR_STORE_DATA = 0x011
 
@@ -38,6 +39,7 @@ REGISTER_ADDRESSES = {
     "DROPS_TAG":  ADDR_DROPS_TAG,
     "DROPS_BUSY": ADDR_DROPS_BUSY,
     "DROP_LAST":  ADDR_DROP_LAST,
+    "DROPS_CUT":  ADDR_DROPS_CUT,
     "STORE_SEL":  ADDR_STORE_SEL,
 }
 
@@ -53,16 +55,21 @@ STATUS_BIST_PASS = 1 << 4
 
 DROP_REASON_TAG = 0
 DROP_REASON_BUSY = 1
+DROP_REASON_CUT = 2
+
+# Version 1 is release 1.1. Version 2 is release 1.2, which defines cut bursts
+# and adds DROPS_CUT.
+VERSIONS = (1, 2)
 
 
-def id_value(num_lanes=2):
-    return (0x504551 << 8) | (1 << 4) | (num_lanes & 0xF)
+def id_value(num_lanes=2, version=1):
+    return (0x504551 << 8) | ((version & 0xF) << 4) | (num_lanes & 0xF)
 
 
-def reset_values(num_lanes=2):
+def reset_values(num_lanes=2, version=1):
     """Register values while rst_n is asserted and until the first initialization ends."""
     return {
-        "ID": id_value(num_lanes),
+        "ID": id_value(num_lanes, version),
         "CONFIG": CONFIG_RESET,
         "CONTROL": 0,
         "STATUS": STATUS_INIT_BUSY,
@@ -72,6 +79,7 @@ def reset_values(num_lanes=2):
         "DROPS_TAG": 0,
         "DROPS_BUSY": 0,
         "DROP_LAST": 0,
+        "DROPS_CUT": 0,
         "STORE_SEL": 0,
     }
 
@@ -316,6 +324,8 @@ class BurstRecord:
         self.expected = None
         self.sent = False
         self.held = False
+        self.stopped = False
+        self.cut = False
 
 
 class StoreOrderError(Exception):
@@ -328,11 +338,14 @@ class ScenarioError(Exception):
 
 class PeqModel:
 
-    def __init__(self, num_lanes=2, strict=True):
+    def __init__(self, num_lanes=2, strict=True, version=1):
         if not 1 <= num_lanes <= 3:
             raise ValueError("NUM_LANES must be 1 to 3")
+        if version not in VERSIONS:
+            raise ValueError("version must be one of %s" % (VERSIONS,))
         self.num_lanes = num_lanes
         self.strict = strict
+        self.version = version
         self.reset()
 
     # ------------------------------------------------------------------------
@@ -349,8 +362,10 @@ class PeqModel:
         self.sets = 0
         self.drops_tag = 0
         self.drops_busy = 0
+        self.drops_cut = 0
         self.drop_last = 0
         self.pending = {}
+        self.open = None
         self.history = []
         self._initialize_store()
 
@@ -384,10 +399,12 @@ class PeqModel:
     # Bursts and sets
     # ------------------------------------------------------------------------
 
-    def burst(self, tag, chan, symbols, sent_before=(), held=False):
+    def burst(self, tag, chan, symbols, sent_before=(), held=False, stopped=False):
         """Burst whose first symbol is accepted after every set of sent_before has been sent.
 
         held marks the burst whose first symbol capture holds through the next INIT or BIST.
+        stopped marks a burst whose symbols stop before its sym_last, so it stays open
+        until the next burst's first symbol or a drain ends it.
         """
         for sent_tag in sent_before:
             self.set_sent(sent_tag)
@@ -398,6 +415,9 @@ class PeqModel:
         chan &= 0x7
         config = (self.main_tap, self.mu_shift, self.ref_level)
 
+        # a first symbol ends the open burst before its own decision
+        self._end_open("a first symbol")
+
         # tag and busy check
         if tag >= NUM_MODEMS:
             self.drops_tag = (self.drops_tag + 1) & 0xFFFF
@@ -407,6 +427,9 @@ class PeqModel:
             self.drops_busy = (self.drops_busy + 1) & 0xFFFF
             self._record_drop(tag, chan, DROP_REASON_BUSY)
             record = BurstRecord(tag, chan, False, "busy", None, config)
+        elif stopped:
+            self.bursts = (self.bursts + 1) & 0xFFFF
+            record = BurstRecord(tag, chan, True, None, None, config)
         else:
             self.bursts = (self.bursts + 1) & 0xFFFF
             lane_symbols = [capture_symbol(symbol) for symbol in symbols]
@@ -415,7 +438,25 @@ class PeqModel:
             record.held = held
             self.pending[tag] = record
 
+        if stopped:
+            record.stopped = True
+            self.open = record
         self.history.append(record)
+        return record
+
+    def _end_open(self, cause):
+        """End the open burst. A kept one is cut: no set, counted in DROPS_CUT."""
+        record = self.open
+        if record is None:
+            return None
+        if self.version < 2:
+            raise ScenarioError("modem %d: %s ends a burst before its sym_last, which release 1.1 "
+                                "leaves undefined" % (record.tag, cause))
+        self.open = None
+        if record.kept:
+            record.cut = True
+            self.drops_cut = (self.drops_cut + 1) & 0xFFFF
+            self._record_drop(record.tag, record.chan, DROP_REASON_CUT)
         return record
 
     def _record_drop(self, tag, chan, reason):
@@ -507,7 +548,10 @@ class PeqModel:
     # ------------------------------------------------------------------------
 
     def init(self):
-        """CONTROL.INIT: drain, then unity sets for the current MAIN_TAP. Returns the drained sets."""
+        """CONTROL.INIT: drain, then unity sets for the current MAIN_TAP. Returns the drained sets.
+
+        An open burst is ended first, by the drain's idle bound."""
+        self._end_open("the drain's idle bound")
         drained = self.drain()
         self._initialize_store()
         self._release_held()
@@ -515,6 +559,7 @@ class PeqModel:
 
     def bist(self, fail_mask=0):
         """CONTROL.BIST: drain, March C-, then initialization. fail_mask gives BIST_FAIL."""
+        self._end_open("the drain's idle bound")
         drained = self.drain()
         self.bist_fail = fail_mask & ((1 << (12 + self.num_lanes)) - 1)
         self.bist_done = True
@@ -528,7 +573,7 @@ class PeqModel:
 
     def status(self):
         value = 0
-        if not self.pending:
+        if not self.pending and self.open is None:
             value |= STATUS_IDLE
         if self.bist_done:
             value |= STATUS_BIST_DONE
@@ -539,7 +584,7 @@ class PeqModel:
     def reg_read(self, addr, order=None):
         addr &= 0xFFF
         if addr == ADDR_ID:
-            return id_value(self.num_lanes)
+            return id_value(self.num_lanes, self.version)
         if addr == ADDR_CONFIG:
             return self.config
         if addr == ADDR_CONTROL:
@@ -558,6 +603,8 @@ class PeqModel:
             return self.drops_busy
         if addr == ADDR_DROP_LAST:
             return self.drop_last
+        if addr == ADDR_DROPS_CUT and self.version >= 2:
+            return self.drops_cut
         if addr == ADDR_STORE_SEL:
             return self.store_sel
         if addr == ADDR_STORE_DATA:
