@@ -7,7 +7,8 @@
 ECO_DIR         := $(BUILD_DIR)/eco1
 ECO_SRC         := $(ECO_DIR)/src
 ECO_RTL_PATCH   ?= eco/rtl.patch
-ECO_PATCHES     := $(ECO_RTL_PATCH)
+ECO_BENCH_PATCH := eco/bench.patch
+ECO_PATCHES     := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
 ECO_RTL_FILES   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_START_DB    := $(FLOW_DIR)/eco.odb
 ECO_START_DEF   := $(FLOW_DIR)/eco.def
@@ -15,14 +16,25 @@ ECO_START_DEF   := $(FLOW_DIR)/eco.def
 # ----------------------------------------------------------------------------
 # Patched sources
 # ----------------------------------------------------------------------------
+# The cases of the block's lane count are generated again in the copy by the
+# patched generator, with the reference model of this checkout.
+ifeq ($(BLOCK),douala_peq_2lane)
+ECO_CASE_ARGS   := --lanes 2 --out tests/cases/two_lane
+else
+ECO_CASE_ARGS   := --lanes 1
+endif
+
 $(ECO_DIR)/src.stamp: FORCE
-	$(call stamp,$(ECO_PATCHES) $(wildcard rtl/*.sv tb/*.sv tests/cases/*.py),,)
+	$(call stamp,$(ECO_PATCHES) model/peq_model.py $(wildcard rtl/*.sv tb/*.sv tests/cases/*.py),,$(ECO_CASE_ARGS))
 
 $(ECO_SRC)/patched: $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
 	cp -r tests/cases $(ECO_SRC)/tests/
 	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$(ECO_RTL_PATCH)
+	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$(ECO_BENCH_PATCH)
+	cd $(ECO_SRC) && PYTHONPATH=$(CURDIR)/model $(PYTHON) tests/cases/gen_cases.py $(ECO_CASE_ARGS) > ../cases.log 2>&1 \
+	  || { tail -20 $(ECO_DIR)/cases.log; exit 1; }
 	touch $@
 
 .PHONY: eco1-src eco1-synth eco1-equivalence

@@ -149,3 +149,19 @@ built     = "build/2lane/eco1/views/douala_peq_2lane_grid.rst"
 start  = "build/2lane/flow/eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Release 1.1's RTL in place of the patched copy must fail the run that holds
+# the cut cases. Its ID register alone fails every run, so the second fault
+# gives release 1.1's logic the ECO's ID, and the cut cases must still fail.
+[[fault]]
+name  = "release_1_1_rtl"
+build = "cp rtl/*.sv build/2lane/eco1/src/rtl/"
+fails = "bench:test=tags"
+
+[[fault]]
+name  = "release_1_1_logic"
+build = "cp rtl/*.sv build/2lane/eco1/src/rtl/ && sed -i \"s/4'd1, 4'(NUM_LANES)}/4'd2, 4'(NUM_LANES)}/\" build/2lane/eco1/src/rtl/peq_regs.sv"
+fails = "bench:test=tags"
