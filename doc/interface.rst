@@ -75,9 +75,66 @@ their correction would be applied twice.
 ``sym_ready`` is low while ``rst_n`` is asserted, during the store
 initialization that follows every core reset (about 520 cycles), and from the
 end of the current burst until a requested initialization or BIST has ended.
-It also falls when the lane that the next symbol goes to has no room. A burst
-that is not ended by ``sym_last`` before the next ``sym_first`` leaves the
-block's outputs undefined until the next core reset.
+It also falls when the lane that the next symbol goes to has no room. While a
+kept burst is open, its lane's symbol buffer keeps one word free for the mark
+that a cut of the burst would need, so ``sym_ready`` falls one word earlier
+than in release 1.1. A lane with no unread symbol whose filter passes wait for
+the post-processor therefore takes 231 symbols of an open kept burst before
+``sym_ready`` falls, where release 1.1 took 232.
+
+A burst is open from the transfer of its ``sym_first`` until the transfer of
+its ``sym_last``. A burst whose first symbol also has ``sym_last`` is never
+open after that edge. A ``sym_first`` transferred while a burst is open ends
+the open burst at that edge, as follows:
+
+- A kept burst is cut. It gives no set and no store access, its symbols are
+  discarded, and its modem stops being busy at that edge. The cut is counted
+  in ``DROPS_CUT`` and recorded in ``DROP_LAST`` with reason 2 and the cut
+  burst's tag and channel.
+- A dropped burst (tag or busy) just ends, and it is not counted again.
+
+The ``sym_first`` symbol starts a new burst at the same edge under the usual
+tag and busy rules, with the cut burst's modem no longer busy, so a cutting
+burst of the same modem is kept. If the cutting first symbol is itself
+dropped, both counters count, and ``DROP_LAST`` records the new burst's drop
+(reason 0 or 1), since that drop is the later event. No register command cuts
+a burst.
+
+A cut costs ``sym_ready`` one cycle at most, because the block takes up one
+transferred symbol per cycle and a cutting symbol in two, the first for the
+cut burst's mark. A symbol is taken up at the edge of its transfer, or, if
+the symbol before it still occupies the block then, at the first edge after
+that one's cycles. A cutting symbol taken up at edge t holds ``sym_ready``
+low at edge t + 2 if ``sym_ready`` is high at edge t + 1. With room in every
+buffer and no drain, cuts hold ``sym_ready`` low at these edges only. A single
+cut therefore makes it low at the second rising edge after the cutting
+transfer, a cutting symbol transferred at the edge right after another one
+makes it low at the third, and cuts alone never make it low at two
+consecutive edges.
+
+While a requested initialization or BIST waits for an open burst, kept or
+dropped, the block counts consecutive rising edges of ``clk`` at which
+``sym_valid`` is low, and an edge at which ``sym_valid`` is high restarts the
+count. The count runs from the time the request reaches the core, which is
+before ``reg_ack`` rises for the write. At the 256th such edge the open burst
+is ended at once: a kept burst is cut exactly as above, with ``DROPS_CUT`` and
+``DROP_LAST`` reason 2, and a dropped burst just ends. The drain then
+continues as after a ``sym_last``, so a drain always ends. A symbol
+transferred at a later edge comes after the end of the burst. A stall of 255
+edges or fewer changes nothing, and a burst that then ends with ``sym_last``
+gives its set as usual.
+
+A ``sym_first`` transferred while such a drain waits for an open burst cuts or
+ends that burst as above. The new burst is kept under the usual rules, and the
+drain then waits for it under the same bound. Outside a drain, a burst whose
+sender stops stays open until the next ``sym_first`` cuts it. Symbols without
+``sym_first`` that arrive while no burst is open, for example the rest of a
+burst that the bound has ended, are accepted and discarded without being
+counted.
+
+Release 1.1 left the block's outputs undefined after a cut until the next core
+reset, and its drain waited without limit for a burst whose sender had
+stopped.
 
 2.2 Coefficient stream
 ----------------------
@@ -91,7 +148,11 @@ Sets leave in the order in which the last filter passes of their bursts end.
 A lane filters its bursts in the order of their first symbols, so the sets of
 one lane always leave in that order. Sets of bursts on different lanes whose
 last passes end fewer than 3 cycles apart may leave in either order. A lane
-that waits for the post-processor delays its later passes and their ends.
+that waits for the post-processor delays its later passes and their ends. A
+lane still runs a filter pass for every symbol of a cut burst that it received
+before the cut, and then one pass of 24 cycles on the mark, which delays its
+later passes in the same way. An earlier burst of that lane that waits for its
+hand-off is handed off and sent normally.
 The pass ends are not visible at the ports. They follow from the lane choice
 and the pass timing given in the Douala-PEQ block specification, sections 4.1
 and 4.2.
@@ -150,7 +211,7 @@ writes, and unlisted bits read 0. Every register is reset by ``rst_n``.
    =======  ==============  ======  =============  ==========================================================
    Address  Name            Access  Reset          Fields
    =======  ==============  ======  =============  ==========================================================
-   0x000    ``ID``          R       0x5045_5111    31:8 0x504551, 7:4 version 1, 3:0 ``NUM_LANES``
+   0x000    ``ID``          R       0x5045_512L    31:8 0x504551, 7:4 version 2, 3:0 ``NUM_LANES``
    0x001    ``CONFIG``      RW      0x0100_0507    4:0 ``MAIN_TAP``, 11:8 ``MU_SHIFT``, 24:16 ``REF_LEVEL``
    0x002    ``CONTROL``     RW      0x0000_0000    0 ``INIT``, 1 ``BIST``
    0x003    ``STATUS``      R       see text       0 ``IDLE``, 1 ``INIT_BUSY``, 2 ``BIST_BUSY``,
@@ -160,10 +221,18 @@ writes, and unlisted bits read 0. Every register is reset by ``rst_n``.
    0x006    ``SETS``        R       0x0000_0000    15:0 sets sent (``coef_last`` transferred), wrapping
    0x007    ``DROPS_TAG``   R       0x0000_0000    15:0 bursts dropped for a tag of 512 or more, wrapping
    0x008    ``DROPS_BUSY``  R       0x0000_0000    15:0 bursts dropped for a busy modem, wrapping
-   0x009    ``DROP_LAST``   R       0x0000_0000    11:0 tag, 14:12 channel, 16 reason (1 busy), 31 valid
+   0x009    ``DROP_LAST``   R       0x0000_0000    11:0 tag, 14:12 channel, 17:16 reason (0 tag of 512 or
+                                                   more, 1 busy, 2 cut), 31 valid
+   0x00A    ``DROPS_CUT``   R       0x0000_0000    15:0 kept bursts cut, wrapping
    0x010    ``STORE_SEL``   RW      0x0000_0000    8:0 modem, 20:16 tap
    0x011    ``STORE_DATA``  RW      none           read or write of the selected tap
    =======  ==============  ======  =============  ==========================================================
+
+``ID`` reads 0x5045_5121 on ``douala_peq`` and 0x5045_5122 on
+``douala_peq_2lane``, and release 1.1 read version 1. ``BURSTS`` counts every
+kept burst when its first symbol is transferred, a burst that is cut later
+included. ``DROP_LAST`` is written by every drop and every cut, and bit 16
+keeps its release 1.1 meaning for tag and busy drops.
 
 ``MAIN_TAP`` takes values 0 to 23, and a written value above 23 is stored as
 23. ``MU_SHIFT`` is the step size as a right shift, and ``REF_LEVEL`` the QPSK
@@ -206,7 +275,8 @@ outcomes are correct.
    Store read of a modem whose burst is in flight       returns the set before or after that merge; free
    Store access during initialization                   waits until the initialization ends, then sees unity sets
    Store access during BIST                             waits until BIST and its initialization end
-   BIST or INIT request during a burst                  the burst is accepted to its end, then the block drains
+   BIST or INIT request during a burst                  the burst is accepted to its end, or until the bound of
+                                                        section 2.1 ends it, then the block drains
    BIST and INIT requested together or while draining   one sequence, BIST first, then one initialization
    BIST or INIT request during an initialization        a further sequence follows it
    BIST request during a BIST sequence                  ignored
@@ -216,6 +286,37 @@ outcomes are correct.
    A lane finishes while the input buffer is full       the lane waits for it, and nothing is lost (section 2.3)
    Second burst of a busy modem                         dropped and counted (section 2.1)
    Burst with a tag of 512 or more                      dropped and counted
+   ``sym_first`` while a kept burst is open             the open burst is cut at that edge: no set, no store
+                                                        access, modem not busy, counted in ``DROPS_CUT``,
+                                                        ``DROP_LAST`` reason 2. The symbol starts a new burst
+                                                        under the usual rules (section 2.1)
+   ``sym_first`` while a dropped burst is open          the open burst ends and is not counted again
+   Cutting burst of the cut burst's own modem           kept
+   Cutting first symbol dropped for its tag or a busy   both counted, ``DROP_LAST`` records the new burst's
+   modem                                                drop (reason 0 or 1)
+   Cutting first symbol and ``coef_last`` of its modem  the busy rule of section 2.1 at the symbol's own
+   near the same edge                                   transfer edge: kept when the beat is transferred at
+                                                        the same edge or earlier, dropped otherwise
+   Cut while an earlier burst of the same lane waits    the earlier burst is handed off and its set sent
+   for its hand-off                                     normally, in the order of section 2.2
+   Cut while the other lane finishes a burst            that burst's set is sent normally, in the order of
+                                                        section 2.2
+   Back-to-back cuts (each first symbol cuts the burst  each cut burst is counted, each cutting burst is
+   before it)                                           decided under the usual rules, and each cut costs
+                                                        ``sym_ready`` one cycle at most (section 2.1)
+   Cut with the cut burst's buffer full                 the mark takes the word kept free for it, no word
+                                                        that a lane still reads is overwritten, and every
+                                                        other set is bit-exact
+   BIST or INIT request while an open burst's sender    the drain ends the burst after 256 edges with
+   has stopped                                          ``sym_valid`` low: a kept burst is cut and counted, a
+                                                        dropped one just ends. The drain then continues
+   ``sym_first`` during a drain that waits for an open  cuts or ends the open burst. The new burst is kept
+   burst                                                under the usual rules and the drain waits for it
+                                                        under the same bound
+   Stall of 255 edges or fewer during such a drain      nothing changes. A burst that then ends with
+                                                        ``sym_last`` gives its set as usual
+   Sender stops in mid-burst outside a drain            the burst stays open until the next ``sym_first``
+                                                        cuts it
    Register write during the register's own update      counters and status are updated by the core every cycle,
                                                         so a write to a read-only register is ignored
    ===================================================  ==============================================================
@@ -238,11 +339,13 @@ The table below states what a reset of one domain alone does.
    ``sym_ready``                   low at once, high after the store         unaffected
                                    initialization (about 520 cycles)
    Bursts in flight                lost, with their sets; symbols of a       unaffected
-                                   cut burst are discarded until the next
-                                   ``sym_first``
-   ``coef_valid``                  low at once; a cut set is never           unaffected
-                                   completed, and the MAC discards a set
-                                   without its ``coef_last``
+                                   burst that the reset interrupts are
+                                   discarded until the next ``sym_first``
+   Cuts in progress                lost with the rest of the core's state    unaffected
+   ``coef_valid``                  low at once; a set that the reset         unaffected
+                                   interrupts is never completed, and the
+                                   MAC discards a set without its
+                                   ``coef_last``
    Registers and counters          back to their reset values                unaffected
    Tap store                       initialized to unity sets                 unaffected
    ``reg_ack``, ``reg_rdata``      unaffected                                low and 0 at once

@@ -183,6 +183,53 @@ lower lane number on a tie. Unread symbols are those written to a lane's
 buffer, or in flight to it, that have not yet started a filter pass. All
 symbols of a burst go to its lane's buffer in order.
 
+A first symbol accepted while a kept burst is open cuts that burst. The cut
+must reach the cut burst's lane in buffer order, because that lane may still
+filter the burst's earlier words and may hold an earlier burst that waits for
+its hand-off. Capture therefore writes a mark word of its own into the cut
+burst's buffer, behind the burst's last symbol, with bit 20 set (section 6.1).
+Marking the burst's last written word cannot work, because the lane may
+already have started that word's pass. At the cut, capture also clears the
+modem's busy flag and sends the register port a cut pulse with the cut
+burst's tag and channel. A first symbol accepted while a dropped burst is
+open ends that burst without a mark.
+
+The mark takes the write slot of the cycle in which the cutting symbol is
+decided, and the cutting symbol waits in the held register of section 4.7 for
+one cycle. A symbol accepted in that cycle follows it through the register, so
+no accepted symbol is lost or reordered. While a symbol is held, ``sym_ready``
+is lowered for the edge after next if a symbol can still be transferred at
+the next edge, or if the held symbol may then find no free word. A held
+symbol is decided as at its own transfer, so a ``coef_last`` beat of its modem
+transferred after it does not clear the busy flag for it. The busy flags have
+one clear decoder for ``coef_last`` and cuts, and a cut that meets a
+``coef_last`` clears its modem one cycle later.
+
+While a kept burst is open, the room rule keeps one word of its buffer free
+for the mark, so a symbol of an open kept burst is accepted only while one
+more word than in release 1.1 remains free after it. A mark or a held symbol
+that still finds no free word, which can happen only in a full buffer, waits
+for the lane to release one, with ``sym_ready`` low, so no write lands on a
+word that the lane still reads.
+
+The table below lists the registers that ECO 1 adds to capture.
+
+.. table::
+
+   =======================  ====  ==============================================
+   Register                 Bits  Function
+   =======================  ====  ==============================================
+   ``burst_chan_q``         3     channel of the open burst, for ``DROP_LAST``
+   ``mark_wait_q``          1     a mark waits for a free word
+   ``stage2_mark_q``        1     the word in the rounding stage is a mark
+   ``stage3_word_q[20]``    1     mark bit of the buffer write word
+   ``held_done_q``          1     ``coef_last`` of the held symbol's modem seen
+                                  after its transfer
+   ``cut_clear_q``          1     busy clear of a cut that met a ``coef_last``
+   ``idle_count_q``         8     idle cycles of a drain that waits for a burst
+   ``drop_cut``             1     cut pulse to the register port
+   =======================  ====  ==============================================
+
 4.2 LMS lane
 ------------
 
@@ -252,6 +299,22 @@ A lane advances only when its next pass can run. A pass waits for its symbol
 x(n) to be written to the buffer, and the pass in which a hand-off starts
 waits for the sequencer's grant of the post-processor's input buffer. While
 a lane waits, its filter, ring and update point hold their state.
+
+A cut burst ends at its mark. The lane first runs a pass for each of the
+burst's words written before the mark, and then one pass on the mark word,
+which it issues as a symbol pass, since it learns of the mark only from the
+word read in cycle 0. That pass applies the burst's last error as usual but
+raises no hand-off, because no word of the burst carries ``sym_last``. Once
+the mark is seen, the pass reads no more words and counts as an idle pass, so the
+error that the next pass applies is idle and replaces every tap by its unity
+value as it passes the update point, before the next burst's first error
+reaches the ring. The lane asks for no grant and presents no tap for a cut
+burst, and a hand-off of an earlier burst that is pending or running goes on
+unchanged. The mark pass moves the read and keep pointers past the mark word,
+so the cut burst's words are released as the following passes advance, as
+after a burst that ends with ``sym_last``. A lane that finds no further word
+after the mark pass is idle at once. The lane adds one register,
+``word_mark``, which keeps bit 20 of the word read from the buffer.
 
 4.3 Post-processor
 ------------------
@@ -340,16 +403,34 @@ again once the core is ready. While the port is not ready, the core holds its
 done toggle at zero. No request is started while the other side is not ready,
 and a done toggle from before a reset is never taken for a later request.
 
+The register file counts capture's event pulses. ECO 1 adds ``DROPS_CUT``
+(``drops_cut_q``, 16 bits) for the cut pulse and a reason bit
+``drop_last_cut_q`` for bit 17 of ``DROP_LAST``, beside ``drop_last_busy_q``
+for bit 16, and ``ID`` reports version 2. A cut and a drop never reach the
+register file in one cycle, because a cutting symbol is decided a cycle after
+its cut.
+
 4.7 Maintenance: initialization and memory BIST
 -----------------------------------------------
 
 Writing 1 to ``CONTROL.INIT`` or ``CONTROL.BIST`` requests maintenance. The
-block first drains. Capture accepts the current burst up to its ``sym_last``
-and then lowers ``sym_ready``. Because ``sym_ready`` is registered, one symbol
+block first drains. Capture accepts the current burst up to its ``sym_last``,
+or until the idle bound below ends it, and then lowers ``sym_ready``. Because ``sym_ready`` is registered, one symbol
 of a following burst may be accepted in the cycle after ``sym_last``. Capture
 holds that symbol, outside the drain condition, until maintenance ends. The
 lanes finish their queued bursts, the post-processor merges every set and the
 output sends every beat. The drain therefore waits for ``coef_ready``.
+
+A sender may stop in mid-burst, so the wait for ``sym_last`` is bounded.
+While the stream is stopped for maintenance and a burst is open, capture
+counts in ``idle_count_q`` the cycles in which the registered ``sym_valid``
+is low, and restarts at 0 in any cycle in which it is high or a symbol waits
+in the held register or a mark waits for a word. The cycle that counts the
+256th ends the burst: a kept burst is cut as in section 4.1 and a dropped one
+just ends. The drain then goes on as after ``sym_last``. A first symbol that
+arrives while the drain waits cuts or ends the open burst as in section 4.1,
+its burst is kept under the usual rules, and the drain waits for it under the
+same bound.
 
 Once drained, a BIST request runs March C- on every macro through its BIST
 ports, on 13 macros with one lane and on 14 with two. The elements are up w0,
@@ -480,16 +561,21 @@ port B. A buffer word holds one symbol and its burst data.
    31       first symbol of a burst
    30       last symbol of a burst
    29:21    tag[8:0]
-   20       0
+   20       1 in a mark word, 0 in a symbol word
    19:10    x.I
    9:0      x.Q
    =======  ======================================
+
+A mark word has bits 31 and 30 clear and carries the cut burst's tag, and its
+symbol bits are unused.
 
 Pointers are 9 bits, an 8-bit word address and a wrap bit. Capture publishes
 each buffer's write pointer. Each lane publishes its read pointer, the word of
 its next pass's symbol x(n), and its keep pointer, the oldest word it still
 reads. A buffer's free space is 256 minus the write pointer plus the keep
 pointer, and its unread count is the write pointer minus the read pointer.
+While a kept burst is open, one word of its buffer's free space is kept for
+its mark.
 
 6.2 Lanes, sequencer and post-processor
 ---------------------------------------
