@@ -817,7 +817,7 @@
 +
 +# Symbols that sym_ready may refuse after a first symbol that cuts a kept
 +# burst, with room in every buffer
-+CUT_READY_COST = 2
++CUT_READY_COST = 1
 +
 +# Refusals that show a stopped burst met a full buffer
 +FULL_REFUSALS = 8
@@ -1172,3 +1172,14 @@
  
  
  def fill_waiting_lanes(case, rng, tag):
+--- a/tests/bist_fault/bist_port_b_tb.sv
++++ b/tests/bist_fault/bist_port_b_tb.sv
+@@ -123,7 +123,7 @@
+ 
+     // Every buffer macro has the stuck bit, so each lane's buffer must fail
+     reg_access(1'b0, ADDR_ID, '0, id_value);
+-    if (id_value[31:4] !== 28'h5045511 || id_value[3:0] < 4'd1 || id_value[3:0] > 4'd3) begin
++    if (id_value[31:4] !== 28'h5045512 || id_value[3:0] < 4'd1 || id_value[3:0] > 4'd3) begin
+       finish(1'b0, $sformatf("ID reads %08h", id_value));
+     end
+     buffer_bits = ((32'h1 << id_value[3:0]) - 32'h1) << BUFFER_FAIL_BIT;

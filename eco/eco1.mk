@@ -25,12 +25,12 @@ ECO_CASE_ARGS   := --lanes 1
 endif
 
 $(ECO_DIR)/src.stamp: FORCE
-	$(call stamp,$(ECO_PATCHES) model/peq_model.py $(wildcard rtl/*.sv tb/*.sv tests/cases/*.py),,$(ECO_CASE_ARGS))
+	$(call stamp,$(ECO_PATCHES) model/peq_model.py $(wildcard rtl/*.sv tb/*.sv tests/cases/*.py tests/bist_fault/*.sv),,$(ECO_CASE_ARGS))
 
 $(ECO_SRC)/patched: $(ECO_DIR)/src.stamp
 	rm -rf $(ECO_SRC) && mkdir -p $(ECO_SRC)/tests
 	cp -r rtl tb $(ECO_SRC)/
-	cp -r tests/cases $(ECO_SRC)/tests/
+	cp -r tests/cases tests/bist_fault $(ECO_SRC)/tests/
 	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$(ECO_RTL_PATCH)
 	cd $(ECO_SRC) && patch -p1 --no-backup-if-mismatch --quiet < $(CURDIR)/$(ECO_BENCH_PATCH)
 	cd $(ECO_SRC) && PYTHONPATH=$(CURDIR)/model $(PYTHON) tests/cases/gen_cases.py $(ECO_CASE_ARGS) > ../cases.log 2>&1 \

@@ -97,7 +97,7 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 # kit's model out of that bench alone.
 [[extra_bench]]
 top      = "bist_port_b_tb"
-files    = ["tests/bist_fault/sram_2p256x32_stuck.sv", "tests/bist_fault/bist_port_b_tb.sv"]
+files    = ["build/2lane/eco1/src/tests/bist_fault/sram_2p256x32_stuck.sv", "build/2lane/eco1/src/tests/bist_fault/bist_port_b_tb.sv"]
 defines  = ["PEQ_TOP=douala_peq_2lane"]
 plusargs = ["+test=bist_port_b"]
 
