@@ -413,7 +413,8 @@ views-fails: views
 # project's own checks of the final layout, each of them even when an earlier
 # one fails. RECORD=--record writes the run's figures to runs/signoff.csv,
 # and RELEASE=--release holds the run to the release bars.
-OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check
+OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check \
+              $(if $(ECO),$(ECO)-frozen-list)
 OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
               l-utilization-fails xcheck-fails gds-fails views-fails
 RECORD     ?=

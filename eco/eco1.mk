@@ -82,3 +82,23 @@ $(ECO_DIR)/start.checked: eco/start_databases.txt FORCE
 # Layout
 # ----------------------------------------------------------------------------
 include eco/eco1_layout.mk
+
+# ----------------------------------------------------------------------------
+# Frozen-check exceptions
+# ----------------------------------------------------------------------------
+# The committed exceptions of the ECO configuration must be those that the
+# final layout gives, so the list is written again and compared.
+ECO_FROZEN_LIST := signoff/$(DESIGN)_eco1.frozen.toml
+
+.PHONY: eco1-frozen-list eco1-frozen-list-update
+
+$(ECO_DIR)/frozen.toml: $(ECO_DIR)/final.odb eco/frozen_except.py
+	$(PYTHON) eco/frozen_except.py --start $(ECO_START_DEF) --final $(ECO_DIR)/final.def \
+	  --config signoff/$(DESIGN)_eco1.toml -o $@
+
+eco1-frozen-list: $(ECO_DIR)/frozen.toml
+	@if cmp -s $< $(ECO_FROZEN_LIST); then echo "Frozen exceptions: $(ECO_FROZEN_LIST) is the layout's"; \
+	else echo "Frozen exceptions: $(ECO_FROZEN_LIST) differs from the layout's list in $<"; exit 1; fi
+
+eco1-frozen-list-update: $(ECO_DIR)/frozen.toml
+	cp $< $(ECO_FROZEN_LIST)
