@@ -59,7 +59,7 @@ eco1-synth: $(ECO_DIR)/synth.v
 
 # The patched netlist against the patched RTL, in a folder of its own
 eco1-equivalence: RTL_FILES := $(ECO_RTL_FILES)
-eco1-equivalence: EQUIV_DIR = $(realpath build)$(patsubst build%,%,$(ECO_DIR))/eqcheck
+eco1-equivalence: EQUIV_DIR = $(realpath build)$(patsubst build%,%,$(ECO_DIR))/equivalence
 eco1-equivalence: $(ECO_DIR)/synth.v
 	$(call equivalence_synthesis,$(abspath $(ECO_DIR))/synth.v,$(ECO_DIR)/synth_stages)
 
@@ -67,10 +67,10 @@ eco1-equivalence: $(ECO_DIR)/synth.v
 # Start database
 # ----------------------------------------------------------------------------
 # Release 1.1's sign-off stands for the start only if make rebuilt the same
-# final DEF, so its checksum must be the recorded one. The check reads the
-# start and never makes it, since a stale stamp of a release stage would
-# otherwise have this rule write into the release's folder.
-$(ECO_DIR)/start.checked: eco/start_databases.txt FORCE
+# final DEF, so its checksum must be the recorded one. The release's stages
+# build the start when it is missing, and their content stamps leave it as
+# it is otherwise.
+$(ECO_DIR)/start.checked: $(ECO_START_DB) $(FLOW_DIR)/eco.spef eco/start_databases.txt FORCE
 	@mkdir -p $(ECO_DIR)
 	@expected=$$(awk '$$1 == "$(DESIGN)" { print $$2 }' eco/start_databases.txt); \
 	actual=$$(md5sum < $(ECO_START_DEF) | cut -d' ' -f1); \

@@ -18,21 +18,26 @@ eco1-layout: $(ECO_DIR)/final.odb
 # ----------------------------------------------------------------------------
 # Stamps
 # ----------------------------------------------------------------------------
-$(ECO_DIR)/cones.stamp: $(ECO_DIR)/synth.v FORCE
+$(ECO_DIR)/cones.stamp: $(ECO_DIR)/synth.v $(ECO_DIR)/start.checked FORCE
 	$(call stamp,$(ECO_DIR)/synth.v $(FLOW_DIR)/synth.v $(FLOW_DIR)/eco.v eco/cone_diff.py,)
 $(ECO_DIR)/import.stamp: $(ECO_DIR)/cones.txt FORCE
 	$(call stamp,$(ECO_DIR)/cones.txt $(ECO_START_DEF) eco/import_cones.tcl flow/load.tcl $(SDC_SOURCES),Clock Scan)
 $(ECO_DIR)/place.stamp: $(ECO_DIR)/import.odb FORCE
-	$(call stamp,$(ECO_DIR)/import.def eco/place_cells.tcl flow/load.tcl $(SDC_SOURCES),)
+	$(call stamp,$(ECO_DIR)/import.def eco/place_cells.tcl flow/load.tcl $(SDC_SOURCES),Placement)
 $(ECO_DIR)/stitch.stamp: $(ECO_DIR)/place.odb FORCE
 	$(call stamp,$(ECO_DIR)/place.def $(FLOW_DIR)/scan_chains.txt eco/stitch_scan.tcl flow/load.tcl $(SDC_SOURCES),Scan)
 $(ECO_DIR)/route.stamp: $(ECO_DIR)/stitch.odb FORCE
 	$(call stamp,$(ECO_DIR)/stitch.def $(ECO_NET_LISTS) eco/route_cells.tcl flow/load.tcl $(SDC_SOURCES),Routing)
 $(ECO_DIR)/route_spef.stamp: $(ECO_DIR)/route.odb FORCE
 	$(call stamp,$(ECO_DIR)/route.def flow/extract.tcl flow/parasitics.tcl,)
-$(ECO_DIR)/final.stamp: $(ECO_DIR)/route.odb $(ECO_DIR)/route.spef FORCE
+$(ECO_DIR)/repair.stamp: $(ECO_DIR)/route.odb $(ECO_DIR)/route.spef FORCE
 	$(call stamp,$(ECO_DIR)/route.def $(ECO_DIR)/route.spef $(ECO_NET_LISTS) eco/repair_route.tcl flow/load.tcl \
 	  flow/parasitics.tcl $(SDC_SOURCES),Clock Routing ECO)
+$(ECO_DIR)/repair_spef.stamp: $(ECO_DIR)/repair.odb FORCE
+	$(call stamp,$(ECO_DIR)/repair.def flow/extract.tcl flow/parasitics.tcl,)
+$(ECO_DIR)/final.stamp: $(ECO_DIR)/repair.odb $(ECO_DIR)/repair.spef FORCE
+	$(call stamp,$(ECO_DIR)/repair.def $(ECO_DIR)/repair.spef $(ECO_NET_LISTS) $(ECO_DIR)/repair_nets.txt \
+	  $(ECO_DIR)/repair_cells.txt eco/repair_route.tcl flow/load.tcl flow/parasitics.tcl $(SDC_SOURCES),Clock Routing ECO)
 $(ECO_DIR)/final_spef.stamp: $(ECO_DIR)/final.odb FORCE
 	$(call stamp,$(ECO_DIR)/final.def flow/extract.tcl flow/parasitics.tcl,)
 
@@ -47,15 +52,15 @@ $(ECO_DIR)/cones.txt: $(ECO_DIR)/cones.stamp
 	mv $@.new $@
 	cat $(ECO_DIR)/cones.log
 
-# New cells, removed registers and the sweep of dead gates
-# The start database must be release 1.1's, as start.checked proves
+# New cells, removed registers and the sweep of dead gates, on a start
+# database whose checksum start.checked has found to be release 1.1's
 $(ECO_DIR)/import.odb $(ECO_DIR)/import_nets.txt &: $(ECO_DIR)/import.stamp | $(ECO_DIR)/start.checked
 	IN_DB=$(ECO_START_DB) ECO_CONES=$(ECO_DIR)/cones.txt $(call eco_layout,eco/import_cones.tcl,$(ECO_DIR)/import.log)
 	grep "^ECO:" $(ECO_DIR)/import.log
 
 $(ECO_DIR)/place.odb: $(ECO_DIR)/place.stamp
 	IN_DB=$(ECO_DIR)/import.odb $(call eco_layout,eco/place_cells.tcl,$(ECO_DIR)/place.log)
-	grep "^ECO:\|DPL-9537" $(ECO_DIR)/place.log
+	grep "^ECO:" $(ECO_DIR)/place.log
 
 $(ECO_DIR)/stitch.odb $(ECO_DIR)/scan_chains.txt $(ECO_DIR)/stitch_nets.txt &: $(ECO_DIR)/stitch.stamp
 	IN_DB=$(ECO_DIR)/place.odb START_CHAINS=$(FLOW_DIR)/scan_chains.txt \
@@ -66,9 +71,17 @@ $(ECO_DIR)/route.odb: $(ECO_DIR)/route.stamp
 	IN_DB=$(ECO_DIR)/stitch.odb ECO_NETS="$(ECO_NET_LISTS)" $(call eco_layout,eco/route_cells.tcl,$(ECO_DIR)/route.log)
 	grep "^ECO:\|^Routing:" $(ECO_DIR)/route.log
 
+# Two repair rounds, each on the parasitics extracted from the routes of the
+# step before it. The second round also takes the cells and nets that the
+# first one added or changed as its own.
+$(ECO_DIR)/repair.odb $(ECO_DIR)/repair_cells.txt $(ECO_DIR)/repair_nets.txt &: $(ECO_DIR)/repair.stamp
+	IN_DB=$(ECO_DIR)/route.odb ROUTED_SPEF=$(ECO_DIR)/route.spef ECO_NETS="$(ECO_NET_LISTS)" REPAIR_STAGE=repair \
+	  $(call eco_layout,eco/repair_route.tcl,$(ECO_DIR)/repair.log)
+	grep "^ECO:\|^Timing:\|^Routing:" $(ECO_DIR)/repair.log
+
 $(ECO_DIR)/final.odb: $(ECO_DIR)/final.stamp
-	IN_DB=$(ECO_DIR)/route.odb ROUTED_SPEF=$(ECO_DIR)/route.spef ECO_NETS="$(ECO_NET_LISTS)" \
-	  $(call eco_layout,eco/repair_route.tcl,$(ECO_DIR)/final.log)
+	IN_DB=$(ECO_DIR)/repair.odb ROUTED_SPEF=$(ECO_DIR)/repair.spef ECO_NETS="$(ECO_NET_LISTS) $(ECO_DIR)/repair_nets.txt" \
+	  ECO_CELLS=$(ECO_DIR)/repair_cells.txt REPAIR_STAGE=final $(call eco_layout,eco/repair_route.tcl,$(ECO_DIR)/final.log)
 	grep "^ECO:\|^Timing:\|^Routing:" $(ECO_DIR)/final.log
 
 # Routed parasitics from the same extraction as the release's
@@ -88,7 +101,7 @@ $(ECO_DIR)/$(DESIGN).gds: $(ECO_DIR)/final.odb flow/gds.py
 # the final database, and the changes between their DEF files. The start's
 # files are read through a stamp, never made, so that no rule here writes
 # into the release's folder.
-$(ECO_DIR)/start_timing.stamp: FORCE
+$(ECO_DIR)/start_timing.stamp: $(ECO_DIR)/start.checked FORCE
 	$(call stamp,$(ECO_START_DEF) $(FLOW_DIR)/eco.spef flow/report_timing.tcl flow/load.tcl flow/parasitics.tcl $(SDC_SOURCES),)
 
 $(ECO_DIR)/start_func_timing.txt: $(ECO_DIR)/start_timing.stamp
@@ -103,6 +116,6 @@ $(ECO_DIR)/final_func_timing.txt: $(ECO_DIR)/final.odb $(ECO_DIR)/final.spef flo
 eco1-figures: $(ECO_DIR)/start_func_timing.txt $(ECO_DIR)/final_func_timing.txt $(ECO_DIR)/final.odb
 	@cat $(ECO_DIR)/cones.log
 	@grep -h "^ECO:\|^Routing:" $(ECO_DIR)/import.log $(ECO_DIR)/place.log $(ECO_DIR)/stitch.log \
-	  $(ECO_DIR)/route.log $(ECO_DIR)/final.log
+	  $(ECO_DIR)/route.log $(ECO_DIR)/repair.log $(ECO_DIR)/final.log
 	$(PYTHON) eco/eco_figures.py --start $(ECO_START_DEF) --final $(ECO_DIR)/final.def \
 	  --timing $(ECO_DIR)/start_func_timing.txt $(ECO_DIR)/final_func_timing.txt

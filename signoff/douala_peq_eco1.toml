@@ -1,7 +1,7 @@
 # ----------------------------------------------------------------------------
 # douala_peq_eco1.toml  ECO 1 sign-off configuration of the block
 # ----------------------------------------------------------------------------
-include = "signoff/douala_peq_eco1.limits.toml"
+include = ["signoff/douala_peq_eco1.limits.toml", "signoff/douala_peq_eco1.frozen.toml"]
 design  = "eco/design_eco1.json"
 # The bench's busy run counts 4,096 kept bursts, about 1.5 million cycles,
 # which on the final netlist took 16 minutes or more in gate simulation,
@@ -148,6 +148,35 @@ built     = "build/eco1/views/douala_peq_grid.rst"
 start  = "build/flow/eco.def"
 keep   = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+# ----------------------------------------------------------------------------
+# ECO goals
+# ----------------------------------------------------------------------------
+# Set from the cone comparison of the patched synthesis, ahead of the layout
+# steps: 3,476 cells and flops to add, 3,117 gates and flops to remove and 4,431
+# nets to connect in the one-lane block. Cells added may be half as many again
+# for the repairs' buffers, removals a quarter more, and rerouted nets two
+# and a half times as many, since the router also rips up neighbours. No
+# start cell may move or change its size.
+[[goal]]
+figure = "cells_added"
+max = 5200
+
+[[goal]]
+figure = "cells_removed"
+max = 3900
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+[[goal]]
+figure = "nets_rerouted"
+max = 11000
 
 # ----------------------------------------------------------------------------
 # Faults
