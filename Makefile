@@ -525,13 +525,41 @@ model-tests:
 function: $(CASE_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff/function
 
-# Both blocks run the function checks and the flow to placement. The checks'
-# failing inputs run once, on douala_peq.
+# Release 1.1's cases must come out of the reference model unchanged, since
+# the model has learnt cuts for ECO 1.
+CASES_CHECK_DIR := build/verif/cases_check
+
+.PHONY: cases-check ci-release ci-eco1
+
+cases-check:
+	rm -rf $(CASES_CHECK_DIR) && mkdir -p $(CASES_CHECK_DIR)/tests $(CASES_CHECK_DIR)/rtl
+	cp -r tests/cases $(CASES_CHECK_DIR)/tests/
+	cp rtl/douala_peq.sv $(CASES_CHECK_DIR)/rtl/
+	cd $(CASES_CHECK_DIR) && PYTHONPATH=$(CURDIR)/model $(PYTHON) tests/cases/gen_cases.py > gen1.log 2>&1 \
+	  && PYTHONPATH=$(CURDIR)/model $(PYTHON) tests/cases/gen_cases.py --lanes 2 --out tests/cases/two_lane > gen2.log 2>&1
+	diff -r -q $(CASES_CHECK_DIR)/tests/cases tests/cases && echo "cases-check: release 1.1's cases regenerate unchanged"
+
+# Release 1.1's checks of both blocks: the function checks and the flow to
+# placement. The checks' failing inputs run once, on douala_peq.
+ci-release:
+	$(MAKE) --no-print-directory model-tests cases-check listed-fails function xcheck xcheck-fails x-checks x-checks-fails \
+	  bist-fault bist-fault-fails ci-flow
+	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault \
+	  dpl listed-placed-wns listed-equivalence early check-floorplan
+
+# ECO 1 of both blocks: the function checks on the patched copies, and the
+# patched synthesis proved against the patched RTL.
+ci-eco1:
+	$(MAKE) --no-print-directory ECO=eco1 function eco1-equivalence xcheck x-checks
+	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane ECO=eco1 function eco1-equivalence xcheck x-checks
+
+# Both parts run side by side, each with its own log, printed once it ends.
 ci:
-	@start=$$(date +%s); \
-	$(MAKE) --no-print-directory model-tests listed-fails function xcheck xcheck-fails x-checks x-checks-fails \
-	  bist-fault bist-fault-fails ci-flow \
-	  && $(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault \
-	       dpl listed-placed-wns listed-equivalence early check-floorplan \
-	  && echo "ci: passed in $$(( $$(date +%s) - start )) s" \
-	  || { echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }
+	@start=$$(date +%s); mkdir -p build; \
+	$(MAKE) --no-print-directory ci-release > build/ci_release.log 2>&1 & release=$$!; \
+	$(MAKE) --no-print-directory ci-eco1 > build/ci_eco1.log 2>&1 & eco=$$!; \
+	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
+	cat build/ci_release.log build/ci_eco1.log; \
+	echo "ci-release: exit $$release_status, ci-eco1: exit $$eco_status"; \
+	if [ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]; then echo "ci: passed in $$(( $$(date +%s) - start )) s"; \
+	else echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi
