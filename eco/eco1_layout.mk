@@ -25,7 +25,7 @@ $(ECO_DIR)/import.stamp: $(ECO_DIR)/cones.txt FORCE
 $(ECO_DIR)/place.stamp: $(ECO_DIR)/import.odb FORCE
 	$(call stamp,$(ECO_DIR)/import.def eco/place_cells.tcl flow/load.tcl $(SDC_SOURCES),Placement)
 $(ECO_DIR)/stitch.stamp: $(ECO_DIR)/place.odb FORCE
-	$(call stamp,$(ECO_DIR)/place.def $(FLOW_DIR)/scan_chains.txt eco/stitch_scan.tcl flow/load.tcl $(SDC_SOURCES),Scan)
+	$(call stamp,$(ECO_DIR)/place.def $(ECO_DIR)/removed_flops.txt $(FLOW_DIR)/scan_chains.txt eco/stitch_scan.tcl flow/load.tcl $(SDC_SOURCES),Scan)
 $(ECO_DIR)/route.stamp: $(ECO_DIR)/stitch.odb FORCE
 	$(call stamp,$(ECO_DIR)/stitch.def $(ECO_NET_LISTS) eco/route_cells.tcl flow/load.tcl $(SDC_SOURCES),Routing)
 $(ECO_DIR)/route_spef.stamp: $(ECO_DIR)/route.odb FORCE
@@ -54,7 +54,7 @@ $(ECO_DIR)/cones.txt: $(ECO_DIR)/cones.stamp
 
 # New cells, removed registers and the sweep of dead gates, on a start
 # database whose checksum start.checked has found to be release 1.1's
-$(ECO_DIR)/import.odb $(ECO_DIR)/import_nets.txt &: $(ECO_DIR)/import.stamp | $(ECO_DIR)/start.checked
+$(ECO_DIR)/import.odb $(ECO_DIR)/import_nets.txt $(ECO_DIR)/removed_flops.txt &: $(ECO_DIR)/import.stamp | $(ECO_DIR)/start.checked
 	IN_DB=$(ECO_START_DB) ECO_CONES=$(ECO_DIR)/cones.txt $(call eco_layout,eco/import_cones.tcl,$(ECO_DIR)/import.log)
 	grep "^ECO:" $(ECO_DIR)/import.log
 

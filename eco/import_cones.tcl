@@ -246,13 +246,18 @@ proc join_pin {iterm net} {
 # ----------------------------------------------------------------------------
 # Removed registers
 # ----------------------------------------------------------------------------
+# The scan stitch later joins each removed flop's chain neighbours through
+# the output net that it leaves undriven, so that net's name is kept.
 set removed 0
+set removed_stream [open $::env(ECO_DIR)/removed_flops.txt w]
 foreach record $records {
   lassign $record kind name
   if {$kind ne "remove"} {
     continue
   }
   set inst [find_instance $name]
+  set output [[$inst findITerm Q] getNet]
+  puts $removed_stream "[string map {\\ {}} [$inst getName]] [expr {$output eq {NULL} ? {-} : [$output getName]}]"
   foreach iterm [$inst getITerms] {
     set net [$iterm getNet]
     if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
@@ -265,6 +270,7 @@ foreach record $records {
   odb::dbInst_destroy $inst
   incr removed
 }
+close $removed_stream
 
 # ----------------------------------------------------------------------------
 # New cells and registers

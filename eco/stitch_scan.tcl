@@ -43,51 +43,58 @@ proc touch {net} {
 # ----------------------------------------------------------------------------
 # Removed flops
 # ----------------------------------------------------------------------------
-# The flop after a removed one takes the scan data of the one before it, and
-# a removed last flop hands scan_out to the one before it.
+# A removed flop leaves its output net undriven, with only its chain
+# successor's scan path on it: the next flop's scan data pin, or the buffers
+# in front of it or in front of scan_out. Those pins move to the output net of
+# the chain flop before it, so that every buffer on the path stays in place.
 set removed 0
-dict for {chain members} $chains {
-  set kept {}
-  foreach name $members {
-    if {[$block findInst $name] ne "NULL"} {
-      lappend kept $name
-      continue
-    }
-    incr removed
-  }
-  if {[llength $kept] == [llength $members]} {
+set stream [open $::env(ECO_DIR)/removed_flops.txt]
+foreach line [split [read $stream] \n] {
+  if {$line eq {}} {
     continue
   }
-  if {![llength $kept]} {
-    error "ECO: chain $chain loses every flop"
-  }
-  set previous [scan_in_net $chain]
-  foreach name $kept {
-    set scan_data [[$block findInst $name] findITerm SCD]
-    if {[$scan_data getNet] ne $previous} {
-      touch [$scan_data getNet]
-      $scan_data disconnect
-      $scan_data connect $previous
-      touch $previous
+  lassign [split $line] name output_name
+  set found 0
+  dict for {chain members} $chains {
+    set index [lsearch -exact $members [database_name $name]]
+    if {$index < 0} {
+      continue
     }
-    set previous [q_net $name]
+    set found 1
+    set source [expr {$index == 0 ? [scan_in_net $chain] : [q_net [lindex $members [expr {$index - 1}]]]}]
+    set output [$block findNet $output_name]
+    if {$output eq "NULL"} {
+      error "ECO: output net $output_name of removed flop $name is gone"
+    }
+    foreach iterm [$output getITerms] {
+      if {[$iterm isOutputSignal]} {
+        error "ECO: output net $output_name of removed flop $name has a driver"
+      }
+      $iterm disconnect
+      $iterm connect $source
+    }
+    foreach bterm [$output getBTerms] {
+      $bterm disconnect
+      $bterm connect $source
+    }
+    touch $source
+    dict unset touched $output_name
+    odb::dbNet_destroy $output
+    dict set chains $chain [lreplace $members $index $index]
+    incr removed
   }
-  set out_port [$block findBTerm "$scan_out_port\[$chain\]"]
-  if {[$out_port getNet] ne $previous} {
-    touch [$out_port getNet]
-    $out_port disconnect
-    $out_port connect $previous
-    touch $previous
+  if {!$found} {
+    error "ECO: removed flop $name is in no chain"
   }
-  dict set chains $chain $kept
 }
+close $stream
 
-# Output nets of removed flops that are now left without pins go too
-foreach name [dict keys $touched] {
-  set net [$block findNet $name]
-  if {$net ne "NULL" && ![llength [$net getITerms]] && ![llength [$net getBTerms]]} {
-    dict unset touched $name
-    odb::dbNet_destroy $net
+# Every flop of the chain file must still be in the database
+dict for {chain members} $chains {
+  foreach name $members {
+    if {[$block findInst $name] eq "NULL"} {
+      error "ECO: chain $chain names $name, which the database no longer has"
+    }
   }
 }
 
@@ -169,16 +176,17 @@ foreach inst $new_flops {
   if {$index == [llength $members] - 1} {
     set index [expr {$index - 1}]
   }
-  set before [expr {$index < 0 ? [scan_in_net $chain] : [q_net [lindex $members $index]]}]
+  # The new flop takes the scan data of the flop after it, through whatever
+  # buffers feed that pin, and feeds that pin itself.
   set after [[$block findInst [lindex $members [expr {$index + 1}]]] findITerm SCD]
+  set link [$after getNet]
 
   set scan_data [$inst findITerm SCD]
   if {[$scan_data getNet] ne "NULL"} {
     $scan_data disconnect
   }
-  $scan_data connect $before
-  touch $before
-  touch [$after getNet]
+  $scan_data connect $link
+  touch $link
   $after disconnect
   $after connect [q_net $name]
   touch [q_net $name]
