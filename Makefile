@@ -438,12 +438,12 @@ picture: $(FLOW_DIR)/dpl.odb
 # The README's picture is the final layout at a small width
 ROUTED_PICTURE_WIDTH ?= 600
 
-picture-route: $(FLOW_DIR)/eco.odb
-	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FLOW_DIR))/eco.def \
-	  PICTURE_PNG=$(realpath $(FLOW_DIR))/routed.png PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
+picture-route: $(FINAL_DB)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(abspath $(FINAL_DEF)) \
+	  PICTURE_PNG=$(realpath $(CHECK_DIR))/routed.png PICTURE_WIDTH=$(ROUTED_PICTURE_WIDTH) \
 	  PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" \
-	  openroad -no_splash -exit flow/picture.tcl > $(FLOW_DIR)/picture_route.log 2>&1
-	@echo "wrote $(FLOW_DIR)/routed.png"
+	  openroad -no_splash -exit flow/picture.tcl > $(CHECK_DIR)/picture_route.log 2>&1
+	@echo "wrote $(CHECK_DIR)/routed.png"
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -216,3 +216,42 @@ the order of its hand-offs.
      - Two lanes deliver a set every 12 N cycles for bursts of N symbols, against a merge of 466 to 486 cycles, so below about 41 symbols the lanes wait. Bursts of 32 symbols give about 29 cycles per symbol.
      - None. The specification allows a merge of up to 699 cycles, with which two lanes would keep pace only from 59 symbols, and a second multiply-accumulate would enlarge the largest unit. The interface specification states the bound, 39 symbols at the default main tap and 41 at the longest merge, and that below it the lanes wait, nothing is lost and sets leave in finishing order (interface section 2.3).
      - ``post_rate``, second part: 40 bursts of 32 symbols give 29.125 cycles per symbol with two lanes (2 x 466 / 32) and 24.0 with one, every set bit-exact and in order. ``post_cycles`` (466) still comes from the first part
+
+6 ECO 1 review
+==============
+
+ECO 1 makes both blocks survive a cut burst and a burst whose sender stops,
+as a functional change on release 1.1's signed-off databases (specification
+section 10). One reviewer worked cases through the plan of the change with
+the released interface specification and the RTL of capture, lane, register
+port and sequencer. The plan was changed as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Change
+     - Covered by
+   * - E1
+     - high
+     - A buffer is full while kept burst B is open. The lane starts a pass, the keep pointer moves on and capture offers one free word, which a cutting ``sym_first`` takes. Capture must then write B's mark and the new symbol into one word, and the second write lands on x(n-23) of the pass just started, which usually belongs to an earlier burst A, so A's set is wrong. Marking B's last written word fails too, since the lane may already have started that word's pass.
+     - The mark is a word of its own. While a kept burst is open, the room rule keeps one word of its buffer free for the mark, and a symbol accepted while a mark waits is held (interface section 2.1, specification section 4.1).
+     - ``tags``, cut cases on both lane counts: a burst cut with its buffer full, with at least 8 refused symbols to show that the buffer was full (305 and 535 seen), the earlier burst's set and every other set bit-exact. Sign-off's ``bench`` and ``gatesim`` runs of both ECO configurations, runs r27 and r28
+   * - E2
+     - high
+     - Kept burst B is open and its sender stops. Software writes ``CONTROL.INIT``, and the drain waits for B's end. Software then reads ``STORE_DATA``, which waits for the drain, so ``reg_ack`` stays low and a register command to cut B could never be taken.
+     - No register command cuts a burst. A drain that waits for an open burst ends it after 256 consecutive edges with ``sym_valid`` low, so a drain always ends (interface section 2.1).
+     - ``tags``: a stopped burst, then ``CONTROL.INIT`` and a ``STORE_DATA`` read. The read returns at least 768 cycles after its request rises (816 to 845 seen) and at most 968 cycles after the ``CONTROL`` write is acknowledged (793 to 824 seen), and later bursts are kept. The same with a stopped busy-dropped burst, and with BIST (5,960 cycles against 6,156)
+   * - E3
+     - high
+     - During a drain B (tag 17) has stopped and software writes a cut command. Before it reaches the core the demodulator sends C0 (tag 40), which cuts B and opens C. The command then cuts C at its tenth symbol, so modem 40's burst is lost.
+     - Removed with the command (row E2). Only a ``sym_first`` or the drain's idle bound ends a burst, and both act on the burst that is open at that edge.
+     - ``tags``: the E2 case, a burst that pauses during a drain for 250 edges and then twice for 255 and ends with its set bit-exact, and a ``sym_first`` during the drain whose burst is kept and drained
+   * - E4
+     - medium
+     - Both design descriptions list 12 bench runs, the most that sign-off's design check allows, so a 13th run for the cut cases fails the design check of both ECO configurations and CI with it.
+     - The cut cases join the ``tags`` run in the patched bench, and each ECO configuration's faults plant release 1.1's RTL and fail that run.
+     - Sign-off's ``design`` and ``bench`` checks of both ECO configurations in CI, and the ``faults`` check of runs r27 and r28

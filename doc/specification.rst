@@ -912,3 +912,87 @@ the bench on the RTL with the hand-off change of section 4.5.
    ``post_duty_pct``                               97.08%          99.57%
    ``short_cycles_per_symbol``, 32-symbol bursts   24.0000         29.1250
    ==============================================  ==============  ====================
+
+10 ECO 1: cut bursts
+====================
+
+Release 1.2 adds the handling of cut and stopped bursts of interface
+section 2.1 to both blocks as a functional ECO on release 1.1's signed-off
+databases. Release 1.1's RTL, bench, cases and flow scripts are unchanged, so
+make rebuilds each block's 1.1 final database, and the ECO is a further stage
+on that database.
+
+10.1 Change
+-----------
+
+The change is the patch ``eco/rtl.patch`` to capture, the lane, the register
+port and the top, as sections 4.1, 4.2, 4.6 and 4.7 describe. The bench and
+case generator change through ``eco/bench.patch``, which puts the cut cases
+into the ``tags`` run, and the reference model has learnt cuts. The build
+applies both patches to a copy of ``rtl/``, ``tb/`` and ``tests/`` in the
+block's ``eco1`` folder and generates the block's cases there. The table below
+gives the synthesized size of both blocks before and after the patch, from
+the release's synthesis script (run r26).
+
+.. table::
+
+   ==================  ============  ============  =====================
+   Block               Release 1.1   Patched       Registers
+   ==================  ============  ============  =====================
+   ``douala_peq``      34,170        34,702        35 added, 1 renamed
+   ``douala_peq_2lane`` 44,541        45,390        36 added, 1 renamed
+   ==================  ============  ============  =====================
+
+The renamed register is ``held_valid_q`` of capture, whose enable the patch
+folds into its logic.
+
+10.2 ECO stage
+--------------
+
+The stage runs one script a step, and each step writes its own database in
+the block's ``eco1`` folder.
+
+1. The start's final DEF must have release 1.1's recorded checksum.
+2. The patched RTL is synthesized with the release's script and settings.
+3. ``eco/cone_diff.py`` compares each endpoint's fan-in cone in the release's
+   and the patched netlist by function, because synthesis restructures logic
+   far from a change. An endpoint is a flop or macro input, a clock-gate
+   enable or an output port. Cones of up to 20 leaves are compared on every
+   leaf combination and larger ones on 16,384 random leaf values with the
+   same leaves.
+4. ``eco/import_cones.tcl`` builds the changed cones into the database,
+   connects their leaves to the database nets that compute them, clocks each
+   new flop from the nearest leaf of its clock or clock gate and sweeps the
+   gates that drive nothing.
+5. ``eco/place_cells.tcl`` places the new cells by incremental global
+   placement and legalization, with every start cell locked.
+6. ``eco/stitch_scan.tcl`` puts each new flop into the chain of its nearest
+   flop on the same clock and writes the new chain order.
+7. ``eco/route_cells.tcl`` routes the new and changed nets incrementally, and
+   ``eco/repair_route.tcl`` repairs design rules, setup and hold on new cells
+   and nets in two rounds, each on freshly extracted parasitics, then routes
+   and fills.
+8. The GDS, SPEF and views are written from the final database as for the
+   release.
+
+The grid, the ports, pins, outline and the placement of every start cell are
+kept. Sign-off's ``frozen`` check holds them to the start, with the swept
+gates and the added and removed flops as its only exceptions, which
+``eco/frozen_except.py`` lists from the two DEFs. The configurations
+``signoff/douala_peq_eco1.toml`` and ``signoff/douala_peq_2lane_eco1.toml``
+give the ECO's goals on the check's figures. They were set from the cone
+comparison with margin, as the table below gives.
+
+.. table::
+
+   ==================  =============  =============  ==============  ===============
+   Block               Cells added    Cells removed  Moved, resized  Nets rerouted
+   ==================  =============  =============  ==============  ===============
+   ``douala_peq``      5,200 at most  3,900 at most  0               11,000 at most
+   ``douala_peq_2lane`` 5,400 at most  4,000 at most  0               11,500 at most
+   ==================  =============  =============  ==============  ===============
+
+Equivalence of the final netlist with the patched synthesis, and of that with
+the patched RTL, is sign-off's ``equiv`` and ``rtl`` checks. Release 1.1's RTL
+planted in the patched copy must fail the ``tags`` run, with release 1.1's ID
+and with the patch's.
