@@ -416,7 +416,7 @@ views-fails: views
 OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check \
               $(if $(ECO),$(ECO)-frozen-list)
 OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
-              l-utilization-fails xcheck-fails gds-fails views-fails
+              l-utilization-fails xcheck-fails gds-fails views-fails $(if $(ECO),$(ECO)-fails)
 RECORD     ?=
 RELEASE    ?=
 

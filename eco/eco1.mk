@@ -12,6 +12,7 @@ ECO_PATCHES     := $(ECO_RTL_PATCH) $(ECO_BENCH_PATCH)
 ECO_RTL_FILES   := $(patsubst rtl/%,$(ECO_SRC)/rtl/%,$(RTL_FILES))
 ECO_START_DB    := $(FLOW_DIR)/eco.odb
 ECO_START_DEF   := $(FLOW_DIR)/eco.def
+ECO_START_LIST  ?= eco/start_databases.txt
 
 # ----------------------------------------------------------------------------
 # Patched sources
@@ -70,9 +71,9 @@ eco1-equivalence: $(ECO_DIR)/synth.v
 # final DEF, so its checksum must be the recorded one. The release's stages
 # build the start when it is missing, and their content stamps leave it as
 # it is otherwise.
-$(ECO_DIR)/start.checked: $(ECO_START_DB) $(FLOW_DIR)/eco.spef eco/start_databases.txt FORCE
+$(ECO_DIR)/start.checked: $(ECO_START_DB) $(FLOW_DIR)/eco.spef $(ECO_START_LIST) FORCE
 	@mkdir -p $(ECO_DIR)
-	@expected=$$(awk '$$1 == "$(DESIGN)" { print $$2 }' eco/start_databases.txt); \
+	@expected=$$(awk '$$1 == "$(DESIGN)" { print $$2 }' $(ECO_START_LIST)); \
 	actual=$$(md5sum < $(ECO_START_DEF) | cut -d' ' -f1); \
 	if [ -z "$$expected" ] || [ "$$actual" != "$$expected" ]; then \
 	  echo "ECO start: $(ECO_START_DEF) has md5 $$actual, release 1.1's is $${expected:-not recorded}"; exit 1; fi; \
@@ -102,3 +103,22 @@ eco1-frozen-list: $(ECO_DIR)/frozen.toml
 
 eco1-frozen-list-update: $(ECO_DIR)/frozen.toml
 	cp $< $(ECO_FROZEN_LIST)
+
+# Each failing input must stop its check: a committed list that lacks one
+# exception, and a start whose recorded checksum is not the DEF's.
+ECO_FAILS_DIR := $(ECO_DIR)/fails
+
+.PHONY: eco1-fails
+
+eco1-fails: $(ECO_DIR)/frozen.toml
+	@rm -rf $(ECO_FAILS_DIR) && mkdir -p $(ECO_FAILS_DIR)
+	@head -n -2 $(ECO_FROZEN_LIST) > $(ECO_FAILS_DIR)/short.toml && tail -n 1 $(ECO_FROZEN_LIST) >> $(ECO_FAILS_DIR)/short.toml
+	@if $(MAKE) --no-print-directory eco1-frozen-list ECO_FROZEN_LIST=$(ECO_FAILS_DIR)/short.toml > $(ECO_FAILS_DIR)/list.log 2>&1; then \
+	  echo "eco1-fails: a list without its last exception passed"; exit 1; fi
+	@grep -q "differs from the layout's list" $(ECO_FAILS_DIR)/list.log && echo "eco1-fails: a list without its last exception is caught"
+	@sed 's/^\($(DESIGN) *\)[0-9a-f]*/\100000000000000000000000000000000/' eco/start_databases.txt > $(ECO_FAILS_DIR)/start_databases.txt
+	@if awk '$$1 == "$(DESIGN)" { print $$2 }' $(ECO_FAILS_DIR)/start_databases.txt | grep -qx "$$(md5sum < $(ECO_START_DEF) | cut -d' ' -f1)"; then \
+	  echo "eco1-fails: the wrong checksum was not written"; exit 1; fi
+	@if $(MAKE) --no-print-directory $(ECO_FAILS_DIR)/start.checked ECO_DIR=$(ECO_FAILS_DIR) ECO_START_LIST=$(ECO_FAILS_DIR)/start_databases.txt \
+	  > $(ECO_FAILS_DIR)/start.log 2>&1; then echo "eco1-fails: a wrong start checksum passed"; exit 1; fi
+	@grep -q "release 1.1's is 0000" $(ECO_FAILS_DIR)/start.log && echo "eco1-fails: a wrong start checksum is caught"

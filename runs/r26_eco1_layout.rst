@@ -107,6 +107,17 @@ freshly extracted parasitics, repair the new cells and nets only.
   release's repair had turned ``_17640_`` from an inverter into a double
   inversion under the same name. Leaves are now matched by function on the
   start's own netlist.
+- The first stitch moved the scan_out port of the chain that lost its flop
+  (``held_valid_q``) onto the last flop's output net, bypassing the port's
+  buffers. Read back from the DEF, the port's old net, still driven by its
+  buffer, took the port's name and closed a loop through the last flop's
+  output, and sign-off's ``equiv`` check failed on both blocks (15 registers
+  of the register port with one lane, 2 of a bank channel with two, and
+  loops through ``scan_out[3]`` and ``scan_out[6]``). The flow's own proof
+  had passed, since it takes the scan outputs off both netlists. The import
+  now records each removed flop's output net, and the stitch moves only the
+  pins on that net to the chain flop before it. Both final netlists then
+  passed ``equiv``.
 - A trial patch of 9 flops and 139 gates went through the first scripts in
   about a minute for each block (165 cells added, 106 removed, 664 nets
   rerouted on two lanes), with no router violation.
@@ -123,14 +134,14 @@ compares the start and final DEF with fill left out, and the routed timing of
    =====================================  ==================  ==================
    Figure                                 ``douala_peq``      ``douala_peq_2lane``
    =====================================  ==================  ==================
-   Cells added                            4,411               4,516
+   Cells added                            4,391               4,497
    Cells removed                          3,117               3,168
    Cells resized, cells moved             0, 0                0, 0
-   Nets rerouted                          9,069               9,343
+   Nets rerouted                          8,905               9,190
    Router violations                      0                   0
-   Slow setup WNS, before and after       +0.279, +0.268 ns   +0.263, +0.247 ns
+   Slow setup WNS, before and after       +0.279, +0.263 ns   +0.263, +0.142 ns
    Slow hold WNS, before and after        +0.236, +0.078 ns   +0.293, +0.183 ns
-   Fast hold WNS, before and after        +0.094, +0.056 ns   +0.081, +0.077 ns
+   Fast hold WNS, before and after        +0.094, +0.085 ns   +0.081, +0.077 ns
    =====================================  ==================  ==================
 
 Of the new cells named by the import, 3,099 of 3,553 (two lanes) and 3,148
