@@ -187,9 +187,9 @@ max = 11000
 [[fault]]
 name  = "release_1_1_rtl"
 build = "cp rtl/*.sv build/eco1/src/rtl/"
-fails = "bench:test=tags"
+fails = "bench:run/test=tags"
 
 [[fault]]
 name  = "release_1_1_logic"
 build = "cp rtl/*.sv build/eco1/src/rtl/ && sed -i \"s/4'd1, 4'(NUM_LANES)}/4'd2, 4'(NUM_LANES)}/\" build/eco1/src/rtl/peq_regs.sv"
-fails = "bench:test=tags"
+fails = "bench:run/test=tags"
