@@ -39,3 +39,7 @@ r24,signoff,1,0.70,0.279,0.000,0.085,,,,0,34157,846853,53.8,douala_peq after the
 r24,signoff,2,0.70,0.264,0.000,0.083,,,,0,44527,1068130,53.9,douala_peq_2lane: 29 passed and gatesim failed on the busy run's 20-minute time-out (passes alone in 13 min); patience doubled
 r25,release,1,0.70,0.279,0.000,0.085,,,,0,34157,846853,53.8,release 1.1 (5a63029): make -j3 signoff RELEASE=--release from a clean checkout: SIGNOFF PASS 31 passed in 3051 s; own checks pass
 r25,release,2,0.70,0.264,0.000,0.083,,,,0,44527,1068130,53.9,release 1.1 (5a63029): make -j3 signoff BLOCK=douala_peq_2lane RELEASE=--release: SIGNOFF PASS 31 passed in 3401 s; own checks pass
+r26,eco1,1,0.70,0.263,0.000,0.078,,,,0,34702,,,ECO 1 layout on release 1.1's database (md5 1f85400a): 4391 cells added, 3117 removed, 0 moved, 8905 nets rerouted; flow timing; stitch fault fixed
+r26,eco1,2,0.70,0.142,0.000,0.077,,,,0,45390,,,ECO 1 layout on release 1.1's database (md5 359d72c5): 4497 cells added, 3168 removed, 0 moved, 9190 nets rerouted; flow timing; stitch fault fixed
+r27,signoff,1,0.70,0.179,0.000,0.081,,,,,34702,,,ECO 1 sign-off from the working tree: clocks failed (296 ps clock slew at typical) until new flops took near leaves or new leaf cells; slack and clocks then passed
+r27,signoff,2,0.70,0.235,0.000,0.083,,,,0,45390,,,ECO 1 sign-off from the working tree: clocks and electrical (leaf fanout 20) failed; after the leaf fix clocks electrical slack frozen drc goals passed
