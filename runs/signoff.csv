@@ -39,3 +39,43 @@ douala_peq_2lane,setup_slack_ns,0.264119
 douala_peq_2lane,synth_cells,44527
 douala_peq_2lane,timed_endpoints,84439
 douala_peq_2lane,wire_length_um,4.18771e+06
+douala_peq_2lane_eco1,bench_cycles_per_symbol,23.9172
+douala_peq_2lane_eco1,bench_peak_cycles_per_symbol,23.9992
+douala_peq_2lane_eco1,bench_peak_from_ns,16532.3
+douala_peq_2lane_eco1,bench_peak_to_ns,519265
+douala_peq_2lane_eco1,bench_post_cycles,466
+douala_peq_2lane_eco1,bench_post_duty_pct,99.57
+douala_peq_2lane_eco1,bench_short_cycles_per_symbol,29.125
+douala_peq_2lane_eco1,cell_area_um2,1.0825e+06
+douala_peq_2lane_eco1,core_area_um2,6.77089e+06
+douala_peq_2lane_eco1,die_area_um2,6.81532e+06
+douala_peq_2lane_eco1,excepted_endpoints,20878
+douala_peq_2lane_eco1,exceptions,25
+douala_peq_2lane_eco1,hold_slack_ns,0.083487
+douala_peq_2lane_eco1,max_delays_ns,68.138
+douala_peq_2lane_eco1,period_ns,8.138
+douala_peq_2lane_eco1,power_mw,65.7106
+douala_peq_2lane_eco1,setup_slack_ns,0.23486
+douala_peq_2lane_eco1,synth_cells,45376
+douala_peq_2lane_eco1,timed_endpoints,84780
+douala_peq_2lane_eco1,wire_length_um,4.32586e+06
+douala_peq_eco1,bench_cycles_per_symbol,24
+douala_peq_eco1,bench_peak_cycles_per_symbol,24
+douala_peq_eco1,bench_peak_from_ns,12821.4
+douala_peq_eco1,bench_peak_to_ns,532351
+douala_peq_eco1,bench_post_cycles,466
+douala_peq_eco1,bench_post_duty_pct,97.08
+douala_peq_eco1,bench_short_cycles_per_symbol,24
+douala_peq_eco1,cell_area_um2,859919
+douala_peq_eco1,core_area_um2,6.08232e+06
+douala_peq_eco1,die_area_um2,6.12458e+06
+douala_peq_eco1,excepted_endpoints,16936
+douala_peq_eco1,exceptions,25
+douala_peq_eco1,hold_slack_ns,0.08054
+douala_peq_eco1,max_delays_ns,68.138
+douala_peq_eco1,period_ns,8.138
+douala_peq_eco1,power_mw,43.0598
+douala_peq_eco1,setup_slack_ns,0.179349
+douala_peq_eco1,synth_cells,34689
+douala_peq_eco1,timed_endpoints,69681
+douala_peq_eco1,wire_length_um,3.71145e+06
