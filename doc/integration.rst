@@ -674,3 +674,98 @@ side from one clean checkout (run r25).
 
 The release does not cover the items of section 9, the shift mode in the
 timing models, or any chip-level check of either block in place.
+
+11 Release 1.2
+==============
+
+Release 1.2 changes the function of both blocks as the Douala-PEQ interface
+specification, section 2.1, gives: a burst that is cut by a ``sym_first``,
+or that its sender stops during a drain, no longer leaves the block's outputs
+undefined, and no core reset is needed to recover. The change was made as a
+functional ECO on the final databases of release 1.1 (specification section
+10), so the blocks keep release 1.1's ports, pin shapes and pin order,
+outline, supply grid and taps, and every cell of release 1.1 that the change
+does not remove keeps its place.
+
+11.1 What the chip sees
+-----------------------
+
+The table below lists the changes at the ports and registers.
+
+.. table::
+
+   ================================  ==========================================================
+   Item                              Release 1.2
+   ================================  ==========================================================
+   ``sym_first`` in an open burst    ends the open burst. A kept burst is cut: no set, no store
+                                     access, its modem no longer busy, counted in ``DROPS_CUT``
+   Drain for INIT or BIST            ends an open burst after 256 edges with ``sym_valid`` low
+   ``sym_ready``                     low for one cycle at most after a cut, and one word
+                                     earlier for an open kept burst (231 symbols into a lane
+                                     that waits for the post-processor, not 232)
+   ``ID`` (0x000)                    version 2: 0x5045_5121 and 0x5045_5122
+   ``DROP_LAST`` (0x009)             reason in bits 17:16, 0 tag, 1 busy, 2 cut
+   ``DROPS_CUT`` (0x00A)             new, bursts cut, 16 bits, wrapping
+   ================================  ==========================================================
+
+Software that reads ``DROP_LAST`` bit 16 alone still tells a busy drop from a
+tag drop. A cut burst gives no set, so the MAC sees no ``coef_*`` beat for it,
+and the modem ranges again with its next burst.
+
+11.2 Views
+----------
+
+The views of release 1.2 are built as those of section 2 from the ECO's final
+database with ``ECO=eco1``, in the block's ``eco1`` folder
+(``build/eco1`` and ``build/2lane/eco1``). The abstract, the timing models,
+the pin order and the grid report are committed in ``views/eco1/``, and
+sign-off's rebuilt check holds them equal to the built ones. The GDS is
+``build/eco1/douala_peq.gds`` and ``build/2lane/eco1/douala_peq_2lane.gds``.
+
+11.3 Layout and timing
+----------------------
+
+The table below gives the ECO's changes to each layout and the sign-off
+figures of release 1.2 beside those of release 1.1, from run r28 and run r25.
+Cells are counted by sign-off's frozen check, fill left out.
+
+.. table::
+
+   ========================================  ================  ================  ================  ================
+   Figure                                    ``douala_peq``    ``douala_peq``    2-lane            2-lane
+                                             1.1 (r25)         1.2 (r28)         1.1 (r25)         1.2 (r28)
+   ========================================  ================  ================  ================  ================
+   Cells added, removed by the ECO                             4,319, 3,117                        4,469, 3,168
+   Start cells moved or resized                                0                                   0
+   Nets rerouted                                               8,824                               9,161
+   Synthesized cells                         34,157            34,689            44,527            45,376
+   Registers                                 8,029             8,063             9,980             10,015
+   Setup slack, func and bist, slow          +0.279 ns         +0.179 ns         +0.264 ns         +0.235 ns
+   Hold slack, fast                          +0.085 ns         +0.081 ns         +0.083 ns         +0.083 ns
+   Mean clock arrival at registers, slow     2.010 ns          2.022 ns          1.869 ns          1.876 ns
+   Power, sustained peak run, typical        42.67 mW          43.06 mW          65.32 mW          65.71 mW
+   Worst drop at 1.25 times peak, slow       0.305%            0.307%            0.578%            0.581%
+   Worst supply cut at 1.25 times peak       0.711             0.716             0.921             0.924
+   Utilization of the L, routed              53.77%            54.03%            53.91%            54.16%
+   ========================================  ================  ================  ================  ================
+
+Of the cells that the import built, about nine in ten lie in the 500 um
+square below the notch's inner corner, around burst capture, and the rest in
+the lanes and the register port. The 35 and 36 new flops are clocked from
+existing leaves of their clock or clock gate, or from 16 new leaf buffers in
+each block, each a copy of a nearby leaf driver on the same input net. They
+joined the scan chain of their nearest flop, so the chain lengths change:
+the longest clk chain has 1,146 flops in ``douala_peq`` and 1,425 in
+``douala_peq_2lane``. The chain order of each block is written to
+``scan_chains.txt`` in its ``eco1`` folder, from which the tester's patterns
+are made. The slack, skew and slew of every mode and
+corner are in run r28, and the timing models of ``views/eco1`` carry the
+ports' timing of release 1.2.
+
+The chip needs no change for release 1.2 beyond the new views and GDS, and
+software that reads ``ID`` can tell the releases apart.
+
+Release 1.2 is commit af15281. ``make -j3 signoff ECO=eco1
+RELEASE=--release`` took 49 minutes for ``douala_peq`` and 55 for
+``douala_peq_2lane``, run side by side from one clean checkout, and gave
+SIGNOFF PASS for both, with every own check passing (run r28).

@@ -62,6 +62,9 @@ that does not exist. Named ``bench:run/test=tags`` they passed on both blocks:
 release 1.1's RTL stops at its ID check, and its logic with the ECO's ID at
 the cut cases (``register 00a reads 00000000, expected 00000001``).
 
+``make ci`` passed on a clean clone of commit 5590925 with an empty HOME in
+2,666 s, niced beside the two sign-off runs of section 1.
+
 3 Not run
 ---------
 

@@ -43,3 +43,5 @@ r26,eco1,1,0.70,0.263,0.000,0.078,,,,0,34702,,,ECO 1 layout on release 1.1's dat
 r26,eco1,2,0.70,0.142,0.000,0.077,,,,0,45390,,,ECO 1 layout on release 1.1's database (md5 359d72c5): 4497 cells added, 3168 removed, 0 moved, 9190 nets rerouted; flow timing; stitch fault fixed
 r27,signoff,1,0.70,0.179,0.000,0.081,,,,,34702,,,ECO 1 sign-off from the working tree: clocks failed (296 ps clock slew at typical) until new flops took near leaves or new leaf cells; slack and clocks then passed
 r27,signoff,2,0.70,0.235,0.000,0.083,,,,0,45390,,,ECO 1 sign-off from the working tree: clocks and electrical (leaf fanout 20) failed; after the leaf fix clocks electrical slack frozen drc goals passed
+r28,release,1,0.70,0.179,0.000,0.081,,,,0,34689,859919,54.0,release 1.2 (af15281): make -j3 signoff ECO=eco1 RELEASE=--release from a clean checkout: SIGNOFF PASS 33 passed in 2968 s; own checks pass; 1.1 configuration also PASS (bf3dc65)
+r28,release,2,0.70,0.235,0.000,0.083,,,,0,45376,1082496,54.2,release 1.2 (af15281): make -j3 signoff BLOCK=douala_peq_2lane ECO=eco1 RELEASE=--release: SIGNOFF PASS 33 passed in 3325 s; own checks pass; 1.1 configuration also PASS (bf3dc65)
