@@ -936,12 +936,12 @@ the release's synthesis script (run r26).
 
 .. table::
 
-   ==================  ============  ============  =====================
-   Block               Release 1.1   Patched       Registers
-   ==================  ============  ============  =====================
-   ``douala_peq``      34,170        34,702        35 added, 1 renamed
-   ``douala_peq_2lane`` 44,541        45,390        36 added, 1 renamed
-   ==================  ============  ============  =====================
+   ====================  ============  ============  =====================
+   Block                 Release 1.1   Patched       Registers
+   ====================  ============  ============  =====================
+   ``douala_peq``        34,170        34,702        35 added, 1 renamed
+   ``douala_peq_2lane``  44,541        45,390        36 added, 1 renamed
+   ====================  ============  ============  =====================
 
 The renamed register is ``held_valid_q`` of capture, whose enable the patch
 folds into its logic.
@@ -985,12 +985,12 @@ comparison with margin, as the table below gives.
 
 .. table::
 
-   ==================  =============  =============  ==============  ===============
-   Block               Cells added    Cells removed  Moved, resized  Nets rerouted
-   ==================  =============  =============  ==============  ===============
-   ``douala_peq``      5,200 at most  3,900 at most  0               11,000 at most
-   ``douala_peq_2lane`` 5,400 at most  4,000 at most  0               11,500 at most
-   ==================  =============  =============  ==============  ===============
+   ====================  =============  =============  ==============  ===============
+   Block                 Cells added    Cells removed  Moved, resized  Nets rerouted
+   ====================  =============  =============  ==============  ===============
+   ``douala_peq``        5,200 at most  3,900 at most  0               11,000 at most
+   ``douala_peq_2lane``  5,400 at most  4,000 at most  0               11,500 at most
+   ====================  =============  =============  ==============  ===============
 
 Equivalence of the final netlist with the patched synthesis, and of that with
 the patched RTL, is sign-off's ``equiv`` and ``rtl`` checks. Release 1.1's RTL

@@ -16,12 +16,12 @@ every ECO step.
 
 .. table::
 
-   ==================  ================================
-   Block               md5 of the final DEF
-   ==================  ================================
-   ``douala_peq``      1f85400a498404fce7b2d211475d8a4f
-   ``douala_peq_2lane`` 359d72c5c77aa6d585e5b7e4a974ae4a
-   ==================  ================================
+   ====================  ================================
+   Block                 md5 of the final DEF
+   ====================  ================================
+   ``douala_peq``        1f85400a498404fce7b2d211475d8a4f
+   ``douala_peq_2lane``  359d72c5c77aa6d585e5b7e4a974ae4a
+   ====================  ================================
 
 A change of the synthesis command file between the sessions made the content
 stamp of the release's synthesis stale twice, and synthesis ran again. It
@@ -35,12 +35,12 @@ The patched RTL was synthesized with the release's script and settings.
 
 .. table::
 
-   ==================  ===============  ===============  ===========
-   Block               Release 1.1      Patched          Registers
-   ==================  ===============  ===============  ===========
-   ``douala_peq``      34,170 cells     34,702 cells     +35, -1
-   ``douala_peq_2lane`` 44,541 cells     45,390 cells     +36, -1
-   ==================  ===============  ===============  ===========
+   ====================  ===============  ===============  ===========
+   Block                 Release 1.1      Patched          Registers
+   ====================  ===============  ===============  ===========
+   ``douala_peq``        34,170 cells     34,702 cells     +35, -1
+   ``douala_peq_2lane``  44,541 cells     45,390 cells     +36, -1
+   ====================  ===============  ===============  ===========
 
 The removed register is ``u_capture.held_valid_q``, whose enable the patch
 folds into its logic, so it comes back under another name. A comparison of
