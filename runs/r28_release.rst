@@ -109,6 +109,9 @@ signoff BLOCK=douala_peq_2lane RELEASE=--release`` after the ECO runs there:
 both gave SIGNOFF PASS, 31 passed (not applicable: frozen, levels, faults),
 in 2,863 and 3,454 s, with every own check passing.
 
+``make ci`` passed on a clean clone of commit 89e656e, which adds only
+documents to the release commit, with an empty HOME, in 567 s.
+
 3 Not run
 ---------
 
