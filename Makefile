@@ -42,11 +42,6 @@ SDC_FILE       := constraints/flow.sdc
 FUNC_SDC       := constraints/func.sdc
 SDC_SOURCES    := $(wildcard constraints/*.sdc constraints/*.tcl)
 
-# Release 1.1's final database of each block is the start of ECO 1, whose
-# layout, checks and views sit in a folder of their own. ECO=eco1 selects
-# them, and the release's stages still build the start database.
-ECO ?=
-ifeq ($(ECO),)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FINAL_STEM     := $(FLOW_DIR)/eco
 FINAL_GDS      := $(FLOW_DIR)/$(DESIGN).gds
@@ -56,21 +51,6 @@ COMMITTED_DIR  := views
 SIM_RTL_FILES   = $(RTL_FILES)
 BENCH_DIR      := tb
 CASE_FILES      = $(wildcard tests/cases/*.hex tests/cases/two_lane/*.hex)
-else ifeq ($(ECO),eco1)
-SIGNOFF_CONFIG := signoff/$(DESIGN)_eco1.toml
-DESIGN_JSON    := eco/$(basename $(DESIGN_JSON))_eco1.json
-FINAL_STEM     := $(BUILD_DIR)/eco1/final
-FINAL_GDS      := $(BUILD_DIR)/eco1/$(DESIGN).gds
-SCAN_CHAINS    := $(BUILD_DIR)/eco1/scan_chains.txt
-CHECK_DIR      := $(BUILD_DIR)/eco1
-COMMITTED_DIR  := views/eco1
-SIM_RTL_FILES   = $(ECO_RTL_FILES)
-BENCH_DIR      := $(BUILD_DIR)/eco1/src/tb
-BENCH_DEFINES  := +define+PEQ_CASES=\"$(BUILD_DIR)/eco1/src/tests/cases$(if $(filter douala_peq_2lane,$(BLOCK)),/two_lane)\"
-CASE_FILES      = $(BUILD_DIR)/eco1/src/patched
-else
-$(error ECO is empty or eco1, not $(ECO))
-endif
 FINAL_DB       := $(FINAL_STEM).odb
 FINAL_DEF      := $(FINAL_STEM).def
 FINAL_SPEF     := $(FINAL_STEM).spef
@@ -83,7 +63,6 @@ export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE BLOCK_SETTINGS DESIGN BUILD_
 
 include tools/tools.mk
 include tools/scan.mk
-include eco/eco1.mk
 
 .PHONY: ci xcheck xcheck-fails bist-fault bist-fault-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
         synth floorplan pdn scan place stitch dpl cts route eco gds views gds-fails views-fails signoff ci-flow equivalence early \
@@ -413,10 +392,9 @@ views-fails: views
 # project's own checks of the final layout, each of them even when an earlier
 # one fails. RECORD=--record writes the run's figures to runs/signoff.csv,
 # and RELEASE=--release holds the run to the release bars.
-OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check \
-              $(if $(ECO),$(ECO)-frozen-list)
+OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check
 OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
-              l-utilization-fails xcheck-fails gds-fails views-fails $(if $(ECO),$(ECO)-fails)
+              l-utilization-fails xcheck-fails gds-fails views-fails
 RECORD     ?=
 RELEASE    ?=
 
@@ -525,11 +503,10 @@ model-tests:
 function: $(CASE_FILES)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff/function
 
-# Release 1.1's cases must come out of the reference model unchanged, since
-# the model has learnt cuts for ECO 1.
+# The committed cases must come out of the reference model unchanged.
 CASES_CHECK_DIR := build/verif/cases_check
 
-.PHONY: cases-check ci-release ci-eco1
+.PHONY: cases-check ci-one ci-two
 
 cases-check:
 	rm -rf $(CASES_CHECK_DIR) && mkdir -p $(CASES_CHECK_DIR)/tests $(CASES_CHECK_DIR)/rtl
@@ -537,29 +514,25 @@ cases-check:
 	cp rtl/douala_peq.sv $(CASES_CHECK_DIR)/rtl/
 	cd $(CASES_CHECK_DIR) && PYTHONPATH=$(CURDIR)/model $(PYTHON) tests/cases/gen_cases.py > gen1.log 2>&1 \
 	  && PYTHONPATH=$(CURDIR)/model $(PYTHON) tests/cases/gen_cases.py --lanes 2 --out tests/cases/two_lane > gen2.log 2>&1
-	diff -r -q $(CASES_CHECK_DIR)/tests/cases tests/cases && echo "cases-check: release 1.1's cases regenerate unchanged"
+	diff -r -q $(CASES_CHECK_DIR)/tests/cases tests/cases && echo "cases-check: the cases regenerate unchanged"
 
-# Release 1.1's checks of both blocks: the function checks and the flow to
-# placement. The checks' failing inputs run once, on douala_peq.
-ci-release:
+# The function checks and the flow to placement of each block. The checks'
+# failing inputs run once, on douala_peq.
+ci-one:
 	$(MAKE) --no-print-directory model-tests cases-check listed-fails function xcheck xcheck-fails x-checks x-checks-fails \
 	  bist-fault bist-fault-fails ci-flow
+
+ci-two:
 	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault \
 	  dpl listed-placed-wns listed-equivalence early check-floorplan
-
-# ECO 1 of both blocks: the function checks on the patched copies, and the
-# patched synthesis proved against the patched RTL.
-ci-eco1:
-	$(MAKE) --no-print-directory ECO=eco1 function eco1-equivalence xcheck x-checks
-	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane ECO=eco1 function eco1-equivalence xcheck x-checks
 
 # Both parts run side by side, each with its own log, printed once it ends.
 ci:
 	@start=$$(date +%s); mkdir -p build; \
-	$(MAKE) --no-print-directory ci-release > build/ci_release.log 2>&1 & release=$$!; \
-	$(MAKE) --no-print-directory ci-eco1 > build/ci_eco1.log 2>&1 & eco=$$!; \
-	wait $$release; release_status=$$?; wait $$eco; eco_status=$$?; \
-	cat build/ci_release.log build/ci_eco1.log; \
-	echo "ci-release: exit $$release_status, ci-eco1: exit $$eco_status"; \
-	if [ $$release_status -eq 0 ] && [ $$eco_status -eq 0 ]; then echo "ci: passed in $$(( $$(date +%s) - start )) s"; \
+	$(MAKE) --no-print-directory ci-one > build/ci_one.log 2>&1 & one=$$!; \
+	$(MAKE) --no-print-directory ci-two > build/ci_two.log 2>&1 & two=$$!; \
+	wait $$one; one_status=$$?; wait $$two; two_status=$$?; \
+	cat build/ci_one.log build/ci_two.log; \
+	echo "ci-one: exit $$one_status, ci-two: exit $$two_status"; \
+	if [ $$one_status -eq 0 ] && [ $$two_status -eq 0 ]; then echo "ci: passed in $$(( $$(date +%s) - start )) s"; \
 	else echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi

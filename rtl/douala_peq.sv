@@ -126,6 +126,7 @@ module douala_peq #(
   logic                        burst_kept;
   logic                        drop_tag;
   logic                        drop_busy;
+  logic                        drop_cut;
   logic [11:0]                 drop_tag_value;
   logic [2:0]                  drop_chan;
 
@@ -182,6 +183,7 @@ module douala_peq #(
     .burst_kept      (burst_kept),
     .drop_tag        (drop_tag),
     .drop_busy       (drop_busy),
+    .drop_cut        (drop_cut),
     .drop_tag_value  (drop_tag_value),
     .drop_chan       (drop_chan),
     .bist_en         (bist_en),
@@ -368,6 +370,7 @@ module douala_peq #(
     .set_sent         (set_sent),
     .drop_tag         (drop_tag),
     .drop_busy        (drop_busy),
+    .drop_cut         (drop_cut),
     .drop_tag_value   (drop_tag_value),
     .drop_chan        (drop_chan),
     .regs_store_req   (regs_store_req),

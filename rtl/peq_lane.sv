@@ -10,9 +10,7 @@ module peq_lane (
   // Symbol buffer, port B
   output logic        buf_rd_en,
   output logic [7:0]  buf_rd_addr,
-  // verilator lint_off UNUSEDSIGNAL
   input  logic [31:0] buf_rd_data,
-  // verilator lint_on UNUSEDSIGNAL
   input  logic [8:0]  buf_wr_ptr,
   output logic [8:0]  lane_read_ptr,
   output logic [8:0]  lane_keep_ptr,
@@ -64,6 +62,7 @@ module peq_lane (
   logic       handoff_active;
   logic       grant_stale;
   logic       last_pulse;
+  logic       mark_pulse;
   logic       last_tap_next;
 
   logic       symbol_ready;
@@ -132,6 +131,8 @@ module peq_lane (
         pass_last    <= 1'b0;
       end else if (last_pulse) begin
         pass_last <= 1'b1;
+      end else if (mark_pulse) begin
+        pass_kind <= KIND_FLUSH;
       end
     end
   end
@@ -212,6 +213,7 @@ module peq_lane (
   logic              word_clk;
   logic              word_first;
   logic              word_last;
+  logic              word_mark;
   logic [8:0]        word_tag;
   logic signed [9:0] symbol_i;
   logic signed [9:0] symbol_q;
@@ -223,11 +225,11 @@ module peq_lane (
     .gated_clk (word_clk)
   );
 
-  // Bit 20 of a buffer word is always 0, so it is not kept
   always_ff @(posedge word_clk) begin
     word_first <= buf_rd_data[31];
     word_last  <= buf_rd_data[30];
     word_tag   <= buf_rd_data[29:21];
+    word_mark  <= buf_rd_data[20];
     symbol_i   <= buf_rd_data[19:10];
     symbol_q   <= buf_rd_data[9:0];
   end
@@ -293,6 +295,7 @@ module peq_lane (
   assign pass_load   = ring_valid & pass_start;
   assign config_load = pass_load & first_now;
   assign last_pulse  = pass_load & ring_symbol & word_last;
+  assign mark_pulse  = pass_load & ring_symbol & word_mark;
 
   // MAIN_TAP is read straight from the input in cycle 0 of a first pass,
   // before the burst register holds it.
@@ -351,7 +354,7 @@ module peq_lane (
       previous_reference <= 9'd0;
       previous_tag       <= 9'd0;
     end else begin
-      current_symbol     <= ring_symbol;
+      current_symbol     <= ring_symbol & ~word_mark;
       current_first      <= first_now;
       current_last       <= ring_symbol & word_last;
       current_index      <= index_now;

@@ -41,6 +41,7 @@ module peq_regs #(
   input  logic                    set_sent,
   input  logic                    drop_tag,
   input  logic                    drop_busy,
+  input  logic                    drop_cut,
   input  logic [11:0]             drop_tag_value,
   input  logic [2:0]              drop_chan,
 
@@ -70,10 +71,11 @@ module peq_regs #(
   localparam logic [11:0] ADDR_DROPS_TAG  = 12'h007;
   localparam logic [11:0] ADDR_DROPS_BUSY = 12'h008;
   localparam logic [11:0] ADDR_DROP_LAST  = 12'h009;
+  localparam logic [11:0] ADDR_DROPS_CUT  = 12'h00A;
   localparam logic [11:0] ADDR_STORE_SEL  = 12'h010;
   localparam logic [11:0] ADDR_STORE_DATA = 12'h011;
 
-  localparam logic [31:0] ID_VALUE        = {24'h504551, 4'd1, 4'(NUM_LANES)};
+  localparam logic [31:0] ID_VALUE        = {24'h504551, 4'd2, 4'(NUM_LANES)};
 
   // --------------------------------------------------------------------------
   // Register clock domain
@@ -454,9 +456,11 @@ module peq_regs #(
   logic [15:0] sets_q;
   logic [15:0] drops_tag_q;
   logic [15:0] drops_busy_q;
+  logic [15:0] drops_cut_q;
   logic [11:0] drop_last_tag_q;
   logic [2:0]  drop_last_chan_q;
   logic        drop_last_busy_q;
+  logic        drop_last_cut_q;
   logic        drop_last_valid_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -465,9 +469,11 @@ module peq_regs #(
       sets_q            <= 16'd0;
       drops_tag_q       <= 16'd0;
       drops_busy_q      <= 16'd0;
+      drops_cut_q       <= 16'd0;
       drop_last_tag_q   <= 12'd0;
       drop_last_chan_q  <= 3'd0;
       drop_last_busy_q  <= 1'b0;
+      drop_last_cut_q   <= 1'b0;
       drop_last_valid_q <= 1'b0;
     end else begin
       if (burst_kept) begin
@@ -486,10 +492,16 @@ module peq_regs #(
         drops_busy_q <= drops_busy_q + 16'd1;
       end
 
-      if (drop_tag || drop_busy) begin
+      if (drop_cut) begin
+        drops_cut_q <= drops_cut_q + 16'd1;
+      end
+
+      // Reason in bits 17:16: 0 tag, 1 busy, 2 cut
+      if (drop_tag || drop_busy || drop_cut) begin
         drop_last_tag_q   <= drop_tag_value;
         drop_last_chan_q  <= drop_chan;
         drop_last_busy_q  <= drop_busy;
+        drop_last_cut_q   <= drop_cut;
         drop_last_valid_q <= 1'b1;
       end
     end
@@ -518,8 +530,9 @@ module peq_regs #(
       ADDR_SETS:       read_value = {16'd0, sets_q};
       ADDR_DROPS_TAG:  read_value = {16'd0, drops_tag_q};
       ADDR_DROPS_BUSY: read_value = {16'd0, drops_busy_q};
-      ADDR_DROP_LAST:  read_value = {drop_last_valid_q, 14'd0, drop_last_busy_q, 1'b0,
+      ADDR_DROP_LAST:  read_value = {drop_last_valid_q, 13'd0, drop_last_cut_q, drop_last_busy_q, 1'b0,
                                      drop_last_chan_q, drop_last_tag_q};
+      ADDR_DROPS_CUT:  read_value = {16'd0, drops_cut_q};
       ADDR_STORE_SEL:  read_value = {11'd0, rs_tap, 7'd0, rs_modem};
       default:         read_value = 32'd0;
     endcase

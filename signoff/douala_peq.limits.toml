@@ -84,3 +84,9 @@ max = 699
 [[goal]]
 figure = "die_area_um2"              # L bounding box 3,045.6 x 2,010.96 um, 52% utilization of the L at floorplan
 max = 6125000
+
+# Power, release 1.3
+
+[[goal]]
+figure = "power_mw"                  # sustained peak run at typical, 15% under run r28 (release 1.2, 43.06 mW)
+max = 36.6

@@ -30,6 +30,8 @@ module douala_peq_tb;
   localparam int OP_DROP_BUSY   = 3;
   localparam int OP_BURST_ALT   = 4;
   localparam int OP_STRAY       = 5;
+  localparam int OP_CUT         = 6;
+  localparam int OP_OPEN_DROP   = 7;
   localparam int OP_WRITE       = 8;
   localparam int OP_READ        = 9;
   localparam int OP_READ_ALT    = 10;
@@ -48,6 +50,9 @@ module douala_peq_tb;
   localparam int OP_ORDER       = 23;
   localparam int OP_FIGURE      = 24;
   localparam int OP_REPEAT      = 25;
+  localparam int OP_HOLD        = 26;
+  localparam int OP_PAUSE       = 27;
+  localparam int OP_READY_COST  = 28;
   localparam int OP_END         = 63;
 
   localparam int CALL_CORE_RESET_TRAFFIC = 1;
@@ -60,6 +65,12 @@ module douala_peq_tb;
   localparam int CALL_READY_IN_BURST     = 8;
   localparam int CALL_READY_ONE_LANE     = 9;
   localparam int CALL_TEST_MODE_PORT     = 10;
+  localparam int CALL_STOP_MAINTENANCE   = 11;
+  localparam int CALL_STALL_DRAIN        = 12;
+  localparam int CALL_FIRST_IN_DRAIN     = 13;
+  localparam int CALL_RELEASE            = 14;
+  localparam int CALL_CUT_CORE_RESET     = 15;
+  localparam int CALL_CUT_REG_RESET      = 16;
 
   localparam int FIGURE_CYCLES = 1;
   localparam int FIGURE_POST   = 2;
@@ -83,6 +94,7 @@ module douala_peq_tb;
   localparam logic [11:0] ADDR_BIST_FAIL  = 12'h004;
   localparam logic [11:0] ADDR_BURSTS     = 12'h005;
   localparam logic [11:0] ADDR_SETS       = 12'h006;
+  localparam logic [11:0] ADDR_DROPS_CUT  = 12'h00A;
   localparam logic [11:0] ADDR_STORE_SEL  = 12'h010;
   localparam logic [11:0] ADDR_STORE_DATA = 12'h011;
 
@@ -217,6 +229,17 @@ module douala_peq_tb;
   bit     sym_ready_seen_high = 1'b0;
   bit     sym_ready_before    = 1'b0;
 
+  // stops and pauses that the calls release
+  bit     drive_hold     = 1'b0;
+  longint hold_until     = -1;
+  int     next_pause     = -1;
+  int     drive_pause    = -1;
+  bit     drive_paused   = 1'b0;
+  int     pause_length   = 0;
+  longint pause_until    = -1;
+  int     refused_first  [SCRIPT_WORDS];
+  int     refused_rest   [SCRIPT_WORDS];
+
   // coefficient monitor
   int     ready_mode     = READY_HIGH;
   int     ready_pct      = 100;
@@ -242,6 +265,7 @@ module douala_peq_tb;
   bit     req_acked      = 1'b0;
   bit     req_before     = 1'b0;
   realtime ack_exact_time  = 0.0;
+  longint ack_exact_cycle = 0;
   int     ack_exact_count = 0;
   bit     low_watch      = 1'b0;
   longint low_run        = 0;
@@ -325,6 +349,11 @@ module douala_peq_tb;
     return op_of(entry) == OP_BURST || op_of(entry) == OP_BURST_ALT;
   endfunction
 
+  // A cut burst and an open dropped burst end without sym_last
+  function automatic bit is_open(int entry);
+    return op_of(entry) == OP_CUT || op_of(entry) == OP_OPEN_DROP;
+  endfunction
+
   // ==========================================================================
   // Clock step: coef_ready, symbol driver and beat monitor
   // ==========================================================================
@@ -369,26 +398,58 @@ module douala_peq_tb;
     int entry;
     int sync;
 
-    // a gap entry leaves exactly that many idle cycles before the next burst
-    while (drive_entry < 0 && drive_gap == 0 && drive_queue.size() > 0 && op_of(drive_queue[0]) == OP_GAP) begin
-      drive_gap = int'(script[drive_queue.pop_front()][15:0]);
+    // A gap entry leaves exactly that many idle cycles before the next
+    // burst. A hold stops the driver until a call releases it or its cycle
+    // comes, and a pause stops the next burst after the given number of
+    // symbols.
+    if (drive_hold && hold_until >= 0 && cycle >= hold_until) begin
+      drive_hold = 1'b0;
+      hold_until = -1;
+    end
+    while (drive_entry < 0 && drive_gap == 0 && !drive_hold && drive_queue.size() > 0
+           && (op_of(drive_queue[0]) == OP_GAP || op_of(drive_queue[0]) == OP_HOLD
+               || op_of(drive_queue[0]) == OP_PAUSE)) begin
+      entry = drive_queue.pop_front();
+      case (op_of(entry))
+        OP_GAP:  drive_gap = int'(script[entry][15:0]);
+        OP_HOLD: drive_hold = 1'b1;
+        default: next_pause = int'(script[entry][11:0]);
+      endcase
     end
 
     if (drive_entry < 0 && drive_gap > 0) begin
       drive_gap--;
-    end else if (drive_entry < 0 && drive_queue.size() > 0) begin
+    end else if (drive_entry < 0 && !drive_hold && drive_queue.size() > 0) begin
       entry = drive_queue[0];
       if (!(burst_waits(entry) && burst_tag(entry) < NUM_MODEMS && expect_entry[burst_tag(entry)] >= 0)) begin
         void'(drive_queue.pop_front());
         drive_entry    = entry;
         drive_position = 0;
         drive_present  = 1'b0;
+        drive_pause    = next_pause;
+        next_pause     = -1;
       end
     end
 
     if (drive_entry < 0) begin
       drive_idle();
       return;
+    end
+
+    // a pause of a given length ends by itself, any other waits for a call
+    if (!drive_present && drive_position == drive_pause) begin
+      if (!drive_paused) begin
+        drive_paused = 1'b1;
+        pause_until  = (pause_length > 0) ? cycle + pause_length : -1;
+      end
+      if (pause_until >= 0 && cycle >= pause_until) begin
+        drive_paused = 1'b0;
+        drive_pause  = -1;
+        pause_until  = -1;
+      end else begin
+        drive_idle();
+        return;
+      end
     end
 
     entry = drive_entry;
@@ -422,6 +483,9 @@ module douala_peq_tb;
     if (op_of(entry) == OP_STRAY) begin
       sym_first = 1'b0;
       sym_last  = 1'(drive_position % 3 == 1);
+    end else if (is_open(entry)) begin
+      sym_first = (drive_position == 0);
+      sym_last  = 1'b0;
     end else begin
       sym_first = (drive_position == 0);
       sym_last  = (drive_position == burst_length(entry) - 1);
@@ -443,6 +507,12 @@ module douala_peq_tb;
       if (op == OP_DROP_BUSY && (tag >= NUM_MODEMS || expect_entry[tag] < 0)) begin
         fail($sformatf("scenario: burst %0d of modem %0d was to be dropped as busy, but no set is in flight", entry, tag));
       end
+      if (op == OP_CUT && (tag >= NUM_MODEMS || expect_entry[tag] >= 0)) begin
+        fail($sformatf("scenario: burst %0d of modem %0d is to be kept and cut, but it would be dropped", entry, tag));
+      end
+      if (op == OP_OPEN_DROP && tag < NUM_MODEMS && expect_entry[tag] < 0) begin
+        fail($sformatf("scenario: open burst %0d of modem %0d was to be dropped, but no set is in flight", entry, tag));
+      end
       if (op == OP_BURST || op == OP_BURST_ALT) begin
         if (expect_entry[tag] >= 0) begin
           fail($sformatf("scenario: burst %0d of modem %0d starts while burst %0d is in flight", entry, tag, expect_entry[tag]));
@@ -458,6 +528,10 @@ module douala_peq_tb;
   endfunction
 
   function automatic void drive_accept();
+    if (drive_entry >= 0 && drive_present && !sym_ready && rst_n) begin
+      if (drive_position == 0) refused_first[drive_entry]++;
+      else refused_rest[drive_entry]++;
+    end
     if (drive_entry >= 0 && drive_present && sym_ready) begin
       if (drive_entry == watch_entry) watch_cycles.push_back(cycle);
       if (drive_entry == watch_entry + 1) watch_next_cycles.push_back(cycle);
@@ -465,8 +539,10 @@ module douala_peq_tb;
       drive_position++;
       drive_present = 1'b0;
       if (drive_position >= burst_length(drive_entry)) begin
-        drive_entry = -1;
-        drive_gap   = (gap_max > 0) ? $urandom_range(gap_max, 0) : 0;
+        drive_entry  = -1;
+        drive_gap    = (gap_max > 0) ? $urandom_range(gap_max, 0) : 0;
+        drive_pause  = -1;
+        drive_paused = 1'b0;
       end
     end
   endfunction
@@ -691,7 +767,8 @@ module douala_peq_tb;
   endtask
 
   always @(posedge reg_ack) begin
-    ack_exact_time = $realtime;
+    ack_exact_time  = $realtime;
+    ack_exact_cycle = cycle;
     ack_exact_count++;
   end
 
@@ -750,6 +827,11 @@ module douala_peq_tb;
       drive_entry   = -1;
       drive_present = 1'b0;
     end
+    drive_hold   = 1'b0;
+    hold_until   = -1;
+    next_pause   = -1;
+    drive_pause  = -1;
+    drive_paused = 1'b0;
   endfunction
 
   task automatic core_reset(input real length_ns);
@@ -942,7 +1024,8 @@ module douala_peq_tb;
       word = script[entry];
       op   = int'(word[63:58]);
       case (op)
-        OP_BURST, OP_DROP_TAG, OP_DROP_BUSY, OP_BURST_ALT, OP_STRAY, OP_GAP: begin
+        OP_BURST, OP_DROP_TAG, OP_DROP_BUSY, OP_BURST_ALT, OP_STRAY, OP_GAP, OP_CUT, OP_OPEN_DROP, OP_HOLD,
+        OP_PAUSE: begin
           drive_queue.push_back(entry);
         end
         OP_ORDER: begin
@@ -999,6 +1082,9 @@ module douala_peq_tb;
         end
         OP_DELTA: begin
           check_delta(int'(word[15:0]), int'(word[31:16]), int'(word[57:32]));
+        end
+        OP_READY_COST: begin
+          ready_cost(int'(word[15:0]), int'(word[31:16]), int'(word[47:32]), int'(word[57:48]));
         end
         OP_LANES, OP_FILES: begin
         end
@@ -1451,9 +1537,10 @@ module douala_peq_tb;
   // until the buffer has no room for the next two symbols (free space is
   // 256 words less the 24 kept ones and the unread ones, and the capture
   // pipeline holds up to 8 more), then take one symbol per 24-cycle pass as
-  // each pass frees a word. The dropped burst takes no room: its first
-  // symbol waits for one pass at most and the rest for one more at most.
-  localparam int ROOM_SYMBOLS  = 256 - 24 - 8;
+  // each pass frees a word. The open burst keeps one word for its mark. The
+  // dropped burst takes no room: its first symbol waits for one pass at most
+  // and the rest for one more at most.
+  localparam int ROOM_SYMBOLS  = 256 - 24 - 1 - 8;
   localparam int PASS_CYCLES   = 24;
 
   task automatic ready_one_lane(input int entry);
@@ -1590,6 +1677,215 @@ module douala_peq_tb;
   end
 
   // ==========================================================================
+  // Cut bursts
+  // ==========================================================================
+
+  task automatic release_driver();
+    drive_hold   = 1'b0;
+    hold_until   = -1;
+    drive_pause  = -1;
+    drive_paused = 1'b0;
+    pause_until  = -1;
+    pause_length = 0;
+  endtask
+
+  // The driver has offered every symbol before the hold
+  task automatic wait_hold(input string context_text);
+    longint start;
+
+    start = cycle;
+    while (!(drive_hold && drive_entry < 0)) begin
+      @(negedge clk);
+      if (cycle - start > 200000) begin
+        fail($sformatf("%s: the driver does not reach its hold", context_text));
+        finish_run();
+      end
+    end
+  endtask
+
+  task automatic wait_pause(input string context_text);
+    longint start;
+
+    start = cycle;
+    while (!drive_paused) begin
+      @(negedge clk);
+      if (cycle - start > 200000) begin
+        fail($sformatf("%s: the driver does not reach its pause", context_text));
+        finish_run();
+      end
+    end
+  endtask
+
+  // Writes CONTROL and gives the cycle in which reg_req rose, before which
+  // the core cannot have seen the request.
+  task automatic control_request(input logic [31:0] control, output longint raised);
+    fork
+      reg_write_data(ADDR_CONTROL, control);
+      begin
+        wait (reg_req == 1'b1);
+        raised = cycle;
+      end
+    join
+  endtask
+
+  // A burst stopped before its sym_last while a maintenance request and a
+  // STORE_DATA read wait for the drain. The drain's idle bound must end the
+  // burst, so the read must be answered, no sooner than the idle bound and
+  // the sequence allow and no later than the case's limit.
+  task automatic stop_maintenance(input int base);
+    logic [31:0] data;
+    longint raised;
+    longint written;
+    longint from_request;
+    longint from_write;
+    bit ok;
+
+    wait_hold("stopped burst before a maintenance request");
+    control_request(aux[base], raised);
+    written = ack_exact_cycle;
+    reg_access(1'b0, ADDR_STORE_DATA, 32'h0, data, ok);
+    if (!ok) begin
+      fail($sformatf("STORE_DATA read behind CONTROL %0d and a stopped burst did not complete", aux[base]));
+    end else begin
+      from_request = ack_exact_cycle - raised;
+      from_write   = ack_exact_cycle - written;
+      $display("%s: STORE_DATA read answered %0d cycles after the CONTROL %0d request rose, %0d after its acknowledge",
+               test_name, from_request, aux[base], from_write);
+      if (data !== aux[base + 1]) begin
+        fail($sformatf("STORE_DATA reads %08h after CONTROL %0d, expected %08h", data, aux[base], aux[base + 1]));
+      end
+      if (from_request < longint'(aux[base + 2])) begin
+        fail($sformatf("STORE_DATA read answered %0d cycles after the CONTROL request rose, before the idle bound and the sequence could end (%0d)",
+                       from_request, aux[base + 2]));
+      end
+      if (from_write > longint'(aux[base + 3])) begin
+        fail($sformatf("STORE_DATA read answered %0d cycles after CONTROL was acknowledged, more than %0d",
+                       from_write, aux[base + 3]));
+      end
+    end
+    release_driver();
+  endtask
+
+  // A burst pauses while a maintenance request waits for it. Each pause
+  // stays below the idle bound, the first counted from the rise of the
+  // request, so the burst must end normally and give its set.
+  task automatic stall_drain(input int base);
+    longint raised;
+    int     stalls;
+
+    stalls = int'(aux[base + 1]);
+    wait_pause("paused burst before a maintenance request");
+    fork
+      reg_write_data(ADDR_CONTROL, aux[base]);
+      begin
+        wait (reg_req == 1'b1);
+        raised      = cycle;
+        pause_until = raised + longint'(aux[base + 2]);
+        for (int i = 1; i < stalls; i++) begin
+          while (drive_paused) @(negedge clk);
+          pause_length = int'(aux[base + 2 + i]);
+          drive_pause  = drive_position + 1;
+          wait_pause("next pause in the drain");
+        end
+        while (drive_paused) @(negedge clk);
+        pause_length = 0;
+        $display("%s: burst %0d paused %0d times in the drain, %0d cycles after the request rose",
+                 test_name, drive_entry, stalls, cycle - raised);
+      end
+    join
+  endtask
+
+  // A first symbol offered while a maintenance request waits for a stopped
+  // burst: the hold before it ends the given number of cycles after the
+  // request rose.
+  task automatic first_in_drain(input int base);
+    longint raised;
+
+    wait_hold("stopped burst before a first symbol in the drain");
+    fork
+      reg_write_data(ADDR_CONTROL, aux[base]);
+      begin
+        wait (reg_req == 1'b1);
+        raised     = cycle;
+        hold_until = raised + longint'(aux[base + 1]);
+      end
+    join
+  endtask
+
+  task automatic wait_first_symbol(input int entry, input int offset);
+    longint start;
+
+    start = cycle;
+    while (first_accept[entry] < 0 || cycle < first_accept[entry] + offset) begin
+      @(negedge clk);
+      if (cycle - start > 200000) begin
+        fail($sformatf("first symbol of burst %0d is not accepted", entry));
+        finish_run();
+      end
+    end
+  endtask
+
+  // rst_n at its minimum length the given number of cycles after a first
+  // symbol that cuts a kept burst. The rest of the cutting burst is offered
+  // after the reset and must be discarded.
+  task automatic cut_core_reset(input int base);
+    int entry;
+
+    entry = int'(aux[base]);
+    wait_first_symbol(entry, int'(aux[base + 1]));
+    $display("%s: rst_n %0d cycles after the cut by burst %0d, at its symbol %0d", test_name,
+             cycle - first_accept[entry], entry, drive_position);
+    #1.3;
+    core_reset(4.0 * clk_period);
+  endtask
+
+  // reg_rst_n alone in the middle of a read, the given number of cycles
+  // after a first symbol that cuts a kept burst. The core must not notice.
+  task automatic cut_reg_reset(input int base);
+    logic [31:0] data;
+    bit ok;
+    int entry;
+
+    entry = int'(aux[base]);
+    wait_first_symbol(entry, int'(aux[base + 1]));
+    fork
+      begin
+        reg_access(1'b0, ADDR_DROPS_CUT, 32'h0, data, ok);
+        if (ok) fail("a read cut by reg_rst_n was acknowledged");
+      end
+      begin
+        wait (reg_req == 1'b1);
+        repeat (2) @(negedge reg_clk);
+        #3.1;
+        reg_reset(4.0 * reg_clk_period);
+      end
+    join
+  endtask
+
+  // Symbols refused from the first transfer of burst first to the end of
+  // burst last, while the driver offers one symbol every cycle. A case that
+  // must meet a full buffer gives the fewest refusals that show it did.
+  task automatic ready_cost(input int first, input int last, input int most, input int least);
+    int refused;
+
+    wait_until_sent(last);
+    refused = refused_rest[first];
+    for (int e = first + 1; e <= last; e++) begin
+      refused += refused_first[e] + refused_rest[e];
+    end
+    $display("%s: sym_ready refused %0d symbols from the first transfer of burst %0d to the end of burst %0d, %0d to %0d expected",
+             test_name, refused, first, last, least, most);
+    if (refused > most) begin
+      fail($sformatf("sym_ready refused %0d symbols from the first transfer of burst %0d to the end of burst %0d, more than the %0d that its cuts may cost",
+                     refused, first, last, most));
+    end
+    if (refused < least) begin
+      fail($sformatf("sym_ready refused only %0d symbols of burst %0d, so its buffer was never full (%0d expected)",
+                     refused, first, least));
+    end
+  endtask
+
+  // ==========================================================================
   // Calls from the scripts
   // ==========================================================================
 
@@ -1613,6 +1909,12 @@ module douala_peq_tb;
       CALL_READY_IN_BURST:     ready_in_burst(argument);
       CALL_READY_ONE_LANE:     ready_one_lane(argument);
       CALL_TEST_MODE_PORT:     test_mode_port_reset();
+      CALL_STOP_MAINTENANCE:   stop_maintenance(argument);
+      CALL_STALL_DRAIN:        stall_drain(argument);
+      CALL_FIRST_IN_DRAIN:     first_in_drain(argument);
+      CALL_RELEASE:            release_driver();
+      CALL_CUT_CORE_RESET:     cut_core_reset(argument);
+      CALL_CUT_REG_RESET:      cut_reg_reset(argument);
       default: begin
         fail($sformatf("unknown call %0d", code));
         finish_run();
@@ -1886,6 +2188,7 @@ module douala_peq_tb;
       "backpressure": return 4_000_000;
       "busy":         return 20_000_000;
       "lanes":        return 10_000_000;
+      "tags":         return 4_000_000;
       default:        return 2_000_000;
     endcase
   endfunction
@@ -1963,6 +2266,8 @@ module douala_peq_tb;
       set_last_ns[i]    = 0.0;
       set_position[i]   = -1;
       first_accept[i]   = -1;
+      refused_first[i]  = 0;
+      refused_rest[i]   = 0;
     end
     for (int tag = 0; tag < NUM_MODEMS; tag++) begin
       expect_entry[tag] = -1;
@@ -2000,8 +2305,8 @@ module douala_peq_tb;
 
     // The lane count comes from ID and must be the one the cases were made for
     reg_read(ADDR_ID, id_value);
-    if (id_value !== {28'h5045511, 4'(case_lanes)}) begin
-      fail($sformatf("ID reads %08h, the cases are for %08h", id_value, {28'h5045511, 4'(case_lanes)}));
+    if (id_value !== {28'h5045512, 4'(case_lanes)}) begin
+      fail($sformatf("ID reads %08h, the cases are for %08h", id_value, {28'h5045512, 4'(case_lanes)}));
     end
     num_lanes = int'(id_value[3:0]);
     if (num_lanes < 1 || num_lanes > 3) begin

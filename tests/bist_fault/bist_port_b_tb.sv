@@ -123,7 +123,7 @@ module bist_port_b_tb;
 
     // Every buffer macro has the stuck bit, so each lane's buffer must fail
     reg_access(1'b0, ADDR_ID, '0, id_value);
-    if (id_value[31:4] !== 28'h5045511 || id_value[3:0] < 4'd1 || id_value[3:0] > 4'd3) begin
+    if (id_value[31:4] !== 28'h5045512 || id_value[3:0] < 4'd1 || id_value[3:0] > 4'd3) begin
       finish(1'b0, $sformatf("ID reads %08h", id_value));
     end
     buffer_bits = ((32'h1 << id_value[3:0]) - 32'h1) << BUFFER_FAIL_BIT;
