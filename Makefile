@@ -63,6 +63,10 @@ export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE BLOCK_SETTINGS DESIGN BUILD_
 
 include tools/tools.mk
 include tools/scan.mk
+include tests/trace/trace.mk
+include tools/trace.mk
+
+.DEFAULT_GOAL := synth
 
 .PHONY: ci xcheck xcheck-fails bist-fault bist-fault-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
         synth floorplan pdn scan place stitch dpl cts route eco gds views gds-fails views-fails signoff ci-flow equivalence early \
@@ -392,9 +396,9 @@ views-fails: views
 # project's own checks of the final layout, each of them even when an earlier
 # one fails. RECORD=--record writes the run's figures to runs/signoff.csv,
 # and RELEASE=--release holds the run to the release bars.
-OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check
+OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check port-trace
 OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
-              l-utilization-fails xcheck-fails gds-fails views-fails
+              l-utilization-fails xcheck-fails gds-fails views-fails port-trace-fails
 RECORD     ?=
 RELEASE    ?=
 
@@ -520,10 +524,10 @@ cases-check:
 # failing inputs run once, on douala_peq.
 ci-one:
 	$(MAKE) --no-print-directory model-tests cases-check listed-fails function xcheck xcheck-fails x-checks x-checks-fails \
-	  bist-fault bist-fault-fails ci-flow
+	  bist-fault bist-fault-fails port-trace port-trace-fails ci-flow
 
 ci-two:
-	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault \
+	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault port-trace \
 	  dpl listed-placed-wns listed-equivalence early check-floorplan
 
 # Both parts run side by side, each with its own log, printed once it ends.
