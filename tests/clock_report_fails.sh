@@ -98,5 +98,52 @@ else
 fi
 rm -f "$work/unclocked.odb"
 
-echo "clock_report_fails: $((5 - failures)) of 5 cases behave"
+# Clock gate that clocks nothing: a copy of the first gate on the same
+# clock and enable, with an output net of its own and no sink
+cat > "$work/idle_gate.tcl" <<TCL
+source flow/settings.tcl
+read_lef \$platform_dir/lef/sg13g2_tech.lef
+read_lef \$platform_dir/lef/sg13g2_stdcell.lef
+read_lef \$platform_dir/lef/\$bank_master.lef
+read_lef \$sram_dir/lef/\$buffer_master.lef
+read_db $database
+set block [ord::get_db_block]
+set gate {}
+foreach inst [\$block getInsts] {
+  if {[string match *gcp* [[\$inst getMaster] getName]]} {
+    set gate \$inst
+    break
+  }
+}
+if {\$gate eq {}} {
+  error "no clock gate found"
+}
+set copy [odb::dbInst_create \$block [\$gate getMaster] idle_gate_copy]
+foreach iterm [\$gate getITerms] {
+  set net [\$iterm getNet]
+  set pin [[\$iterm getMTerm] getName]
+  if {\$net eq "NULL"} {
+    continue
+  }
+  if {[\$iterm isOutputSignal]} {
+    [\$copy findITerm \$pin] connect [odb::dbNet_create \$block idle_gate_clock]
+  } else {
+    [\$copy findITerm \$pin] connect \$net
+  }
+}
+\$copy setLocation [[\$gate getBBox] xMin] [[\$gate getBBox] yMin]
+\$copy setPlacementStatus PLACED
+puts "Copy: idle_gate_copy of [\$gate getName]"
+write_db $work/idle_gate.odb
+TCL
+if $layout "$work/idle_gate.tcl" > "$work/idle_gate.log" 2>&1; then
+  echo "copy     $(grep -m1 '^Copy:' "$work/idle_gate.log")"
+  expect_failure "idle clock gate" "clock gates clock no register" "$work/idle_gate.odb"
+else
+  echo "MISSED   idle clock gate: the database copy could not be made, see $work/idle_gate.log"
+  failures=$((failures + 1))
+fi
+rm -f "$work/idle_gate.odb"
+
+echo "clock_report_fails: $((6 - failures)) of 6 cases behave"
 exit $((failures > 0))
