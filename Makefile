@@ -63,6 +63,10 @@ export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE BLOCK_SETTINGS DESIGN BUILD_
 
 include tools/tools.mk
 include tools/scan.mk
+include tests/lane/lane.mk
+include tools/lane.mk
+include tests/capture/capture.mk
+include tools/capture.mk
 include tests/trace/trace.mk
 include tools/trace.mk
 

@@ -256,35 +256,72 @@ x(0) to x(N-1), with x(i) = 0 for i < 0, the lane computes the following.
            Q part: e.Q * x.I - e.I * x.Q
 
 The update with e(n-1) is applied after symbol n has been filtered, because
-the hardware adds it while the next pass reads the ring. The error is held at
+the hardware adds it while the next pass reads the taps. The error is held at
 zero until x(n - m) is a symbol of the burst, so the first passes of a burst
 do not train on the zeros ahead of it.
 
 The filter pass for symbol n takes 24 cycles. In cycle k it multiplies tap
-w(k) at the head of the tap ring by x(n-k), read from port B of the lane's
-symbol buffer and captured in a flop beside the macro. The complex
+w(k), held in the lane's head register, by x(n-k), read from port B of the
+lane's symbol buffer and captured in a flop beside the macro. The complex
 accumulator closes in one cycle. After product 23 the sum is rounded, sliced
 and turned into the error, which reaches the update multiplier within 8 cycles
-of product 23. The tap ring holds 24 taps of 20 bits per part and rotates one
-place per pass cycle. Its update point lies D places behind the head, with D
-from the loop latency minus one up to 23, and it adds and saturates in one
-cycle. The update for symbol n's error runs during symbol n+1's pass, and for
-taps 24-D to 23 during the first D cycles of the pass after. The symbol x(i-k)
-that the update needs is the filter's own buffer read of D-1 cycles earlier,
-except for tap 23, which takes x(i-23) from a two-deep register loaded in the
-last cycle of each pass. The update takes the raw buffer word and applies the
-zero rule of its own burst, because near a burst boundary the filter's read
-belongs to the other burst. Every pass therefore reads all 24 words, and a
-lane's keep pointer covers the previous burst's last 24 symbols until its
-last update is done.
+of product 23.
+
+The 24 taps of 20 bits per part stay in place, in a register of 24 words, and
+the lane turns a pointer p instead of the taps. The pointer is the lane's pass
+cycle counter ``ring_cycle``, which moves on by one place in each pass cycle,
+holds while the lane waits and is 0 after reset. The tap that lies k places
+behind the filter head is word (p + k) mod 24, so the head is word p. The
+update point lies D places behind the head, with D from the loop latency minus
+one up to 23. In each pass cycle it adds the update to word (p + 24 - D) mod
+24, saturates, and writes the result back into the same word in one cycle. The
+update for symbol n's error runs during symbol n+1's pass, and for taps 24-D
+to 23 during the first D cycles of the pass after. The symbol x(i-k) that the
+update needs is the filter's own buffer read of D-1 cycles earlier, except for
+tap 23, which takes x(i-23) from a two-deep register loaded in the last cycle
+of each pass. The update takes the raw buffer word and applies the zero rule
+of its own burst, because near a burst boundary the filter's read belongs to
+the other burst. Every pass therefore reads all 24 words, and a lane's keep
+pointer covers the previous burst's last 24 symbols until its last update is
+done.
+
+Neither the filter product nor the add-and-saturate starts behind a 24-way
+select. The head register and the update register are loaded in the edge that
+ends a pass cycle with the words that they hold in the next one, which are
+word p + 1 and word (p + 25 - D) mod 24. The word written in that edge is
+never one of the two, because the update point trails the head by D places and
+each word is written once per pass. Each word has a clock gate of its own,
+which opens only for the pass cycle that writes it, so a pass cycle clocks one
+word of 40 bits besides the head and update registers and the update pipeline,
+not all 960 tap bits.
+
+The words have no reset. After a reset the first pass of a lane is the first
+pass of a burst, which takes the unity set directly. Its update point applies
+an idle error, which replaces every tap by its unity value before a pass reads
+it.
+
+The table below lists the tap registers of a lane.
+
+.. table::
+
+   ==============================  =======  ==========================================
+   Register                        Bits     Function
+   ==============================  =======  ==========================================
+   ``gen_word[w].word_i``,         24 x 40  tap words, word w written when
+   ``gen_word[w].word_q``                   p = (w + D) mod 24
+   ``head_i_q``, ``head_q_q``      40       filter head, word p
+   ``update_i_q``, ``update_q_q``  40       update point source, word (p + 24 - D) mod 24
+   ==============================  =======  ==========================================
 
 The lane is built with D = 6. The filter output is registered in cycle 2 of
-the next pass and the error in cycle 3, 4 cycles after product 23, so the
-loop has 4 cycles to spare. Each 20 x 10 product is split at symbol bit 5
-into two stages, and the accumulator is the third. A buffer read is issued
-3 cycles ahead of the ring (address register, macro read, word flop), so a
-wait in the read issue reaches the ring in step. The keep pointer is always
-the read pointer minus 24, so a buffer holds at most 232 unread words.
+the next pass and the error in cycle 3, 4 cycles after product 23, so the loop
+has 4 cycles to spare. Each 20 x 10 product is split at symbol bit 5 into two
+stages, and the accumulator is the third. The head register loads word p + 1,
+the update register loads word p + 19 and the update writes word p + 18. A
+buffer read is issued 3 cycles ahead of the pass cycle (address register,
+macro read, word flop), so a wait in the read issue reaches the taps in step.
+The keep pointer is always the read pointer minus 24, so a buffer holds at
+most 232 unread words.
 
 The first pass of a burst takes the unity set directly, so it starts in the
 cycle after the last pass of the previous burst, and a lane has no
@@ -298,7 +335,7 @@ meanwhile waits for the end of the idle pass.
 A lane advances only when its next pass can run. A pass waits for its symbol
 x(n) to be written to the buffer, and the pass in which a hand-off starts
 waits for the sequencer's grant of the post-processor's input buffer. While
-a lane waits, its filter, ring and update point hold their state.
+a lane waits, its filter, tap words and update point hold their state.
 
 A cut burst ends at its mark. The lane first runs a pass for each of the
 burst's words written before the mark, and then one pass on the mark word,

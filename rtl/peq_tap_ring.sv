@@ -1,5 +1,5 @@
 // ----------------------------------------------------------------------------
-// peq_tap_ring.sv  LMS tap ring, update point and hand-off
+// peq_tap_ring.sv  LMS tap words, update point and hand-off
 // ----------------------------------------------------------------------------
 
 module peq_tap_ring (
@@ -44,7 +44,6 @@ module peq_tap_ring (
   // D-2 and the rounding shift D-1, so tap 0 is updated at ring cycle D.
   localparam int UPDATE_DELAY  = 6;
   localparam int UPDATE_SOURCE = 24 - UPDATE_DELAY;
-  localparam int UPDATE_TARGET = 23 - UPDATE_DELAY;
   localparam int DELAY_STAGES  = UPDATE_DELAY - 3;
   localparam int TAP23_CYCLE   = UPDATE_DELAY - 4;
 
@@ -249,11 +248,75 @@ module peq_tap_ring (
   end
 
   // --------------------------------------------------------------------------
-  // Tap ring and update point
+  // Tap words and update point
   // --------------------------------------------------------------------------
 
-  logic signed [19:0] ring_i [24];
-  logic signed [19:0] ring_q [24];
+  // The taps stay in place. The tap k places behind the head is word
+  // (ring_cycle + k) mod 24, so the head is word ring_cycle and the update
+  // point reads and rewrites word ring_cycle + UPDATE_SOURCE.
+  localparam int HEAD_LEAD   = 23;
+  localparam int UPDATE_LEAD = 23 - UPDATE_SOURCE;
+  localparam int WRITE_LEAD  = 24 - UPDATE_SOURCE;
+
+  logic signed [19:0] tap_i [24];
+  logic signed [19:0] tap_q [24];
+  logic [23:0]        head_select;
+  logic [23:0]        update_select;
+  logic [23:0]        word_write;
+
+  // Word selects
+  // The words are addressed from ring_cycle, which must turn exactly with
+  // advance and stay at 0 in reset. The head and update registers load the
+  // words that are one place ahead of them, in the same edge as the advance.
+  // The advance term of a write only saves power, because a waiting lane
+  // holds the update register and the step, so the word would be written
+  // again with the value that the advance writes.
+  always_comb begin
+    for (int word = 0; word < 24; word++) begin
+      head_select[word]   = (ring_cycle == 5'((word + HEAD_LEAD) % 24));
+      update_select[word] = (ring_cycle == 5'((word + UPDATE_LEAD) % 24));
+      word_write[word]    = advance & (ring_cycle == 5'((word + WRITE_LEAD) % 24));
+    end
+  end
+
+  logic signed [19:0] head_next_i;
+  logic signed [19:0] head_next_q;
+  logic signed [19:0] update_next_i;
+  logic signed [19:0] update_next_q;
+
+  always_comb begin
+    head_next_i   = 20'sd0;
+    head_next_q   = 20'sd0;
+    update_next_i = 20'sd0;
+    update_next_q = 20'sd0;
+    for (int word = 0; word < 24; word++) begin
+      head_next_i   = head_next_i | (tap_i[word] & {20{head_select[word]}});
+      head_next_q   = head_next_q | (tap_q[word] & {20{head_select[word]}});
+      update_next_i = update_next_i | (tap_i[word] & {20{update_select[word]}});
+      update_next_q = update_next_q | (tap_q[word] & {20{update_select[word]}});
+    end
+  end
+
+  // Head and update registers
+  // Neither read can meet the word written in the same edge, because the
+  // update point trails the head by UPDATE_DELAY places and writes one word
+  // per advance.
+  logic signed [19:0] head_i_q;
+  logic signed [19:0] head_q_q;
+  logic signed [19:0] update_i_q;
+  logic signed [19:0] update_q_q;
+
+  always_ff @(posedge ring_clk) begin
+    head_i_q   <= head_next_i;
+    head_q_q   <= head_next_q;
+    update_i_q <= update_next_i;
+    update_q_q <= update_next_q;
+  end
+
+  assign head_i = head_i_q;
+  assign head_q = head_q_q;
+
+  // Add and saturate
   logic signed [20:0] sum_i;
   logic signed [20:0] sum_q;
   logic signed [19:0] updated_i;
@@ -263,8 +326,8 @@ module peq_tap_ring (
   logic signed [19:0] next_q;
   logic               replace;
 
-  assign sum_i = 21'(ring_i[UPDATE_SOURCE]) + 21'(step_i);
-  assign sum_q = 21'(ring_q[UPDATE_SOURCE]) + 21'(step_q);
+  assign sum_i = 21'(update_i_q) + 21'(step_i);
+  assign sum_q = 21'(update_q_q) + 21'(step_q);
 
   always_comb begin
     if (sum_i > 21'sd524287) begin
@@ -288,26 +351,33 @@ module peq_tap_ring (
 
   // A tap leaving for the post-processor, or passing with the error of an
   // idle pass, takes the unity value of the burst that follows. This also
-  // clears the ring after reset and after a MAIN_TAP change while idle.
+  // clears the taps after reset and after a MAIN_TAP change while idle.
   assign replace = step_final | step_idle;
   assign unity_i = (step_tap == step_unity_tap) ? UNITY : 20'sd0;
   assign next_i  = replace ? unity_i : updated_i;
   assign next_q  = replace ? 20'sd0 : updated_q;
 
-  always_ff @(posedge ring_clk) begin
-    for (int place = 0; place < 24; place++) begin
-      if (place == UPDATE_TARGET) begin
-        ring_i[place] <= next_i;
-        ring_q[place] <= next_q;
-      end else begin
-        ring_i[place] <= ring_i[(place + 1) % 24];
-        ring_q[place] <= ring_q[(place + 1) % 24];
-      end
-    end
-  end
+  // One gate per word, so only the written word is clocked
+  for (genvar word = 0; word < 24; word++) begin : gen_word
+    logic               word_clk;
+    logic signed [19:0] word_i;
+    logic signed [19:0] word_q;
 
-  assign head_i = ring_i[0];
-  assign head_q = ring_q[0];
+    peq_clock_gate u_word_gate (
+      .clk       (clk),
+      .enable    (word_write[word]),
+      .scan_en   (scan_en),
+      .gated_clk (word_clk)
+    );
+
+    always_ff @(posedge word_clk) begin
+      word_i <= next_i;
+      word_q <= next_q;
+    end
+
+    assign tap_i[word] = word_i;
+    assign tap_q[word] = word_q;
+  end
 
   // --------------------------------------------------------------------------
   // Hand-off
