@@ -385,15 +385,41 @@ module peq_capture #(
     end
   end
 
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      busy_q <= '0;
-    end else begin
-      for (int m = 0; m < 512; m++) begin
-        if (first_kept && symbol_tag[8:0] == 9'(m)) begin
-          busy_q[m] <= 1'b1;
-        end else if (clear_valid && clear_tag == 9'(m)) begin
-          busy_q[m] <= 1'b0;
+  // Busy flag groups
+  // Eight flags of neighbouring tags share one clock gate. Eight is the
+  // cells' fanout limit, so the gate drives its flags with no buffer below
+  // it and takes the place of a leaf buffer in the tree. Its enable, one of
+  // capture's longest paths, is then due only a gate delay ahead of the
+  // flags' own edge. Groups of 16 would halve the 64 gates that are clocked
+  // in every cycle, but a split buffer under each gate would move that
+  // check earlier by a buffer delay. Groups of 4 would double the gates.
+  //
+  // A set or clear in a group clocks all eight flags, so each flag keeps its
+  // own set, clear and hold. The gates are also open during reset, so that a
+  // reset held from power-up reaches the flags in simulation too.
+  for (genvar g = 0; g < 64; g++) begin : gen_busy_group
+    logic group_enable;
+    logic group_clk;
+
+    assign group_enable = (first_kept & (symbol_tag[8:3] == 6'(g)))
+                        | (clear_valid & (clear_tag[8:3] == 6'(g)))
+                        | ~rst_n;
+
+    peq_clock_gate u_gate (
+      .clk       (clk),
+      .enable    (group_enable),
+      .scan_en   (scan_en),
+      .gated_clk (group_clk)
+    );
+
+    for (genvar i = 0; i < 8; i++) begin : gen_flag
+      always_ff @(posedge group_clk or negedge rst_n) begin
+        if (!rst_n) begin
+          busy_q[8*g + i] <= 1'b0;
+        end else if (first_kept && symbol_tag[8:0] == 9'(8*g + i)) begin
+          busy_q[8*g + i] <= 1'b1;
+        end else if (clear_valid && clear_tag == 9'(8*g + i)) begin
+          busy_q[8*g + i] <= 1'b0;
         end
       end
     end
