@@ -63,6 +63,8 @@ export FLOW_DIR FLOW_HOME PDK_ROOT THREADS SDC_FILE BLOCK_SETTINGS DESIGN BUILD_
 
 include tools/tools.mk
 include tools/scan.mk
+include tests/post/post.mk
+include tools/post.mk
 include tests/lane/lane.mk
 include tools/lane.mk
 include tests/capture/capture.mk

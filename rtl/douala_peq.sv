@@ -302,6 +302,7 @@ module douala_peq #(
   peq_sequencer #(.NUM_LANES(NUM_LANES)) u_sequencer (
     .clk              (clk),
     .rst_n            (core_rst_n),
+    .scan_en          (scan_en),
     .handoff_req      (handoff_req),
     .handoff_waiting  (handoff_waiting),
     .handoff_grant    (handoff_grant),

@@ -371,8 +371,24 @@ module peq_post (
   // that only the kind's sign changes lie between it and the MAC.
   always_ff @(posedge clk) begin
     operand_word_q <= set_word_q[issue_j];
-    operand_q_re_q <= result_q_re[issue_k];
-    operand_q_im_q <= result_q_im[issue_k];
+  end
+
+  // q(k) is read only by a scale operation, so it loads with scale_step alone,
+  // and keeps that condition so that the gate saves clock power only.
+  logic scale_clk;
+
+  peq_clock_gate u_scale_gate (
+    .clk       (clk),
+    .enable    (scale_step),
+    .scan_en   (scan_en),
+    .gated_clk (scale_clk)
+  );
+
+  always_ff @(posedge scale_clk) begin
+    if (scale_step) begin
+      operand_q_re_q <= result_q_re[issue_k];
+      operand_q_im_q <= result_q_im[issue_k];
+    end
   end
 
   logic [31:0]        set_word;
@@ -441,6 +457,7 @@ module peq_post (
   peq_post_mac u_mac (
     .clk          (clk),
     .rst_n        (rst_n),
+    .scan_en      (scan_en),
     .issue_valid  (operand_valid_q),
     .issue_kind   (operand_kind_q),
     .issue_first  (operand_first_q),
@@ -461,6 +478,7 @@ module peq_post (
   peq_post_divider u_divider (
     .clk        (clk),
     .rst_n      (rst_n),
+    .scan_en    (scan_en),
     .clear      (copy),
     .start      (result_valid && (result_kind == KIND_POWER)),
     .power      (result_power),
@@ -468,18 +486,30 @@ module peq_post (
     .reciprocal (reciprocal)
   );
 
+  logic factor_load;
+  logic factor_clk;
+
+  assign factor_load = result_valid && (result_kind == KIND_FACTOR);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       g_valid_q <= 1'b0;
     end else if (copy) begin
       g_valid_q <= 1'b0;
-    end else if (result_valid && (result_kind == KIND_FACTOR)) begin
+    end else if (factor_load) begin
       g_valid_q <= 1'b1;
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (result_valid && (result_kind == KIND_FACTOR)) begin
+  peq_clock_gate u_factor_gate (
+    .clk       (clk),
+    .enable    (factor_load),
+    .scan_en   (scan_en),
+    .gated_clk (factor_clk)
+  );
+
+  always_ff @(posedge factor_clk) begin
+    if (factor_load) begin
       g_re_q <= result_re;
       g_im_q <= result_im;
     end
@@ -550,7 +580,16 @@ module peq_post (
     end
   end
 
-  always_ff @(posedge clk) begin
+  logic write_clk;
+
+  peq_clock_gate u_write_gate (
+    .clk       (clk),
+    .enable    (write_pending_q),
+    .scan_en   (scan_en),
+    .gated_clk (write_clk)
+  );
+
+  always_ff @(posedge write_clk) begin
     if (write_pending_q) begin
       merge_wdata <= pair_word;
     end
@@ -576,23 +615,45 @@ module peq_post (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       coef_valid <= 1'b0;
-      coef_last  <= 1'b0;
-      coef_tag   <= 12'd0;
-      coef_data  <= 64'd0;
       beat_q     <= 4'd0;
     end else begin
       if (output_enable) begin
         coef_valid <= beat_load;
         if (beat_load) begin
-          coef_data <= pair_word;
-          coef_last <= (beat_q == 4'd11);
-          coef_tag  <= {3'b000, tag_q};
-          beat_q    <= beat_q + 4'd1;
+          beat_q <= beat_q + 4'd1;
         end
       end
       if (copy) begin
         beat_q <= 4'd0;
       end
+    end
+  end
+
+  // Beat registers
+  // The gate leaves coef_ready out of its enable, because the pin arrives
+  // late in the cycle. It is open during reset too, so that a reset held from
+  // power-up reaches these registers in simulation as well.
+  logic beat_enable;
+  logic beat_clk;
+
+  assign beat_enable = beat_load | ~rst_n;
+
+  peq_clock_gate u_beat_gate (
+    .clk       (clk),
+    .enable    (beat_enable),
+    .scan_en   (scan_en),
+    .gated_clk (beat_clk)
+  );
+
+  always_ff @(posedge beat_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      coef_last <= 1'b0;
+      coef_tag  <= 12'd0;
+      coef_data <= 64'd0;
+    end else if (output_enable && beat_load) begin
+      coef_data <= pair_word;
+      coef_last <= (beat_q == 4'd11);
+      coef_tag  <= {3'b000, tag_q};
     end
   end
 

@@ -5,6 +5,7 @@
 module peq_post_divider (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        clear,
   input  logic        start,
@@ -61,7 +62,17 @@ module peq_post_divider (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Division registers
+  logic divide_clk;
+
+  peq_clock_gate u_divide_gate (
+    .clk       (clk),
+    .enable    (start || busy_q),
+    .scan_en   (scan_en),
+    .gated_clk (divide_clk)
+  );
+
+  always_ff @(posedge divide_clk) begin
     if (start) begin
       remainder_q <= REMAINDER_START;
       divisor_q   <= power;

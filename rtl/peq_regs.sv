@@ -291,7 +291,16 @@ module peq_regs #(
                       & (access_state_q == ACCESS_IDLE);
 
   // Command copy, stable in the port while the request is open
-  always_ff @(posedge clk) begin
+  logic command_clk;
+
+  peq_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (access_start),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (access_start) begin
       cmd_write_q <= hold_write_q;
       cmd_addr_q  <= hold_addr_q;
@@ -365,7 +374,20 @@ module peq_regs #(
   end
 
   // Read data, stable in the core until the next access starts
-  always_ff @(posedge clk) begin
+  logic read_load;
+  logic read_clk;
+
+  assign read_load = (access_state_q == ACCESS_DECODE)
+                   | ((access_state_q == ACCESS_STORE_BUSY) & rs_done);
+
+  peq_clock_gate u_read_gate (
+    .clk       (clk),
+    .enable    (read_load),
+    .scan_en   (scan_en),
+    .gated_clk (read_clk)
+  );
+
+  always_ff @(posedge read_clk) begin
     if (access_state_q == ACCESS_DECODE) begin
       read_hold_q <= cmd_write_q ? 32'd0 : read_value;
     end else if (access_state_q == ACCESS_STORE_BUSY && rs_done) begin
@@ -462,8 +484,21 @@ module peq_regs #(
   logic        drop_last_busy_q;
   logic        drop_last_cut_q;
   logic        drop_last_valid_q;
+  logic        count_enable;
+  logic        count_clk;
 
-  always_ff @(posedge clk or negedge rst_n) begin
+  // Counters change only on an event. The gate is open during reset too, as
+  // the configuration gates are.
+  assign count_enable = burst_kept | set_sent | drop_tag | drop_busy | drop_cut | ~rst_n;
+
+  peq_clock_gate u_count_gate (
+    .clk       (clk),
+    .enable    (count_enable),
+    .scan_en   (scan_en),
+    .gated_clk (count_clk)
+  );
+
+  always_ff @(posedge count_clk or negedge rst_n) begin
     if (!rst_n) begin
       bursts_q          <= 16'd0;
       sets_q            <= 16'd0;

@@ -7,6 +7,7 @@ module peq_sequencer #(
 ) (
   input  logic                        clk,
   input  logic                        rst_n,
+  input  logic                        scan_en,
 
   // Lane hand-off
   input  logic [NUM_LANES-1:0]        handoff_req,
@@ -159,18 +160,34 @@ module peq_sequencer #(
   end
 
   // Tap register towards the post-processor
+  logic tap_load;
+  logic tap_clk;
+
+  assign tap_load = grant_valid_q & tap_valid[grant_lane_q];
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       in_valid <= 1'b0;
     end else begin
-      in_valid <= grant_valid_q & tap_valid[grant_lane_q];
+      in_valid <= tap_load;
     end
   end
 
-  always_ff @(posedge clk) begin
-    in_index <= tap_index[grant_lane_q];
-    in_data  <= tap_data[grant_lane_q];
-    in_tag   <= tap_tag[grant_lane_q];
+  // The tap is read only with in_valid, so it loads only with it. It keeps
+  // that condition, so the gate saves clock power only.
+  peq_clock_gate u_tap_gate (
+    .clk       (clk),
+    .enable    (tap_load),
+    .scan_en   (scan_en),
+    .gated_clk (tap_clk)
+  );
+
+  always_ff @(posedge tap_clk) begin
+    if (tap_load) begin
+      in_index <= tap_index[grant_lane_q];
+      in_data  <= tap_data[grant_lane_q];
+      in_tag   <= tap_tag[grant_lane_q];
+    end
   end
 
   // --------------------------------------------------------------------------

@@ -102,12 +102,8 @@ module peq_tap_store (
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       rs_stage_q <= 4'd0;
-      rs_tap_q   <= 5'd0;
     end else begin
       rs_stage_q <= {rs_stage_q[2:0], rs_read_issue};
-      if (rs_read || rs_write) begin
-        rs_tap_q <= rs_tap;
-      end
     end
   end
 
@@ -160,7 +156,20 @@ module peq_tap_store (
     end
   end
 
-  always_ff @(posedge clk) begin
+  // Command registers
+  logic command_load;
+  logic command_clk;
+
+  assign command_load = init_write || merge_read || merge_write || rs_read || rs_write;
+
+  peq_clock_gate u_command_gate (
+    .clk       (clk),
+    .enable    (command_load),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
     if (init_write) begin
       addr_q       <= init_addr_q[8:0];
       write_data_q <= 64'd0;
@@ -269,10 +278,36 @@ module peq_tap_store (
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      rs_done  <= 1'b0;
-      rs_rdata <= 32'd0;
+      rs_done <= 1'b0;
     end else begin
       rs_done <= rs_stage_q[3] || (rs_read && !rs_in_range) || rs_write;
+    end
+  end
+
+  // Access registers
+  // The gate is open during reset too, so that a reset held from power-up
+  // reaches these registers in simulation as well.
+  logic access_enable;
+  logic access_clk;
+
+  assign access_enable = rs_stage_q[3] || rs_read || rs_write || !rst_n;
+
+  peq_clock_gate u_access_gate (
+    .clk       (clk),
+    .enable    (access_enable),
+    .scan_en   (scan_en),
+    .gated_clk (access_clk)
+  );
+
+  always_ff @(posedge access_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rs_tap_q <= 5'd0;
+      rs_rdata <= 32'd0;
+    end else begin
+      if (rs_read || rs_write) begin
+        rs_tap_q <= rs_tap;
+      end
+
       if (rs_stage_q[3]) begin
         rs_rdata <= merge_tap_data;
       end else if (rs_read || rs_write) begin
