@@ -693,8 +693,21 @@ module peq_capture #(
       end
     end
 
-    always_ff @(posedge clk) begin
-      read_word_q <= port_b_q ? b_dout : a_dout;
+    // The read word is taken only for a BIST compare. It keeps that
+    // condition, so the gate saves clock power only.
+    logic read_clk;
+
+    peq_clock_gate u_read_gate (
+      .clk       (clk),
+      .enable    (check_q),
+      .scan_en   (scan_en),
+      .gated_clk (read_clk)
+    );
+
+    always_ff @(posedge read_clk) begin
+      if (check_q) begin
+        read_word_q <= port_b_q ? b_dout : a_dout;
+      end
     end
 
     assign buf_bist_err[l] = error_q;

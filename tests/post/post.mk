@@ -70,7 +70,7 @@ gate-activity-fails:
 # logic, so the copy must equal the netlist register by register, which shows
 # the gate transparent.
 POST_PROOF_DIR = $(realpath build)$(patsubst build%,%,$(POST_DIR))/proofs
-POST_PROOFS   := peq_post peq_tap_store peq_regs peq_sequencer
+POST_PROOFS   := peq_post peq_tap_store peq_regs peq_sequencer peq_capture
 
 peq_post_SOURCES      := rtl/peq_clock_gate.sv rtl/peq_post_mac.sv rtl/peq_post_divider.sv rtl/peq_post.sv
 peq_post_GATES        := u_write_gate.u_cell u_factor_gate.u_cell u_beat_gate.u_cell u_divider.u_divide_gate.u_cell \
@@ -85,6 +85,9 @@ peq_regs_CLOCKS       := clk reg_clk
 peq_sequencer_SOURCES := rtl/peq_clock_gate.sv rtl/peq_sequencer.sv
 peq_sequencer_GATES   := u_tap_gate.u_cell
 peq_sequencer_CLOCKS  := clk
+peq_capture_SOURCES   := rtl/peq_clock_gate.sv rtl/peq_sram_2p256x32.sv rtl/peq_capture_round.sv rtl/peq_capture.sv
+peq_capture_GATES     := gen_lane[0].u_read_gate.u_cell gen_lane[1].u_read_gate.u_cell
+peq_capture_CLOCKS    := clk
 
 # $(call gate_proof,UNIT,SOURCES,FOLDER)
 define gate_proof
@@ -101,6 +104,7 @@ gate-proofs:
 	$(call gate_proof,peq_tap_store,$(peq_tap_store_SOURCES),$(POST_PROOF_DIR)/peq_tap_store)
 	$(call gate_proof,peq_regs,$(peq_regs_SOURCES),$(POST_PROOF_DIR)/peq_regs)
 	$(call gate_proof,peq_sequencer,$(peq_sequencer_SOURCES),$(POST_PROOF_DIR)/peq_sequencer)
+	$(call gate_proof,peq_capture,$(peq_capture_SOURCES),$(POST_PROOF_DIR)/peq_capture)
 	@status=0; for unit in $(POST_PROOFS); do \
 	  code=$$(cat $(POST_PROOF_DIR)/$$unit/exit 2>/dev/null || echo none); \
 	  if [ "$$code" = 0 ]; then echo "gate-proofs: the hold gates of $$unit are transparent"; \
