@@ -2,7 +2,8 @@
 # post.mk  Synthesis and checker commands of the gate proofs
 # ----------------------------------------------------------------------------
 POST_PROOF_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
-                  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib
+                  $(PLATFORM_DIR)/lib/RM_IHPSG13_1P_512x64_c2_bm_bist_slow_1p08V_125C.lib \
+                  $(SRAM_DIR)/lib/RM_IHPSG13_2P_256x32_c2_bm_bist_slow_1p08V_125C.lib
 
 # ----------------------------------------------------------------------------
 # Synthesis of one unit
@@ -13,6 +14,7 @@ POST_PROOF_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 post_synthesize = mkdir -p $(3) && $(SYNTH_TOOL) -e 'source flow/settings.tcl' \
   'read_liberty $$platform_dir/lib/sg13g2_stdcell_$$slow_corner.lib' \
   'read_liberty $$platform_dir/lib/$${bank_master}_$$slow_corner.lib' \
+  'read_liberty $$sram_dir/lib/$${buffer_master}_$$slow_corner.lib' \
   'read_lef $$platform_dir/lef/sg13g2_tech.lef' \
   'read_lef $$platform_dir/lef/sg13g2_stdcell.lef' \
   'set_dont_use -quiet $$synth_dont_use' \
