@@ -147,7 +147,7 @@ The table below gives each quantity's format. The scale is the value of 1.0.
    ==================  =====  =======  =========================================
    Input symbol        16     any      ``sym_data``
    Lane symbol x       10     any      symbol buffers
-   Lane tap w          20     2^17     tap ring
+   Lane tap w          20     2^17     tap word
    Filter output y     11     x        slicer
    Error e             8      x        tap update
    Set tap c, s, o     16     2^13     hand-off, tap store, ``coef_data``
@@ -496,10 +496,34 @@ store. Finally ``sym_ready`` rises again and capture releases a held symbol.
    ============  ==========  =========  ======================================
 
 Clock gates with a scan enable (``peq_clock_gate`` around sg13g2_slgcp_1)
-cover each register group that has an enable: the tap rings, the
-post-processor's set registers, the store capture registers and the
-configuration registers. The store capture flops are clocked no earlier than
-their bank.
+cover each register group that has an enable. In ``test_mode`` they are
+controlled from ``scan_en``, so every gated flop shifts. The store capture
+flops are clocked no earlier than their bank.
+
+Release 1.3 adds the gates of the table below, which clock their registers
+only when they load (section 11). Each register behind a gate that only
+saves power keeps its own load condition, so the gate can be forced open
+without any change at a port.
+
+.. table::
+
+   ===========================================  =====  ======  ====================================
+   Registers                                    Gates  Flops   Enable
+   ===========================================  =====  ======  ====================================
+   Lane tap words (per lane)                    24     960     update writes the word
+   Capture busy flags, groups of eight          64     512     set or clear in the group
+   Capture BIST read word (per lane)            1      32      BIST compare
+   Multiply-accumulate sums                     1      84      valid product
+   Multiply-accumulate results                  1      72      result taken
+   Divider                                      1      85      divide running
+   Normalization factor g                       1      40      factor load
+   Scale operand q(k)                           1      40      scale step
+   Merge write word                             1      64      write pending
+   Coefficient beat                             1      77      beat load
+   Store command and read registers             2      112     store command, read data
+   Register port command, read and counters     3      175     access, read, count event
+   Sequencer tap register                       1      46      tap taken
+   ===========================================  =====  ======  ====================================
 
 5.2 Clock tree
 --------------
@@ -551,6 +575,13 @@ gets a buffer halfway along its wire.
 The skew among all registers other than the capture flops is recorded for
 each block at each corner, with the earliest and the latest register where it
 exceeds 0.4 ns at the slow corner.
+
+Each clock gate's registers form a group whose subtree the tree builder
+grows below the gate, so a closed gate leaves its subtree quiet. The clock
+report gives the earliest, mean and latest arrival and the worst skew inside
+one group for each family of gates, and fails on a gate that clocks no
+register. The offset target above holds for gated and ungated registers
+alike.
 
 5.3 Resets
 ----------
