@@ -22,9 +22,15 @@ CAPTURE_NO_HOLD    = $(CAPTURE_WORK)/no_hold/peq_capture.sv
 # ----------------------------------------------------------------------------
 # Baseline and failing input
 # ----------------------------------------------------------------------------
+# The BIST read word of release 1.3 loads only for a compare, behind a gate
+# of its own that gate-proofs covers. The reference takes that load
+# condition, so that the paired proofs compare the busy flags' logic alone.
 capture-baseline:
 	@mkdir -p $(CAPTURE_WORK)/baseline
-	git show $(CAPTURE_BASELINE):rtl/peq_capture.sv > $(CAPTURE_BASE_RTL)
+	git show $(CAPTURE_BASELINE):rtl/peq_capture.sv | perl -0pe \
+	  's/always_ff \@\(posedge clk\) begin\n(\s*)read_word_q <= (port_b_q \? b_dout : a_dout);\n(\s*)end/always_ff \@(posedge clk) begin\n$$1if (check_q) begin\n$$1  read_word_q <= $$2;\n$$1end\n$$3end/' \
+	  > $(CAPTURE_BASE_RTL)
+	@grep -q "if (check_q) begin" $(CAPTURE_BASE_RTL) || { echo "capture-baseline: the read word's load was not found"; exit 1; }
 	sed 's/^module peq_capture\b/module peq_capture_base/' $(CAPTURE_BASE_RTL) > $(CAPTURE_BENCH_RTL)
 	@grep -q "^module peq_capture_base" $(CAPTURE_BENCH_RTL) || { echo "capture-baseline: module not renamed"; exit 1; }
 
