@@ -255,3 +255,46 @@ port and sequencer. The plan was changed as the table below gives.
      - Both design descriptions list 12 bench runs, the most that sign-off's design check allows, so a 13th run for the cut cases fails the design check of both ECO configurations and CI with it.
      - The cut cases join the ``tags`` run in the patched bench, and each ECO configuration's faults plant release 1.1's RTL and fail that run.
      - Sign-off's ``design`` and ``bench`` checks of both ECO configurations in CI, and the ``faults`` check of runs r27 and r28
+
+7 Power recovery review
+=======================
+
+Release 1.3 recovers power on both blocks as a respin from the RTL, with no
+change at a port or register (specification section 11). Two reviewers in
+turn worked cases through the plan with the requirements, the second with
+P1 already known. The plan was changed as the table below gives.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Change
+     - Covered by
+   * - P1
+     - high
+     - Busy flags in groups of eight behind one gate. Modem 8's burst is kept and flag 8 set. While it is in the lane, modem 9's burst is kept, which opens the group's gate. Without a hold path of its own flag 8 loads 0, so a second burst of modem 8 is kept instead of dropped, and ``DROPS_BUSY`` and ``DROP_LAST`` differ from release 1.2.
+     - Each flag keeps its own set, clear and hold, and the group's gate saves clock power only (specification section 4.1).
+     - ``busy-bench``: release 1.2's capture beside the new one, every output and flag compared each cycle, with the failing case and random traffic (228 to 339 set-and-clear events in one group per run); ``busy-bench-fails`` stops at cycle 14 on flags without hold. ``busy-proofs``: each flag's next state equal to release 1.2's, register by register. The locked ``busy`` run on both lane counts
+   * - P2
+     - high
+     - A 24-way select ahead of the add-and-saturate: pointer fan-out, the select, a 24-bit add, saturation, the unity select and the write bus to 24 words make about 29 levels, deeper than the multiplier that section 8 already splits.
+     - The update point reads its word one cycle ahead into an update register, as the head does. The word written in a cycle is never the one read for the next (specification section 4.2).
+     - Placed and signed-off slack of the update loop at the slow corner (run r30), ``tap-bench`` against release 1.2's ring, and the locked bench
+   * - P3
+     - medium
+     - A mutant that ties a power-only enable high changes no port in any run, so it survives, and the bench is locked.
+     - Such a mutant is equivalent. Each power-only enable is shown transparent by an equivalence proof with the enable forced on, and a drawn one is listed as a survivor with that proof. The design and the draw are not changed for it.
+     - ``busy-proofs`` and ``gate-proofs`` (every gate of the release but the tap words, register by register); the tap words' ``advance`` term in ``tap-proofs``; sign-off's mutants check at its bars on both blocks
+   * - P4
+     - low
+     - The one-lane L is 5.104 mm2 with 1.897 mm2 of macros. About 1,300 cells more per lane raise the starting utilization at the kept outline above the requirements' 52%.
+     - The outline and die areas are kept for the chip. The specification states the starting utilization and the floorplan check holds it, and the README lists the difference from 52% with its reason.
+     - ``check-floorplan`` on both blocks, the README's table
+   * - P5
+     - low
+     - The first power goals, 36.5 and 55.5 mW, did not match 15% under run r28 (36.60 and 55.85 mW), and the baseline commit was named as the base while the figures come from run r28.
+     - The locked goals are 36.6 and 55.8 mW, 15% under run r28. The baseline respin is laid out and measured too (run r29).
+     - Sign-off's goals check on both blocks, and the before-and-after tables of runs r29 and r30

@@ -205,6 +205,13 @@ transferred after it does not clear the busy flag for it. The busy flags have
 one clear decoder for ``coef_last`` and cuts, and a cut that meets a
 ``coef_last`` clears its modem one cycle later.
 
+The 512 busy flags stand in 64 groups of eight neighbouring tags, and each
+group has a clock gate that opens only in a cycle with a set or a clear of
+one of its flags. Every flag of an open group is clocked, so each flag keeps
+its own set, clear and hold, and the gate saves clock power only. A set and
+a clear of two flags of one group in the same cycle therefore change only
+those two flags.
+
 While a kept burst is open, the room rule keeps one word of its buffer free
 for the mark, so a symbol of an open kept burst is accepted only while one
 more word than in release 1.1 remains free after it. A mark or a held symbol
