@@ -42,7 +42,15 @@ global_route -start_incremental
 # wire is long, since the tree's cells are strong. A buffer halfway between
 # the driver and those loads then drives them, so that each half of the wire
 # has a quarter of its delay.
+# A register's clock pin is held to sign-off's limit at the typical corner,
+# which is tighter than the tree's own target, so its threshold is that
+# limit scaled to the slow corner.
 set clock_slew_limit [expr {[dict get $clock_slew_targets $slow_corner] * (1.0 - $eco_slew_margin / 100.0)}]
+set register_slew_limit [expr {$register_clock_slew * $slow_slew_ratio * (1.0 - $eco_slew_margin / 100.0)}]
+set register_clock_pins [dict create]
+foreach pin [all_registers -edge_triggered -clock_pins] {
+  dict set register_clock_pins [get_full_name $pin] 1
+}
 set dbu [$block getDbUnitsPerMicron]
 set slow_clock_pins [dict create]
 foreach pin [get_pins -hierarchical *] {
@@ -50,7 +58,8 @@ foreach pin [get_pins -hierarchical *] {
     continue
   }
   set slew [get_property $pin slew_max]
-  if {[string is double -strict $slew] && $slew > $clock_slew_limit} {
+  set limit [expr {[dict exists $register_clock_pins [get_full_name $pin]] ? $register_slew_limit : $clock_slew_limit}]
+  if {[string is double -strict $slew] && $slew > $limit} {
     dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
@@ -68,10 +77,11 @@ dict for {net pins} $slow_clock_pins {
     -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
     -buffer_name clock_midpoint -net_name clock_midpoint
 }
-puts [format "ECO: %d clock nets split halfway for slews over %.3f ns" [dict size $slow_clock_pins] $clock_slew_limit]
+puts [format "ECO: %d clock nets split halfway for slews over %.3f ns, %.3f ns at registers" \
+  [dict size $slow_clock_pins] $clock_slew_limit $register_slew_limit]
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
-repair_timing -setup -setup_margin $setup_margin
+repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 
 # Cells that the round left alone are locked during legalization, so that only

@@ -164,8 +164,16 @@ set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fil
 # ----------------------------------------------------------------------------
 # Margins on the Liberty slew and capacitance limits for the routed round
 set eco_slew_margin        10
+# Sign-off's transition limit at register clock pins at the typical corner,
+# and the slow corner's slowdown of the tree's edges against typical
+set register_clock_slew    0.150
+set slow_slew_ratio        1.5
 set eco_cap_margin         10
 set clock_midpoint_buffer  sg13g2_buf_8
+# The routed round repairs setup to a margin of its own. Extraction of the
+# routed wires took 0.06 to 0.4 ns from the global route's setup slack, and
+# the round is the last place to win it back.
+set eco_setup_margin       0.30
 # Sign-off found 18 ps of hold at the fast corner on the routed database, so
 # the routed round repairs hold with a smaller margin than the clock tree's.
 set eco_hold_margin        0.05

@@ -20,7 +20,15 @@ module peq_reset_sync (
     end
   end
 
-  // Scan controls the reset straight from the pin
-  assign rst_n_out = test_mode ? rst_n_in : stage_q[1];
+  // Scan controls the reset straight from the pin. The select is a cell of
+  // its own, because synthesis otherwise merged it with the gate enables
+  // that take the reset and added a term by which the pin reached them
+  // outside test_mode.
+  sg13g2_mux2_1 u_bypass (
+    .A0 (stage_q[1]),
+    .A1 (rst_n_in),
+    .S  (test_mode),
+    .X  (rst_n_out)
+  );
 
 endmodule
