@@ -30,3 +30,8 @@ set input_buffer_patterns  {*u_post.gen_input?*}
 # Without a bound the tree spread the registers over 0.92 ns at the slow
 # corner. A bound of 0.30 ns gave 0.63, and 0.20 gave 0.96.
 set cts_max_skew           0.30
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+set placed_utilization     54.3

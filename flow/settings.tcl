@@ -186,3 +186,13 @@ set eco_hold_margin        0.05
 if {[info exists ::env(BLOCK_SETTINGS)] && $::env(BLOCK_SETTINGS) ne {}} {
   source $::env(BLOCK_SETTINGS)
 }
+
+# ----------------------------------------------------------------------------
+# Checks
+# ----------------------------------------------------------------------------
+# Utilization of the L at placement, held by the floorplan check. The
+# outline is kept from release 1.2, and release 1.3's tap words and gates
+# raise the starting utilization above the 52% that sized it (specification
+# section 7).
+set placed_utilization     53.8
+set placed_tolerance       0.5

@@ -278,11 +278,11 @@ def check(design, settings, sizes, directions, chain_path, report):
     l_area = die_width * die_height - (notch[2] - notch[0]) * (notch[3] - notch[1])
     area = sum((box[2] - box[0]) * (box[3] - box[1]) for box in boxes.values())
     utilization = 100.0 * area / l_area
-    target = number(settings, "target_utilization")
-    tolerance = number(settings, "utilization_tolerance")
+    target = number(settings, "placed_utilization")
+    tolerance = number(settings, "placed_tolerance")
     report.result("utilization", abs(utilization - target) <= tolerance,
-                  f"{utilization:.1f}% of the L ({area / 1e6:.3f} of {l_area / 1e6:.3f} mm2), "
-                  f"target {target:.0f} +- {tolerance:.0f}")
+                  f"{utilization:.2f}% of the L ({area / 1e6:.3f} of {l_area / 1e6:.3f} mm2), "
+                  f"target {target:.1f} +- {tolerance:.1f}")
 
     # Notch keep-out
     in_notch = [name for name, box in boxes.items() if overlaps(box, notch, -1e-3)]

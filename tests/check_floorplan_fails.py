@@ -36,11 +36,24 @@ def cut_chain(text):
     return text[:match.start()] + text[match.end():]
 
 
+def drop_cells(text):
+    lines = text.split("\n")
+    kept, count = [], 0
+    for line in lines:
+        if re.match(r"^\s*- \S+ sg13g2_(?!fill|decap)\w+ \+ PLACED", line):
+            count += 1
+            if count % 10 == 0:
+                continue
+        kept.append(line)
+    return "\n".join(kept)
+
+
 CASES = [
     ("bank flipped", flip_bank, "bank orientation"),
     ("symbol pin on the west edge", move_symbol_pin, "pins notch"),
     ("cell in the notch", cell_into_notch, "notch empty"),
     ("scan link removed", cut_chain, "chains connected"),
+    ("every tenth cell removed", drop_cells, "utilization"),
 ]
 
 
