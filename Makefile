@@ -106,10 +106,14 @@ define stamp
 	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; echo "Inputs of $(notdir $(basename $@)) changed"; fi
 endef
 
+# The floorplan places the edge pins from the committed pin order, whose
+# table rows count, and not its header.
+PIN_ROWS = $(shell grep -E '^ +[^ ]+ +(in|out) ' views/$(DESIGN)_pins.rst | sha1sum | cut -c1-40)
+
 $(FLOW_DIR)/synth.stamp: FORCE
 	$(call stamp,$(RTL_FILES) $(BLOCK_SETTINGS) tools/synth.tcl tools/tools.mk $(SDC_SOURCES),Synthesis,$(RTL_PARAMETERS))
 $(FLOW_DIR)/floorplan.stamp: $(FLOW_DIR)/synth.v FORCE
-	$(call stamp,$(FLOW_DIR)/synth.v flow/floorplan.tcl flow/load.tcl $(SDC_SOURCES),Floorplan Pins Scan)
+	$(call stamp,$(FLOW_DIR)/synth.v flow/floorplan.tcl flow/load.tcl $(SDC_SOURCES),Floorplan Pins Scan,$(PIN_ROWS))
 $(FLOW_DIR)/pdn.stamp: $(FLOW_DIR)/floorplan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/floorplan.def flow/pdn.tcl flow/load.tcl $(SDC_SOURCES),Floorplan Power)
 $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/pdn.odb FORCE

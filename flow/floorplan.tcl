@@ -374,22 +374,42 @@ foreach name $sym_pins {
   incr index
 }
 
-# The register port's pins take the west edge beside the part of the west leg
-# that the bank array leaves free.
-if {$bank_array_edge eq "north"} {
-  set west_low  $macro_halo
-  set west_high [expr {$bank_array_y0 - $macro_halo}]
-} else {
-  set west_low  [expr {$bank_array_top + $macro_halo}]
-  set west_high [expr {$die_height - $macro_halo}]
+# The register port's pins on the west edge and the coefficient pins on the
+# south edge keep the places of the committed pin order, which the chip's
+# floorplan takes. The pin placer would move them with every netlist.
+set pin_order_path views/${design}_pins.rst
+if {![file exists $pin_order_path]} {
+  error "Floorplan: no pin order $pin_order_path"
 }
-set_io_pin_constraint -pin_names [port_names $west_pins] -region left:$west_low-$west_high
-set south_low  [expr {[lindex $column_x 0] + $bank_w + $macro_halo}]
-set south_high [expr {[lindex $column_x 1] - $macro_halo}]
-set_io_pin_constraint -pin_names [port_names $south_pins] -region bottom:$south_low-$south_high
-place_pins -hor_layers $pin_layer_horizontal -ver_layers $pin_layer_vertical \
-  -min_distance $pin_pitch \
-  -exclude top:$notch_x0-$die_width -exclude right:$notch_y0-$die_height
+set handle [open $pin_order_path]
+set pin_order_text [read $handle]
+close $handle
+set pin_rows [dict create]
+foreach line [split $pin_order_text \n] {
+  set words [regexp -all -inline {\S+} $line]
+  if {[llength $words] >= 8 && [lindex $words 1] in {in out} && [lindex $words end-2] in {Metal2 Metal3}} {
+    dict set pin_rows [lindex $words 0] [lrange $words end-2 end]
+  }
+}
+set edge_pins [port_names [concat $west_pins $south_pins]]
+set missing {}
+foreach name $edge_pins {
+  if {![dict exists $pin_rows $name]} {
+    lappend missing $name
+    continue
+  }
+  lassign [dict get $pin_rows $name] layer x y
+  if {$layer eq $pin_layer_horizontal} {
+    set size [list [expr {2.0 * $x}] $pin_width]
+  } else {
+    set size [list $pin_width [expr {2.0 * $y}]]
+  }
+  place_pin -pin_name $name -layer $layer -location [list $x $y] -pin_size $size
+}
+if {[llength $missing]} {
+  error "Floorplan: [llength $missing] pins missing from $pin_order_path, first [lindex $missing 0]"
+}
+puts "Floorplan: [llength $edge_pins] edge pins placed from $pin_order_path"
 
 save_stage floorplan
 report_design_area
