@@ -69,6 +69,8 @@ include tests/lane/lane.mk
 include tools/lane.mk
 include tests/capture/capture.mk
 include tools/capture.mk
+include tests/lane/tap_proofs.mk
+include tools/tap_proofs.mk
 include tests/trace/trace.mk
 include tools/trace.mk
 
@@ -530,14 +532,16 @@ cases-check:
 	  && PYTHONPATH=$(CURDIR)/model $(PYTHON) tests/cases/gen_cases.py --lanes 2 --out tests/cases/two_lane > gen2.log 2>&1
 	diff -r -q $(CASES_CHECK_DIR)/tests/cases tests/cases && echo "cases-check: the cases regenerate unchanged"
 
-# The function checks and the flow to placement of each block. The checks'
-# failing inputs run once, on douala_peq.
+# The function checks, the unit benches and proofs of release 1.3's gates,
+# and the flow to placement of each block. The checks' failing inputs run
+# once, on douala_peq.
 ci-one:
 	$(MAKE) --no-print-directory model-tests cases-check listed-fails function xcheck xcheck-fails x-checks x-checks-fails \
-	  bist-fault bist-fault-fails port-trace port-trace-fails ci-flow
+	  bist-fault bist-fault-fails port-trace port-trace-fails tap-bench tap-bench-fails busy-bench busy-bench-fails \
+	  busy-proofs busy-proofs-fails gate-proofs gate-proofs-fails ci-flow
 
 ci-two:
-	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault port-trace \
+	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault port-trace busy-bench \
 	  dpl listed-placed-wns listed-equivalence early check-floorplan
 
 # Both parts run side by side, each with its own log, printed once it ends.
