@@ -150,6 +150,71 @@ proc delay_early_captures {stage} {
 
 delay_early_captures "after the tree"
 
+# The capture flops of each channel sit behind the channel's capture gates,
+# and the tree builder left the gates' subtrees up to 0.64 ns apart at the
+# slow corner, against the capture skew target. Inside one gate's group the
+# spread was under 0.06 ns. A gate whose earliest flop leads the latest
+# capture flop by more than the balance bound gets a delay buffer ahead of
+# its clock pin, for a few rounds. Only early gates are delayed, so no
+# capture flop comes before its bank.
+proc capture_gate_arrivals {} {
+  set arrivals [dict create]
+  foreach gate [get_cells -quiet -filter "ref_name =~ *gcp*" *] {
+    if {![string match *gen_capture* [get_full_name $gate]]} {
+      continue
+    }
+    set output [get_pins -of_objects $gate -filter "direction == output"]
+    set times {}
+    foreach endpoint [get_fanout -from $output -endpoints_only -flat] {
+      if {[get_property $endpoint is_clock]} {
+        lappend times [get_property $endpoint arrival_max_rise]
+      }
+    }
+    if {[llength $times]} {
+      dict set arrivals [get_full_name $gate] [tcl::mathfunc::min {*}$times]
+    }
+  }
+  return $arrivals
+}
+
+proc balance_capture_gates {stage} {
+  for {set round 1} {$round <= $::capture_delay_rounds} {incr round} {
+    set arrivals [capture_gate_arrivals]
+    if {![dict size $arrivals]} {
+      error "Capture clocks: no capture gate found"
+    }
+    set latest -1.0e9
+    foreach gate [dict keys $arrivals] {
+      set output [get_pins -of_objects [get_cells $gate] -filter "direction == output"]
+      foreach endpoint [get_fanout -from $output -endpoints_only -flat] {
+        if {[get_property $endpoint is_clock]} {
+          set latest [expr {max($latest, [get_property $endpoint arrival_max_rise])}]
+        }
+      }
+    }
+    set early {}
+    dict for {gate arrival} $arrivals {
+      if {$latest - $arrival > $::capture_balance_bound} {
+        lappend early $gate
+      }
+    }
+    puts [format "Capture clocks: %s, balance round %d, %d of %d capture gates early, spread %.3f ns" \
+      $stage $round [llength $early] [dict size $arrivals] [expr {$latest - [tcl::mathfunc::min {*}[dict values $arrivals]]}]]
+    if {![llength $early]} {
+      return
+    }
+    foreach gate $early {
+      set clock_pin [get_pins -of_objects [get_cells $gate] -filter "is_clock == 1 && direction == input"]
+      insert_buffer -buffer_cell $::capture_delay_cell -load_pins $clock_pin \
+        -buffer_name capture_balance -net_name capture_balance
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+balance_capture_gates "after the tree"
+
 # ----------------------------------------------------------------------------
 # Port budgets after the tree
 # ----------------------------------------------------------------------------
@@ -178,7 +243,51 @@ estimate_parasitics -placement
 
 # Repair can resize a capture flop's clock buffer, so the rule is held again
 # and hold is repaired once more for any delay buffer that it adds.
+# The tree builder gives some registers useful skew, and on douala_peq it
+# clocked a few of the multiplier's registers 0.42 ns before the mean, past
+# the offset target. Such registers get a delay buffer ahead of their clock
+# pin, grouped by clock net, for a few rounds, before the last hold repair.
+# Only clk's registers count, since reg_clk has a tree and a mean of its own.
+proc delay_early_registers {} {
+  for {set round 1} {$round <= $::capture_delay_rounds} {incr round} {
+    set arrivals [dict create]
+    foreach pin [all_registers -clock [get_clocks clk] -edge_triggered -clock_pins] {
+      set name [get_full_name $pin]
+      if {[string match *gen_capture* $name] || [get_property [get_cells -of_objects $pin] is_macro]} {
+        continue
+      }
+      set arrival [get_property $pin arrival_max_rise]
+      if {[string is double -strict $arrival]} {
+        dict set arrivals $name $arrival
+      }
+    }
+    set values [dict values $arrivals]
+    set mean [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]
+    set by_net [dict create]
+    dict for {name arrival} $arrivals {
+      if {$mean - $arrival > $::register_offset_bound} {
+        set pin [get_pins $name]
+        dict lappend by_net [get_full_name [get_nets -of_objects $pin]] $pin
+      }
+    }
+    set count [tcl::mathop::+ 0 {*}[lmap pins [dict values $by_net] {llength $pins}]]
+    puts [format "Clock offsets: round %d, %d registers more than %.2f ns before the mean of %.3f ns" \
+      $round $count $::register_offset_bound $mean]
+    if {!$count} {
+      return
+    }
+    dict for {net pins} $by_net {
+      insert_buffer -buffer_cell $::capture_delay_cell -load_pins $pins \
+        -buffer_name offset_delay -net_name offset_clock
+    }
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+
+delay_early_registers
 delay_early_captures "after repair"
+balance_capture_gates "after repair"
 repair_timing -hold -hold_margin $hold_margin
 detailed_placement
 estimate_parasitics -placement

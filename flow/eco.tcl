@@ -42,10 +42,11 @@ global_route -start_incremental
 # wire is long, since the tree's cells are strong. A buffer halfway between
 # the driver and those loads then drives them, so that each half of the wire
 # has a quarter of its delay.
-# A register's clock pin is held to sign-off's limit at the typical corner,
-# which is tighter than the tree's own target, so its threshold is that
-# limit scaled to the slow corner.
-set clock_slew_limit [expr {[dict get $clock_slew_targets $slow_corner] * (1.0 - $eco_slew_margin / 100.0)}]
+# The typical corner's targets bind, so each threshold is the tighter of the
+# slow target and the typical one scaled to the slow corner. A register's
+# clock pin is held to sign-off's limit at typical.
+set clock_slew_limit [expr {min([dict get $clock_slew_targets $slow_corner],
+  [dict get $clock_slew_targets typ_1p20V_25C] * $slow_slew_ratio) * (1.0 - $eco_slew_margin / 100.0)}]
 set register_slew_limit [expr {$register_clock_slew * $slow_slew_ratio * (1.0 - $eco_slew_margin / 100.0)}]
 set register_clock_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
@@ -63,20 +64,47 @@ foreach pin [get_pins -hierarchical *] {
     dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
+# Positions are those of the pins' shapes, since a macro's origin lies far
+# from its clock pins. A macro's clock pin gets a buffer of its own beside
+# it, because one buffer halfway to two macros still drove both over the
+# target.
+proc pin_location {pin} {
+  set inst [$::block findInst [get_full_name [get_cells -of_objects $pin]]]
+  set box [[$inst findITerm [get_property $pin lib_pin_name]] getBBox]
+  return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
+}
+
+set macro_splits 0
 dict for {net pins} $slow_clock_pins {
   set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
-  lassign [[$block findInst [get_full_name [get_cells -of_objects $driver]]] getLocation] x y
+  lassign [pin_location $driver] x y
+  set cell_pins {}
+  foreach pin $pins {
+    if {[[[$block findInst [get_full_name [get_cells -of_objects $pin]]] getMaster] isBlock]} {
+      lassign [pin_location $pin] px py
+      insert_buffer -load_pins $pin -buffer_cell $clock_midpoint_buffer \
+        -location [list [expr {$px / $dbu}] [expr {$py / $dbu}]] \
+        -buffer_name clock_macro -net_name clock_macro
+      incr macro_splits
+    } else {
+      lappend cell_pins $pin
+    }
+  }
+  if {![llength $cell_pins]} {
+    continue
+  }
   set load_x 0.0
   set load_y 0.0
-  foreach pin $pins {
-    lassign [[$block findInst [get_full_name [get_cells -of_objects $pin]]] getLocation] px py
-    set load_x [expr {$load_x + $px / double([llength $pins])}]
-    set load_y [expr {$load_y + $py / double([llength $pins])}]
+  foreach pin $cell_pins {
+    lassign [pin_location $pin] px py
+    set load_x [expr {$load_x + $px / double([llength $cell_pins])}]
+    set load_y [expr {$load_y + $py / double([llength $cell_pins])}]
   }
-  insert_buffer -load_pins $pins -buffer_cell $clock_midpoint_buffer \
+  insert_buffer -load_pins $cell_pins -buffer_cell $clock_midpoint_buffer \
     -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
     -buffer_name clock_midpoint -net_name clock_midpoint
 }
+puts "ECO: $macro_splits macro clock pins given a buffer of their own"
 puts [format "ECO: %d clock nets split halfway for slews over %.3f ns, %.3f ns at registers" \
   [dict size $slow_clock_pins] $clock_slew_limit $register_slew_limit]
 

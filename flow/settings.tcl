@@ -135,6 +135,8 @@ set cts_max_skew           {}
 set capture_delay_cell     sg13g2_buf_4
 set clock_port_buffer      sg13g2_buf_16
 set capture_delay_rounds   6
+set capture_balance_bound  0.32
+set register_offset_bound  0.30
 # Targets of the finished tree by corner, in ns: offset of the registers
 # other than the bank capture flops from the clock's mean register arrival,
 # skew among those flops, and transition at every pin of the clock network,
@@ -165,9 +167,10 @@ set fill_cells             {sg13g2_fill_8 sg13g2_fill_4 sg13g2_fill_2 sg13g2_fil
 # Margins on the Liberty slew and capacitance limits for the routed round
 set eco_slew_margin        10
 # Sign-off's transition limit at register clock pins at the typical corner,
-# and the slow corner's slowdown of the tree's edges against typical
+# and the slow corner's slowdown of a routed clock net's edges against
+# typical, 1.22 on the worst leaf of douala_peq, where wire delay dominates
 set register_clock_slew    0.150
-set slow_slew_ratio        1.5
+set slow_slew_ratio        1.2
 set eco_cap_margin         10
 set clock_midpoint_buffer  sg13g2_buf_8
 # The routed round repairs setup to a margin of its own. Extraction of the
