@@ -991,6 +991,10 @@ the bench on the RTL with the hand-off change of section 4.5.
 10 ECO 1: cut bursts
 ====================
 
+Release 1.3 holds this change in the RTL, testbench and cases, and builds
+both blocks from synthesis. The ECO stage below is that of release 1.2, which
+is rebuilt from its own commit (af15281) with ``make signoff ECO=eco1``.
+
 Release 1.2 adds the handling of cut and stopped bursts of interface
 section 2.1 to both blocks as a functional ECO on release 1.1's signed-off
 databases. Release 1.1's RTL, bench, cases and flow scripts are unchanged, so
@@ -1071,3 +1075,92 @@ Equivalence of the final netlist with the patched synthesis, and of that with
 the patched RTL, is sign-off's ``equiv`` and ``rtl`` checks. Release 1.1's RTL
 planted in the patched copy must fail the ``tags`` run, with release 1.1's ID
 and with the patch's.
+
+11 Power recovery (release 1.3)
+===============================
+
+Release 1.3 keeps release 1.2's function, ports, registers, pins, outline,
+supply taps and macro places, and lowers the power of the sustained peak run
+at the typical corner to at most 36.6 mW (``douala_peq``) and 55.8 mW
+(``douala_peq_2lane``), 15% under release 1.2's figures. Both blocks are
+built again from the RTL with the release's flow.
+
+11.1 Baseline
+-------------
+
+The baseline is release 1.2's function in the RTL (ECO 1 folded in), laid out
+by the flow before any power change. Every bench run of both lane counts is
+traced at the ports from the baseline's RTL, and the release's traces must
+equal them transfer for transfer (``make port-trace``). The table below
+gives the baseline's power at the typical corner by cell class, from run
+r29.
+
+.. table::
+
+   ==============  ==============  ====================
+   Class, mW       ``douala_peq``  ``douala_peq_2lane``
+   ==============  ==============  ====================
+   Flops           25.78           38.91
+   Clock network   9.68            12.36
+   Combinational   3.70            8.02
+   Macros          3.42            6.67
+   Total           42.57           65.96
+   ==============  ==============  ====================
+
+11.2 Measures
+-------------
+
+Every measure below clocks a register only when it takes new data, and the
+per-instance report of the baseline gives its figure. A flop that is clocked
+in every cycle takes about 5.2 uW at typical even when its data never
+changes, against 0.1 to 0.3 uW behind a closed gate.
+
+.. table::
+
+   =================================  ==================  ========================================  ===============
+   Registers                          Baseline, one lane  Change                                    Gate forced on
+   =================================  ==================  ========================================  ===============
+   Lane taps                          960 flops, 5.94 mW  stationary words (section 4.2)            not transparent
+   Busy flags                         512 flops, 2.63 mW  64 gated groups of eight (section 4.1)    transparent
+   Multiply-accumulate sums, results  156 flops, 0.82 mW  gated by valid product, result taken      transparent
+   Divider, g, q(k)                   165 flops, 0.72 mW  gated by divide, factor load, scale step  transparent
+   Merge word, coefficient beat       141 flops, 0.75 mW  gated by write pending, beat load         transparent
+   Store command and read data        112 flops, 0.58 mW  gated by command, read                    transparent
+   Register port command, counters    175 flops, 0.91 mW  gated by access, read, count event        transparent
+   Sequencer tap, BIST read word      78 flops, 0.38 mW   gated by tap taken, BIST compare          transparent
+   =================================  ==================  ========================================  ===============
+
+The multiply-accumulate stages 0 to 4 stay on the free clock, because they
+hold a valid operation in about 91% of the sustained run's cycles and a gate
+would save about 0.36 mW. The store channels' tap registers are needed in
+about 86% of the cycles and stay ungated too.
+
+A gate is transparent when its registers keep their own load condition, so
+that forcing the enable on changes no register. Each such gate is proved so
+by the equivalence checker with its enable tied to 1 (``make busy-proofs``
+and ``make gate-proofs``). A tap word's gate is the word's write enable, and
+only its ``advance`` term saves power: without it a waiting lane writes the
+word that the next advance writes, with the same value. The equivalence
+checker gave no answer on that claim, and an open-tool k-induction proves it
+for a ring without a reset in a stall (``make tap-proofs``). A reset that
+lands in a stall makes the head register differ for one cycle. No bench run
+shows a difference at a port.
+
+11.3 Layout
+-----------
+
+The floorplan places the register port's and coefficient pins at the places
+of the committed pin order, so pins, pin order, outline, supply taps and
+macro places are release 1.2's. The clock tree builds each gate's subtree
+below it. After the tree a capture gate whose subtree is early against the
+latest capture flop, and a register more than 0.30 ns before the clock's
+mean, gets a delay buffer ahead of its clock pin (section 5.2). The routed
+round repairs setup to a 0.30 ns margin.
+
+The tap words add two 24-way read selects, the head and update registers and
+24 gates a lane, so the starting utilization of the L at the kept outline
+rises from 52.2% to 52.8% (``douala_peq``) and to 53.2%
+(``douala_peq_2lane``), counted at the floorplan with cells at their scan
+size. At placement the floorplan check holds 53.8% and 54.3% within 0.5
+points. The outline is locked by the chip, so the difference from the 52%
+that sized it stands.
