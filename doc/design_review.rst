@@ -282,7 +282,7 @@ P1 already known. The plan was changed as the table below gives.
      - high
      - A 24-way select ahead of the add-and-saturate: pointer fan-out, the select, a 24-bit add, saturation, the unity select and the write bus to 24 words make about 29 levels, deeper than the multiplier that section 8 already splits.
      - The update point reads its word one cycle ahead into an update register, as the head does. The word written in a cycle is never the one read for the next (specification section 4.2).
-     - Placed and signed-off slack of the update loop at the slow corner (run r30), ``tap-bench`` against release 1.2's ring, and the locked bench
+     - Routed slack of the update loop at the slow corner, outside the 20 worst paths (run r31), ``tap-bench`` against release 1.2's ring, and the locked bench
    * - P3
      - medium
      - A mutant that ties a power-only enable high changes no port in any run, so it survives, and the bench is locked.
@@ -297,4 +297,4 @@ P1 already known. The plan was changed as the table below gives.
      - low
      - The first power goals, 36.5 and 55.5 mW, did not match 15% under run r28 (36.60 and 55.85 mW), and the baseline commit was named as the base while the figures come from run r28.
      - The locked goals are 36.6 and 55.8 mW, 15% under run r28. The baseline respin is laid out and measured too (run r29).
-     - Sign-off's goals check on both blocks, and the before-and-after tables of runs r29 and r30
+     - Sign-off's goals check on both blocks, and the before-and-after tables of runs r29 and r31

@@ -769,3 +769,65 @@ Release 1.2 is commit af15281. ``make -j3 signoff ECO=eco1
 RELEASE=--release`` took 49 minutes for ``douala_peq`` and 55 for
 ``douala_peq_2lane``, run side by side from one clean checkout, and gave
 SIGNOFF PASS for both, with every own check passing (run r28).
+
+12 Release 1.3
+==============
+
+Release 1.3 lowers the power of both blocks and changes nothing that the
+chip sees at a port, a register, a pin or the floorplan. ECO 1's change is
+now in the RTL, and both blocks are built again from synthesis with the
+release's flow (specification section 11).
+
+12.1 What stays
+---------------
+
+Ports, function, register map, ``ID`` (version 2), pin shapes, pin order,
+outline, supply taps and macro places are those of release 1.2. The
+floorplan places the register port's and coefficient pins at the committed
+pin order's places, and the committed pin-order views equal release 1.2's.
+Every bench run of both lane counts shows the same port transfers in the
+same cycles as the baseline of release 1.2's function (``make port-trace``).
+
+12.2 What changes
+-----------------
+
+The chip team takes new views and GDS of both blocks. The power of the
+sustained peak run, the supply currents and the timing models change, and so
+do the scan chains' order and the clock tree's insertion delay. The table
+below compares the main figures with release 1.2's (run r28). The 1.3
+figures come from the release run, run r31, of commit b48284f.
+
+.. table::
+
+   ========================================  ==============  ==============  ==============  ==============
+   Figure                                    ``douala_peq``  ``douala_peq``  2-lane          2-lane
+                                             1.2 (r28)       1.3 (r31)       1.2 (r28)       1.3 (r31)
+   ========================================  ==============  ==============  ==============  ==============
+   Power, sustained peak run, typical        43.06 mW        29.90 mW        65.71 mW        48.28 mW
+   Power at slow and fast                                    24.76, 36.73                    40.40, 59.48
+   Rail current at 1.25 times peak, fast                     34.78 mA                        56.34 mA
+   Worst drop at 1.25 times peak             0.307%          0.224%          0.581%          0.427%
+   Worst supply cut at 1.25 times peak       0.716           0.510           0.924           0.693
+   Setup slack, func and bist, slow          +0.179 ns       +0.343 ns       +0.235 ns       +0.677 ns
+   Hold slack, fast                          +0.081 ns       +0.073 ns       +0.083 ns       +0.042 ns
+   Synthesized cells                         34,689          37,082          45,376          49,352
+   ========================================  ==============  ==============  ==============  ==============
+
+The supply cut figures are fractions of 70% of the LEF's current limit, and
+the current is that of one rail. The grid is release 1.2's, with no strap
+removed, so the lower currents leave more margin at every tap.
+
+12.3 Clocks and timing models
+-----------------------------
+
+Clock gates now stand ahead of the tap words, the busy flags and several
+register groups of the post-processor, store, register port and sequencer.
+The tree builds each gate's subtree below it, and early capture gates and
+registers get a delay buffer, so the insertion delay and skew differ from
+release 1.2's by some tens of ps. The timing models of ``views/`` carry the
+ports' timing of release 1.3, written a corner per session. In ``test_mode``
+every gate is opened by ``scan_en``, so the scan chains shift every flop as
+before. The chains are stitched again by location and their order is
+written to ``build/flow/scan_chains.txt`` and ``build/2lane/flow/scan_chains.txt``.
+
+Release 1.3 is commit b48284f.

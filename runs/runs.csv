@@ -45,3 +45,7 @@ r27,signoff,1,0.70,0.179,0.000,0.081,,,,,34702,,,ECO 1 sign-off from the working
 r27,signoff,2,0.70,0.235,0.000,0.083,,,,0,45390,,,ECO 1 sign-off from the working tree: clocks and electrical (leaf fanout 20) failed; after the leaf fix clocks electrical slack frozen drc goals passed
 r28,release,1,0.70,0.179,0.000,0.081,,,,0,34689,859919,54.0,release 1.2 (af15281): make -j3 signoff ECO=eco1 RELEASE=--release from a clean checkout: SIGNOFF PASS 33 passed in 2968 s; own checks pass; 1.1 configuration also PASS (bf3dc65)
 r28,release,2,0.70,0.235,0.000,0.083,,,,0,45376,1082496,54.2,release 1.2 (af15281): make -j3 signoff BLOCK=douala_peq_2lane ECO=eco1 RELEASE=--release: SIGNOFF PASS 33 passed in 3325 s; own checks pass; 1.1 configuration also PASS (bf3dc65)
+r29,baseline,1,0.70,0.528,0.000,0.032,,,,0,34702,,52.2,baseline respin of c336028 (ECO 1 folded in): flow timing; power 34.85 / 42.57 / 52.25 mW at slow / typ / fast; placed utilization 53.2%
+r29,baseline,2,0.70,0.246,0.000,-0.016,,,,0,45390,,52.2,baseline respin of c336028: flow timing; power 54.53 / 65.96 / 81.13 mW; worst supply cut 0.955
+r30,closure,1,0.70,0.343,0.000,0.073,,,,0,37082,906079,54.9,respin closure a to f: reset bypass cell; routed setup margin 0.30; edge pins from the pin order; capture gates and early registers balanced; 29.90 mW at typical; one tree pin over the clock report's target
+r30,closure,2,0.70,0.677,0.000,0.042,,,,0,49352,1139880,55.2,respin closure a to f as for one lane; 48.28 mW at typical; worst supply cut 0.693; clock report passes
