@@ -49,3 +49,5 @@ r29,baseline,1,0.70,0.528,0.000,0.032,,,,0,34702,,52.2,baseline respin of c33602
 r29,baseline,2,0.70,0.246,0.000,-0.016,,,,0,45390,,52.2,baseline respin of c336028: flow timing; power 54.53 / 65.96 / 81.13 mW; worst supply cut 0.955
 r30,closure,1,0.70,0.343,0.000,0.073,,,,0,37082,906079,54.9,respin closure a to f: reset bypass cell; routed setup margin 0.30; edge pins from the pin order; capture gates and early registers balanced; 29.90 mW at typical; one tree pin over the clock report's target
 r30,closure,2,0.70,0.677,0.000,0.042,,,,0,49352,1139880,55.2,respin closure a to f as for one lane; 48.28 mW at typical; worst supply cut 0.693; clock report passes
+r31,release,1,0.70,0.343,0.000,0.073,,,,0,37082,906079,54.9,release 1.3 (b48284f): make -j3 signoff RELEASE=--release from a clean clone: SIGNOFF PASS 31 passed in 3986 s; own clock report fails on one tree pin; 29.90 mW
+r31,release,2,0.70,0.677,0.000,0.042,,,,0,49352,1139880,55.2,release 1.3 (b48284f): make -j3 signoff BLOCK=douala_peq_2lane RELEASE=--release: SIGNOFF PASS 31 passed in 4811 s; every own check passes; 48.28 mW
