@@ -47,7 +47,7 @@ The kit's extra DRC rules ran once on each final layout, with ``signoff run
    douala_peq        PASS  drc  3 of 3 items passed, 3707 s; ran 862 KLayout rules, 0 markers
    douala_peq_2lane  not finished: started with -j 2 beside the release runs;
                      its base decks had passed and the maximal deck had run
-                     for over an hour on one core when the session ended
+                     for over an hour on one core when this record was written
 
 ``make ci`` passed in 1,078 s on a clean clone of commit d2030f4, whose
 design and flow files equal the release's, with an empty HOME, while two
