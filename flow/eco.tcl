@@ -74,7 +74,45 @@ proc pin_location {pin} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2.0}] [expr {([$box yMin] + [$box yMax]) / 2.0}]]
 }
 
+# Single-linkage groups of pins, joined while the Manhattan distance between
+# two of them is within the group radius
+proc clock_load_groups {pins} {
+  set radius [expr {$::clock_group_radius * $::dbu}]
+  set places {}
+  foreach pin $pins {
+    lappend places [pin_location $pin]
+  }
+  set count [llength $pins]
+  set group_of {}
+  for {set i 0} {$i < $count} {incr i} {
+    lappend group_of $i
+  }
+  for {set i 0} {$i < $count} {incr i} {
+    lassign [lindex $places $i] xi yi
+    for {set j [expr {$i + 1}]} {$j < $count} {incr j} {
+      lassign [lindex $places $j] xj yj
+      if {abs($xi - $xj) + abs($yi - $yj) <= $radius} {
+        set from [lindex $group_of $j]
+        set to [lindex $group_of $i]
+        if {$from != $to} {
+          for {set k 0} {$k < $count} {incr k} {
+            if {[lindex $group_of $k] == $from} {
+              lset group_of $k $to
+            }
+          }
+        }
+      }
+    }
+  }
+  set groups [dict create]
+  for {set i 0} {$i < $count} {incr i} {
+    dict lappend groups [lindex $group_of $i] [lindex $pins $i]
+  }
+  return [dict values $groups]
+}
+
 set macro_splits 0
+set midpoint_buffers 0
 dict for {net pins} $slow_clock_pins {
   set driver [get_pins -of_objects [get_nets $net] -filter "direction == output"]
   lassign [pin_location $driver] x y
@@ -93,20 +131,28 @@ dict for {net pins} $slow_clock_pins {
   if {![llength $cell_pins]} {
     continue
   }
-  set load_x 0.0
-  set load_y 0.0
-  foreach pin $cell_pins {
-    lassign [pin_location $pin] px py
-    set load_x [expr {$load_x + $px / double([llength $cell_pins])}]
-    set load_y [expr {$load_y + $py / double([llength $cell_pins])}]
+  # Loads that lie apart get a buffer each: one buffer halfway to the mean of
+  # loads on opposite sides of the driver left each half as long as the whole
+  # (run r31, clkbuf_leaf_7_clk at 613 um from the buffer and two leaves at
+  # 611 um on the other side). Loads within the group radius of one another
+  # share a buffer.
+  foreach group [clock_load_groups $cell_pins] {
+    set load_x 0.0
+    set load_y 0.0
+    foreach pin $group {
+      lassign [pin_location $pin] px py
+      set load_x [expr {$load_x + $px / double([llength $group])}]
+      set load_y [expr {$load_y + $py / double([llength $group])}]
+    }
+    insert_buffer -load_pins $group -buffer_cell $clock_midpoint_buffer \
+      -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
+      -buffer_name clock_midpoint -net_name clock_midpoint
+    incr midpoint_buffers
   }
-  insert_buffer -load_pins $cell_pins -buffer_cell $clock_midpoint_buffer \
-    -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
-    -buffer_name clock_midpoint -net_name clock_midpoint
 }
 puts "ECO: $macro_splits macro clock pins given a buffer of their own"
-puts [format "ECO: %d clock nets split halfway for slews over %.3f ns, %.3f ns at registers" \
-  [dict size $slow_clock_pins] $clock_slew_limit $register_slew_limit]
+puts [format "ECO: %d clock nets split halfway by %d buffers for slews over %.3f ns, %.3f ns at registers" \
+  [dict size $slow_clock_pins] $midpoint_buffers $clock_slew_limit $register_slew_limit]
 
 repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin

@@ -173,6 +173,9 @@ set register_clock_slew    0.150
 set slow_slew_ratio        1.2
 set eco_cap_margin         10
 set clock_midpoint_buffer  sg13g2_buf_8
+# Slow clock loads within this Manhattan distance of one another, in um,
+# share a midpoint buffer, and loads further apart get one each.
+set clock_group_radius     150
 # The routed round repairs setup to a margin of its own. Extraction of the
 # routed wires took 0.06 to 0.4 ns from the global route's setup slack, and
 # the round is the last place to win it back.
