@@ -73,6 +73,8 @@ include tests/lane/tap_proofs.mk
 include tools/tap_proofs.mk
 include tests/trace/trace.mk
 include tools/trace.mk
+include tests/survivors/survivors.mk
+include tools/survivors.mk
 
 .DEFAULT_GOAL := synth
 
@@ -538,11 +540,11 @@ cases-check:
 ci-one:
 	$(MAKE) --no-print-directory model-tests cases-check listed-fails function xcheck xcheck-fails x-checks x-checks-fails \
 	  bist-fault bist-fault-fails port-trace port-trace-fails tap-bench tap-bench-fails busy-bench busy-bench-fails \
-	  busy-proofs busy-proofs-fails gate-proofs gate-proofs-fails ci-flow
+	  busy-proofs busy-proofs-fails gate-proofs gate-proofs-fails survivor-tests survivor-tests-fails ci-flow
 
 ci-two:
 	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault port-trace busy-bench \
-	  dpl listed-placed-wns listed-equivalence early check-floorplan
+	  survivor-tests dpl listed-placed-wns listed-equivalence early check-floorplan
 
 # Both parts run side by side, each with its own log, printed once it ends.
 ci:
