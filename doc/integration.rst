@@ -795,21 +795,21 @@ The chip team takes new views and GDS of both blocks. The power of the
 sustained peak run, the supply currents and the timing models change, and so
 do the scan chains' order and the clock tree's insertion delay. The table
 below compares the main figures with release 1.2's (run r28). The 1.3
-figures come from the release run, run r31, of commit b48284f.
+figures come from the release run, run r32, of commit 91be049.
 
 .. table::
 
    ========================================  ==============  ==============  ==============  ==============
    Figure                                    ``douala_peq``  ``douala_peq``  2-lane          2-lane
-                                             1.2 (r28)       1.3 (r31)       1.2 (r28)       1.3 (r31)
+                                             1.2 (r28)       1.3 (r32)       1.2 (r28)       1.3 (r32)
    ========================================  ==============  ==============  ==============  ==============
-   Power, sustained peak run, typical        43.06 mW        29.90 mW        65.71 mW        48.28 mW
-   Power at slow and fast                                    24.76, 36.73                    40.40, 59.48
-   Rail current at 1.25 times peak, fast                     34.78 mA                        56.34 mA
-   Worst drop at 1.25 times peak             0.307%          0.224%          0.581%          0.427%
-   Worst supply cut at 1.25 times peak       0.716           0.510           0.924           0.693
-   Setup slack, func and bist, slow          +0.179 ns       +0.343 ns       +0.235 ns       +0.677 ns
-   Hold slack, fast                          +0.081 ns       +0.073 ns       +0.083 ns       +0.042 ns
+   Power, sustained peak run, typical        43.06 mW        29.97 mW        65.71 mW        48.29 mW
+   Power at slow and fast                                    24.82, 36.81                    40.40, 59.49
+   Rail current at 1.25 times peak, fast                     34.86 mA                        56.34 mA
+   Worst drop at 1.25 times peak             0.307%          0.225%          0.581%          0.427%
+   Worst supply cut at 1.25 times peak       0.716           0.511           0.924           0.693
+   Setup slack, func and bist, slow          +0.179 ns       +0.351 ns       +0.235 ns       +0.677 ns
+   Hold slack, fast                          +0.081 ns       +0.069 ns       +0.083 ns       +0.060 ns
    Synthesized cells                         34,689          37,082          45,376          49,352
    ========================================  ==============  ==============  ==============  ==============
 
@@ -830,4 +830,7 @@ every gate is opened by ``scan_en``, so the scan chains shift every flop as
 before. The chains are stitched again by location and their order is
 written to ``build/flow/scan_chains.txt`` and ``build/2lane/flow/scan_chains.txt``.
 
-Release 1.3 is commit b48284f.
+Release 1.3 is commit 91be049. A first release commit, b48284f, left one
+clock tree pin of ``douala_peq`` over its transition target, and its views
+are replaced by those of 91be049. The routed round of 91be049 gives far clock loads a
+buffer each, which moved the clock network's power by 0.07 mW.

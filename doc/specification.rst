@@ -660,6 +660,11 @@ starts the next pass only when granted. It then sends taps 0 to 23 in order,
 each with a valid, its index and the burst's tag, and releases the request
 with the last one. Taps may be spaced by lane waits.
 
+The sequencer takes a request that is still high in the cycle after tap 23
+for the one just served, and never grants it. A lane must therefore hold its
+request low for at least that cycle before it asks again, which the lane
+does because the grant is still high then.
+
 6.3 Store clients
 -----------------
 

@@ -51,3 +51,5 @@ r30,closure,1,0.70,0.343,0.000,0.073,,,,0,37082,906079,54.9,respin closure a to 
 r30,closure,2,0.70,0.677,0.000,0.042,,,,0,49352,1139880,55.2,respin closure a to f as for one lane; 48.28 mW at typical; worst supply cut 0.693; clock report passes
 r31,release,1,0.70,0.343,0.000,0.073,,,,0,37082,906079,54.9,release 1.3 (b48284f): make -j3 signoff RELEASE=--release from a clean clone: SIGNOFF PASS 31 passed in 3986 s; own clock report fails on one tree pin; 29.90 mW
 r31,release,2,0.70,0.677,0.000,0.042,,,,0,49352,1139880,55.2,release 1.3 (b48284f): make -j3 signoff BLOCK=douala_peq_2lane RELEASE=--release: SIGNOFF PASS 31 passed in 4811 s; every own check passes; 48.28 mW
+r32,release,1,0.70,0.351,0.000,0.069,,,,0,37082,905725,54.9,release 1.3 (91be049): far clock loads get a midpoint buffer each in the routed round; worst tree pin 0.218 ns at slow; extra DRC rules 862 and no marker; make -j3 signoff RELEASE=--release from a clean clone: SIGNOFF PASS 31 passed in 3099 s; every own check passes; 29.97 mW
+r32,release,2,0.70,0.677,0.000,0.060,,,,0,49352,1139960,55.2,release 1.3 (91be049): as for one lane; worst tree pin 0.244 ns at slow; extra DRC rules 862 and no marker; SIGNOFF PASS 31 passed in 3679 s; every own check passes; 48.29 mW
