@@ -347,7 +347,7 @@ VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift bist
 PIN_ORDER    := $(VIEWS_DIR)/$(DESIGN)_pins.rst
 
-.PHONY: pin-order views-check committed-views
+.PHONY: pin-order views-check committed-views view-corners view-corners-fails
 
 views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(PIN_ORDER)
 
@@ -387,6 +387,14 @@ views-check: $(PIN_ORDER)
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.rst \
                    $(DESIGN)_grid.rst
 
+# The committed timing models must order every delay fast, typical, slow.
+view-corners:
+	$(PYTHON) scripts/check_view_corners.py --fast $(COMMITTED_DIR)/$(DESIGN)_fast_1p32V_m40C.lib \
+	  --typ $(COMMITTED_DIR)/$(DESIGN)_typ_1p20V_25C.lib --slow $(COMMITTED_DIR)/$(DESIGN)_slow_1p08V_125C.lib
+
+view-corners-fails:
+	PYTHON=$(PYTHON) BUILD_DIR=$(CHECK_DIR) tests/view_corners_fails.sh $(DESIGN)
+
 committed-views: views grid-report
 	@mkdir -p $(COMMITTED_DIR)
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_DIR)/
@@ -410,9 +418,10 @@ views-fails: views
 # project's own checks of the final layout, each of them even when an earlier
 # one fails. RECORD=--record writes the run's figures to runs/signoff.csv,
 # and RELEASE=--release holds the run to the release bars.
-OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check port-trace
+OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check port-trace \
+              view-corners
 OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
-              l-utilization-fails xcheck-fails gds-fails views-fails port-trace-fails
+              l-utilization-fails xcheck-fails gds-fails views-fails port-trace-fails view-corners-fails
 RECORD     ?=
 RELEASE    ?=
 
@@ -540,11 +549,12 @@ cases-check:
 ci-one:
 	$(MAKE) --no-print-directory model-tests cases-check listed-fails function xcheck xcheck-fails x-checks x-checks-fails \
 	  bist-fault bist-fault-fails port-trace port-trace-fails tap-bench tap-bench-fails busy-bench busy-bench-fails \
-	  busy-proofs busy-proofs-fails gate-proofs gate-proofs-fails survivor-tests survivor-tests-fails ci-flow
+	  busy-proofs busy-proofs-fails gate-proofs gate-proofs-fails survivor-tests survivor-tests-fails view-corners \
+	  view-corners-fails ci-flow
 
 ci-two:
 	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault port-trace busy-bench \
-	  survivor-tests dpl listed-placed-wns listed-equivalence early check-floorplan
+	  survivor-tests view-corners dpl listed-placed-wns listed-equivalence early check-floorplan
 
 # Both parts run side by side, each with its own log, printed once it ends.
 ci:
