@@ -91,6 +91,10 @@ change: 98.6% of lines and 97.9% and 98.1% of branches, 29 of 30 and 18 of
 ``douala_peq_2lane``. Each survivor has a proof that it changes no output
 (``make survivor-tests``).
 
+``make ci`` passed in 845 s on a clean clone of commit dfb57b4 with an empty
+HOME, and in 811 s on a second clone run beside it with a bare PATH, which
+took pytest from the distribution.
+
 4 Figures
 ---------
 
