@@ -825,7 +825,9 @@ register groups of the post-processor, store, register port and sequencer.
 The tree builds each gate's subtree below it, and early capture gates and
 registers get a delay buffer, so the insertion delay and skew differ from
 release 1.2's by some tens of ps. The timing models of ``views/`` carry the
-ports' timing of release 1.3, written a corner per session. In ``test_mode``
+ports' timing of release 1.3, written a corner per session, and
+``make view-corners`` holds every delay of the fast model under the typical
+one's and those under the slow one's. In ``test_mode``
 every gate is opened by ``scan_en``, so the scan chains shift every flop as
 before. The chains are stitched again by location and their order is
 written to ``build/flow/scan_chains.txt`` and ``build/2lane/flow/scan_chains.txt``.
