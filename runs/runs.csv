@@ -39,8 +39,8 @@ r24,signoff,1,0.70,0.279,0.000,0.085,,,,0,34157,846853,53.8,douala_peq after the
 r24,signoff,2,0.70,0.264,0.000,0.083,,,,0,44527,1068130,53.9,douala_peq_2lane: 29 passed and gatesim failed on the busy run's 20-minute time-out (passes alone in 13 min); patience doubled
 r25,release,1,0.70,0.279,0.000,0.085,,,,0,34157,846853,53.8,release 1.1 (5a63029): make -j3 signoff RELEASE=--release from a clean checkout: SIGNOFF PASS 31 passed in 3051 s; own checks pass
 r25,release,2,0.70,0.264,0.000,0.083,,,,0,44527,1068130,53.9,release 1.1 (5a63029): make -j3 signoff BLOCK=douala_peq_2lane RELEASE=--release: SIGNOFF PASS 31 passed in 3401 s; own checks pass
-r26,eco1,1,0.70,0.263,0.000,0.078,,,,0,34702,,,ECO 1 layout on release 1.1's database (md5 1f85400a): 4391 cells added, 3117 removed, 0 moved, 8905 nets rerouted; flow timing; stitch fault fixed
-r26,eco1,2,0.70,0.142,0.000,0.077,,,,0,45390,,,ECO 1 layout on release 1.1's database (md5 359d72c5): 4497 cells added, 3168 removed, 0 moved, 9190 nets rerouted; flow timing; stitch fault fixed
+r26,eco1,1,0.70,0.263,0.000,0.078,,,,0,34702,,,"ECO 1 layout on release 1.1's database (md5 1f85400a): 4391 cells added, 3117 removed, 0 moved, 8905 nets rerouted; flow timing; stitch fault fixed"
+r26,eco1,2,0.70,0.142,0.000,0.077,,,,0,45390,,,"ECO 1 layout on release 1.1's database (md5 359d72c5): 4497 cells added, 3168 removed, 0 moved, 9190 nets rerouted; flow timing; stitch fault fixed"
 r27,signoff,1,0.70,0.179,0.000,0.081,,,,,34702,,,ECO 1 sign-off from the working tree: clocks failed (296 ps clock slew at typical) until new flops took near leaves or new leaf cells; slack and clocks then passed
 r27,signoff,2,0.70,0.235,0.000,0.083,,,,0,45390,,,ECO 1 sign-off from the working tree: clocks and electrical (leaf fanout 20) failed; after the leaf fix clocks electrical slack frozen drc goals passed
 r28,release,1,0.70,0.179,0.000,0.081,,,,0,34689,859919,54.0,release 1.2 (af15281): make -j3 signoff ECO=eco1 RELEASE=--release from a clean checkout: SIGNOFF PASS 33 passed in 2968 s; own checks pass; 1.1 configuration also PASS (bf3dc65)
@@ -53,3 +53,5 @@ r31,release,1,0.70,0.343,0.000,0.073,,,,0,37082,906079,54.9,release 1.3 (b48284f
 r31,release,2,0.70,0.677,0.000,0.042,,,,0,49352,1139880,55.2,release 1.3 (b48284f): make -j3 signoff BLOCK=douala_peq_2lane RELEASE=--release: SIGNOFF PASS 31 passed in 4811 s; every own check passes; 48.28 mW
 r32,release,1,0.70,0.351,0.000,0.069,,,,0,37082,905725,54.9,release 1.3 (91be049): far clock loads get a midpoint buffer each in the routed round; worst tree pin 0.218 ns at slow; extra DRC rules 862 and no marker; make -j3 signoff RELEASE=--release from a clean clone: SIGNOFF PASS 31 passed in 3099 s; every own check passes; 29.97 mW
 r32,release,2,0.70,0.677,0.000,0.060,,,,0,49352,1139960,55.2,release 1.3 (91be049): as for one lane; worst tree pin 0.244 ns at slow; extra DRC rules 862 and no marker; SIGNOFF PASS 31 passed in 3679 s; every own check passes; 48.29 mW
+r33,check,1,,,,,,,,0,37082,,,release 1.3 (91be049) layout of r32: bench's 12 runs take 29.1 s together in Verilator; a stricter copy of the kit's antenna deck finds 0 markers (22 with the 3 antenna diodes deleted)
+r33,check,2,,,,,,,,0,49352,,,release 1.3 (91be049) layout of r32: bench's 12 runs take 30.5 s together; the stricter antenna deck finds 0 markers
