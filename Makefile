@@ -41,6 +41,7 @@ SETTINGS_FILES := flow/settings.tcl $(BLOCK_SETTINGS)
 SDC_FILE       := constraints/flow.sdc
 FUNC_SDC       := constraints/func.sdc
 SDC_SOURCES    := $(wildcard constraints/*.sdc constraints/*.tcl)
+SPARE_SCRIPTS  := scripts/spare_sites.py scripts/spare_common.py scripts/unit_cells.py scripts/check_floorplan.py
 
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FINAL_STEM     := $(FLOW_DIR)/eco
@@ -79,7 +80,7 @@ include tools/survivors.mk
 .DEFAULT_GOAL := synth
 
 .PHONY: ci xcheck xcheck-fails bist-fault bist-fault-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
-        synth floorplan pdn scan place stitch dpl cts route eco gds views gds-fails views-fails signoff ci-flow equivalence early \
+        synth floorplan pdn scan place spares stitch dpl cts route eco gds views gds-fails views-fails signoff ci-flow equivalence early \
         check-floorplan check-floorplan-fails check-flow-fails clock-report clock-report-fails l-utilization l-utilization-fails \
         routed-timing abstract-route scan-shift scan-shift-fails tm2-spacing tm2-spacing-fails ir-em-report ir-em-report-fails picture picture-route clean FORCE
 
@@ -88,6 +89,7 @@ floorplan: $(FLOW_DIR)/floorplan.odb
 pdn:       $(FLOW_DIR)/pdn.odb
 scan:      $(FLOW_DIR)/scan.odb
 place:     $(FLOW_DIR)/place.odb
+spares:    $(FLOW_DIR)/spares.odb
 stitch:    $(FLOW_DIR)/stitch.odb
 dpl:       $(FLOW_DIR)/dpl.odb $(FLOW_DIR)/dpl_func_timing.txt
 cts:       $(FLOW_DIR)/cts.odb
@@ -124,8 +126,10 @@ $(FLOW_DIR)/scan.stamp: $(FLOW_DIR)/pdn.odb FORCE
 	$(call stamp,$(FLOW_DIR)/pdn.def flow/scan_replace.tcl flow/load.tcl $(SDC_SOURCES),Scan)
 $(FLOW_DIR)/place.stamp: $(FLOW_DIR)/scan.odb FORCE
 	$(call stamp,$(FLOW_DIR)/scan.def flow/place_global.tcl flow/load.tcl $(SDC_SOURCES),Placement)
-$(FLOW_DIR)/stitch.stamp: $(FLOW_DIR)/place.odb FORCE
-	$(call stamp,$(FLOW_DIR)/place.def flow/scan_stitch.tcl flow/load.tcl $(SDC_SOURCES),Scan)
+$(FLOW_DIR)/spares.stamp: $(FLOW_DIR)/place.odb FORCE
+	$(call stamp,$(FLOW_DIR)/place.def flow/spares.tcl flow/load.tcl $(SPARE_SCRIPTS) $(SDC_SOURCES),Spares)
+$(FLOW_DIR)/stitch.stamp: $(FLOW_DIR)/spares.odb FORCE
+	$(call stamp,$(FLOW_DIR)/spares.def flow/scan_stitch.tcl flow/load.tcl $(SDC_SOURCES),Scan)
 $(FLOW_DIR)/dpl.stamp: $(FLOW_DIR)/stitch.odb FORCE
 	$(call stamp,$(FLOW_DIR)/stitch.def flow/place_detail.tcl flow/load.tcl $(SDC_SOURCES),Placement)
 $(FLOW_DIR)/cts.stamp: $(FLOW_DIR)/dpl.odb FORCE
@@ -166,8 +170,17 @@ $(FLOW_DIR)/place.odb: $(FLOW_DIR)/place.stamp
 	IN_DB=$(FLOW_DIR)/scan.odb $(call layout,flow/place_global.tcl,$(FLOW_DIR)/place.log)
 	grep -i "worst slack\|tns\|overflow" $(FLOW_DIR)/place.log | tail -4
 
+# The sites come from the placed cells and the distance rules, and the
+# clusters are built on them ahead of scan stitching.
+$(FLOW_DIR)/spares.odb: $(FLOW_DIR)/spares.stamp
+	$(PYTHON) scripts/spare_sites.py --def $(FLOW_DIR)/place.def -o $(FLOW_DIR)/spare_sites.txt \
+	  > $(FLOW_DIR)/spare_sites.log 2>&1 || { tail -5 $(FLOW_DIR)/spare_sites.log; exit 1; }
+	tail -1 $(FLOW_DIR)/spare_sites.log
+	IN_DB=$(FLOW_DIR)/place.odb SPARE_SITES=$(FLOW_DIR)/spare_sites.txt $(call layout,flow/spares.tcl,$(FLOW_DIR)/spares.log)
+	grep "^Spares:" $(FLOW_DIR)/spares.log
+
 $(FLOW_DIR)/stitch.odb: $(FLOW_DIR)/stitch.stamp
-	IN_DB=$(FLOW_DIR)/place.odb $(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/stitch.log)
+	IN_DB=$(FLOW_DIR)/spares.odb $(call layout,flow/scan_stitch.tcl,$(FLOW_DIR)/stitch.log)
 	grep "^Scan:" $(FLOW_DIR)/stitch.log
 
 $(FLOW_DIR)/dpl.odb: $(FLOW_DIR)/dpl.stamp
@@ -242,6 +255,7 @@ check-flow-fails: $(FLOW_DIR)/stitch.odb
 ci-flow:
 	@start=$$(date +%s); \
 	$(MAKE) --no-print-directory dpl listed-placed-wns listed-equivalence early check-floorplan check-floorplan-fails check-flow-fails \
+	  spare-check-placed spare-check-placed-fails \
 	  && echo "ci-flow: passed in $$(( $$(date +%s) - start )) s" \
 	  || { echo "ci-flow: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; }
 
@@ -349,7 +363,7 @@ PIN_ORDER    := $(VIEWS_DIR)/$(DESIGN)_pins.rst
 
 .PHONY: pin-order views-check committed-views view-corners view-corners-fails
 
-views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(PIN_ORDER)
+views: $(foreach corner,$(VIEW_CORNERS),$(VIEWS_DIR)/$(DESIGN)_$(corner).lib) $(PIN_ORDER) $(SPARE_VIEW)
 
 $(VIEWS_DIR)/$(DESIGN).lef $(VIEWS_DIR)/$(DESIGN).v $(foreach mode,$(VIEW_MODES),$(VIEWS_DIR)/$(DESIGN)_$(mode).sdc) \
   $(VIEWS_DIR)/$(DESIGN)_func_undriven.sdc &: $(FINAL_DB) flow/views.tcl flow/settings.tcl $(SDC_SOURCES)
@@ -385,7 +399,7 @@ views-check: $(PIN_ORDER)
 # Copies the abstract, the timing models and the pin order to views/, where
 # they are committed and sign-off's rebuilt check compares them.
 COMMITTED_VIEWS := $(DESIGN).lef $(foreach corner,$(VIEW_CORNERS),$(DESIGN)_$(corner).lib) $(DESIGN)_pins.rst \
-                   $(DESIGN)_grid.rst
+                   $(DESIGN)_grid.rst $(DESIGN)_spares.rst
 
 # The committed timing models must order every delay fast, typical, slow.
 view-corners:
@@ -398,6 +412,36 @@ view-corners-fails:
 committed-views: views grid-report
 	@mkdir -p $(COMMITTED_DIR)
 	cp $(addprefix $(VIEWS_DIR)/,$(COMMITTED_VIEWS)) $(COMMITTED_DIR)/
+
+# ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# The spare check holds the clusters to their planned sites, the distance
+# rules and the tie, chain and clock rules, on the placed layout in CI and on
+# the final one at sign-off, where a spare flop must hang on the tree.
+SPARE_SITES := $(FLOW_DIR)/spare_sites.txt
+SPARE_VIEW  := $(VIEWS_DIR)/$(DESIGN)_spares.rst
+
+.PHONY: spare-check spare-check-fails spare-check-placed spare-check-placed-fails spare-view
+
+spare-check-placed: $(FLOW_DIR)/dpl.odb
+	$(PYTHON) scripts/check_spares.py --def $(FLOW_DIR)/dpl.def --sites $(SPARE_SITES) --chains $(SCAN_CHAINS)
+
+spare-check-placed-fails: $(FLOW_DIR)/dpl.odb
+	$(PYTHON) tests/spare_check_fails.py $(FLOW_DIR)/dpl.def $(SPARE_SITES) $(SCAN_CHAINS)
+
+spare-check: $(FINAL_DB)
+	$(PYTHON) scripts/check_spares.py --def $(FINAL_DEF) --sites $(SPARE_SITES) --chains $(SCAN_CHAINS) --tree
+
+spare-check-fails: $(FINAL_DB)
+	$(PYTHON) tests/spare_check_fails.py $(FINAL_DEF) $(SPARE_SITES) $(SCAN_CHAINS) --tree
+
+spare-view: $(SPARE_VIEW)
+
+$(SPARE_VIEW): $(FINAL_DB) scripts/spare_view.py scripts/check_spares.py scripts/spare_common.py
+	@mkdir -p $(VIEWS_DIR)
+	$(PYTHON) scripts/spare_view.py --def $(FINAL_DEF) --sites $(SPARE_SITES) --chains $(SCAN_CHAINS) \
+	  --design $(DESIGN) -o $@
 
 # A chip-level trial: a neighbour in the notch drives the symbol pins, and
 # the router must reach them through the committed abstract.
@@ -419,9 +463,10 @@ views-fails: views
 # one fails. RECORD=--record writes the run's figures to runs/signoff.csv,
 # and RELEASE=--release holds the run to the release bars.
 OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check port-trace \
-              view-corners
+              view-corners spare-check
 OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
-              l-utilization-fails xcheck-fails gds-fails views-fails port-trace-fails view-corners-fails
+              l-utilization-fails xcheck-fails gds-fails views-fails port-trace-fails view-corners-fails \
+              spare-check-fails
 RECORD     ?=
 RELEASE    ?=
 
@@ -554,7 +599,7 @@ ci-one:
 
 ci-two:
 	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault port-trace busy-bench \
-	  survivor-tests view-corners dpl listed-placed-wns listed-equivalence early check-floorplan
+	  survivor-tests view-corners dpl listed-placed-wns listed-equivalence early check-floorplan spare-check-placed
 
 # Both parts run side by side, each with its own log, printed once it ends.
 ci:

@@ -6,6 +6,7 @@
 set core_period     8.138
 set register_period 20.0
 source constraints/clocks.tcl
+source constraints/transitions.tcl
 
 # Port budgets
 set symbol_budget      3.0

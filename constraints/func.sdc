@@ -6,6 +6,7 @@
 set core_period     8.138
 set register_period 20.0
 source constraints/clocks.tcl
+source constraints/transitions.tcl
 
 # Test controls
 # test_mode is low in mission mode, so every reset is released through its synchronizer.

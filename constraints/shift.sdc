@@ -6,6 +6,7 @@
 set core_period     40.0
 set register_period 40.0
 source constraints/clocks.tcl
+source constraints/transitions.tcl
 
 # Test controls
 # test_mode is high throughout scan test, which bypasses the reset synchronizers.

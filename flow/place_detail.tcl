@@ -87,6 +87,17 @@ set_false_path -setup -through $test_controls
 repair_timing -setup -setup_margin $setup_margin
 detailed_placement
 optimize_mirroring
+
+# Spare cells stay where this placement leaves them, so that each cluster
+# keeps together through the later legalizations.
+set spare_cells 0
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match spare_* [$inst getName]]} {
+    $inst setPlacementStatus LOCKED
+    incr spare_cells
+  }
+}
+puts "Placement: $spare_cells spare cells locked"
 check_placement -verbose
 check_power_grid -net VDD
 check_power_grid -net VSS

@@ -28,7 +28,19 @@ detailed_placement
 global_route -end_incremental
 estimate_parasitics -global_routing
 puts "Global route: rerouted after repair"
-report_corner_timing
+set figures [report_corner_timing]
+
+# The reroute can shorten a few scan links below the hold margin again, so
+# hold gets one more round on the rerouted estimates.
+if {[lindex [dict get $figures fast hold] 0] < 0.0 || [lindex [dict get $figures slow hold] 0] < 0.0} {
+  global_route -start_incremental
+  repair_timing -hold -hold_margin $hold_margin
+  detailed_placement
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+  puts "Global route: rerouted after a second hold repair"
+  report_corner_timing
+}
 
 # Detailed routing starts only from a global route that nearly meets timing
 # in the mission state of the test controls.

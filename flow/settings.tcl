@@ -119,6 +119,32 @@ set place_density          0.70
 set place_overflow         0.10
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+# Kind, master and count of each cell of a cluster. Every cluster also holds
+# one low and one high tie cell of its own.
+set spare_cluster          {flop sg13g2_sdfrbp_1 1 nand2 sg13g2_nand2_1 2 nor2 sg13g2_nor2_1 2 inv sg13g2_inv_1 1 a21oi sg13g2_a21oi_1 1 o21ai sg13g2_o21ai_1 1 buf sg13g2_buf_4 1}
+set spare_tie_low          sg13g2_tielo
+set spare_tie_high         sg13g2_tiehi
+# Largest distance from a logic cell to a whole cluster, a smaller one for
+# the control units, and the clusters that every control cell must have
+# within the larger distance.
+set spare_reach            200.0
+set spare_control_reach    120.0
+set spare_control_count    3
+set spare_control_units    {capture sequencer {register port} {memory BIST}}
+# Sites are planned to cover every point of the standard-cell area, since
+# placement, the tree and repair still move cells. The control units' area
+# is taken as the points near their placed cells. The margin allows for the
+# cluster's own extent and the moves of detailed placement.
+set spare_margin           30.0
+set spare_control_spread   60.0
+set spare_bin              10.0
+set spare_site_step        10.0
+set spare_clearance        2.0
+set spare_wrapper          {}
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 # The Liberty fanout limit of 8 holds on clock nets too, so leaf clusters
@@ -200,5 +226,5 @@ if {[info exists ::env(BLOCK_SETTINGS)] && $::env(BLOCK_SETTINGS) ne {}} {
 # outline is kept from release 1.2, and release 1.3's tap words and gates
 # raise the starting utilization above the 52% that sized it (specification
 # section 7).
-set placed_utilization     53.8
+set placed_utilization     54.5
 set placed_tolerance       0.5
