@@ -46,6 +46,14 @@ EQUIV_LIBS = $(PLATFORM_DIR)/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 without_scan_out = perl -0pe 's/(module $(DESIGN)\s*\()(.*?)(\);)/$$1 . join(",", grep { !\/^\s*scan_out\s*$$\/ } split(\/,\/, $$2)) . $$3/se; \
   s/^\s*output\s*(\[\d+:0\])?\s*scan_out\s*;/ wire $$1 scan_out;/m' $(1) > $(2)
 
+# $(call without_spare_flops,NETLIST) puts a low tie cell, in place, in the
+# stead of each spare flop of a layout netlist. The synthesized netlist has
+# no partner for it, so a register-by-register proof can't pair it, and its
+# output reaches only the next flop's scan data pin, which scan_en at 0
+# leaves unread. A spare output on any other pin makes the proof fail.
+without_spare_flops = perl -0pi -e 's/\bsg13g2_sdfrbp_\d+\s+(spare_\d+_flop_\d+)\s*\((.*?)\);/my ($$n, $$p) = ($$1, $$2); \
+  $$p =~ m{\.Q\(([^()]*)\)} ? "sg13g2_tielo $$n (.L_LO($$1));" : ""/gse' $(1)
+
 # $(call equivalence_job,FOLDER,GOLDEN,CANDIDATE,KEYS..)
 equivalence_job = printf '%s\n' \
   "input_paths:" "  - [$(2)]" "  - [$(3)]" \
@@ -67,6 +75,7 @@ define equivalence
 	$(call equivalence_reference)
 	$(call without_scan_out,$(1),$(EQUIV_DIR)/rtl/in/net.v)
 	$(call without_scan_out,$(2),$(EQUIV_DIR)/layout/in/placed.v)
+	$(call without_spare_flops,$(EQUIV_DIR)/layout/in/placed.v)
 	cp $(EQUIV_DIR)/rtl/in/net.v $(EQUIV_DIR)/layout/in/synth.v
 	cp -r $(3) $(EQUIV_DIR)/rtl/in/stages
 	$(call equivalence_rtl_job)
