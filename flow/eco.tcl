@@ -211,7 +211,9 @@ global_route -end_incremental
 # Detailed routing and fill
 # ----------------------------------------------------------------------------
 set drc_report $flow_dir/eco_drc.rpt
+guard_notch_strips 1
 detailed_route -output_drc $drc_report -verbose 1
+guard_notch_strips 0
 set violations 0
 if {[file exists $drc_report]} {
   set report [open $drc_report]

@@ -93,6 +93,44 @@ proc check_constraints {} {
   puts "Constraints: check_setup clean"
 }
 
+# Notch pins stand half a micron off the notch, and the strip between a pin
+# and the notch must stay empty on the pin's layer, so that the neighbour's
+# wire reaches the pin there. The router once closed a pin's own net with a
+# jog in that strip, so detailed routing runs with an obstruction over each
+# strip, which is removed again before the database is written. It stands a
+# spacing off the pin, which leaves no room for a wire in between.
+proc guard_notch_strips {guard} {
+  set block [ord::get_db_block]
+  if {!$guard} {
+    foreach obstruction $::notch_guards {
+      odb::dbObstruction_destroy $obstruction
+    }
+    puts "Routing: [llength $::notch_guards] notch pin strips opened again"
+    set ::notch_guards {}
+    return
+  }
+  set ::notch_guards {}
+  set reach [expr {round($::pin_depth * [$block getDbUnitsPerMicron])}]
+  set nx0 [expr {round($::notch_x0 * [$block getDbUnitsPerMicron])}]
+  set ny0 [expr {round($::notch_y0 * [$block getDbUnitsPerMicron])}]
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        set layer [$box getTechLayer]
+        set spacing [$layer getSpacing]
+        if {[$box yMax] <= $ny0 && $ny0 - [$box yMax] < $reach && [$box xMin] >= $nx0} {
+          lappend ::notch_guards [odb::dbObstruction_create $block $layer \
+            [expr {[$box xMin] - $spacing}] [expr {[$box yMax] + $spacing}] [expr {[$box xMax] + $spacing}] $ny0]
+        } elseif {[$box xMax] <= $nx0 && $nx0 - [$box xMax] < $reach && [$box yMin] >= $ny0} {
+          lappend ::notch_guards [odb::dbObstruction_create $block $layer \
+            [expr {[$box xMax] + $spacing}] [expr {[$box yMin] - $spacing}] $nx0 [expr {[$box yMax] + $spacing}]]
+        }
+      }
+    }
+  }
+  puts "Routing: [llength $::notch_guards] notch pin strips guarded"
+}
+
 # Writes the stage's database and its DEF
 proc save_stage {name} {
   write_db  $::flow_dir/$name.odb

@@ -76,7 +76,9 @@ check_placement -verbose
 # Detailed routing
 # ----------------------------------------------------------------------------
 set drc_report $flow_dir/route_drc.rpt
+guard_notch_strips 1
 detailed_route -output_drc $drc_report -verbose 1
+guard_notch_strips 0
 set violations 0
 if {[file exists $drc_report]} {
   set report [open $drc_report]
