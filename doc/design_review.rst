@@ -298,3 +298,48 @@ P1 already known. The plan was changed as the table below gives.
      - The first power goals, 36.5 and 55.5 mW, did not match 15% under run r28 (36.60 and 55.85 mW), and the baseline commit was named as the base while the figures come from run r28.
      - The locked goals are 36.6 and 55.8 mW, 15% under run r28. The baseline respin is laid out and measured too (run r29).
      - Sign-off's goals check on both blocks, and the before-and-after tables of runs r29 and r31
+
+8 Spare cells and ECO 2 review
+==============================
+
+Release 1.4 adds spare cells to both layouts, and release 1.5 uses them in a
+metal-only ECO that makes the drop counters saturate (specification
+section 12). One reviewer who had no part in the plan worked cases through
+it with the requirements and the released design. The plan was changed as
+the table below gives. The rows of ECO 2 are covered only once release 1.5
+is built.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 30 30 26
+
+   * - Row
+     - Severity
+     - Failing case
+     - Change
+     - Covered by
+   * - S1
+     - medium
+     - The lane regions and the multiplier region are exclusive until the clock tree. A cluster placed inside lane 1 of ``douala_peq_2lane`` (760 x 414 um) without joining the region's group is pushed to the region's edge, and a lane cell at the centre is then 207 um from any cluster.
+     - A cluster that falls inside an exclusive region joins the region's group before detailed placement, and no site straddles a region's edge (specification section 12.2).
+     - ``spare-check`` on the final layouts and ``spare-check-placed`` in CI: clusters per region against the plan, every region cell of a cluster in the region's group, and the distance per unit
+   * - S2
+     - medium
+     - 65,536 tag drops added inside an existing bench run move every later transfer, so the port traces of that run no longer equal release 1.4's, and release 1.4's RTL can't give a new reference because it fails the new checks.
+     - The saturation cases are appended after the run's last release 1.4 transfer, and the trace check compares up to that point with ``ID`` reads masked.
+     - Release 1.5: ``make port-trace`` on the ECO configurations and its failing input (open)
+   * - S3
+     - low
+     - Taking ``DROPS_CUT`` across 0xFFFF costs about 3.15 million cycles with one lane, about 31 s of bench time, against sign-off's 40 s guide for the whole bench.
+     - The bench takes ``DROPS_TAG`` and ``DROPS_BUSY`` across 0xFFFF, and a proof on the patched RTL covers every drop counter's stop.
+     - Release 1.5: the saturation run, its fault and the counter proof with its failing input (open)
+   * - S4
+     - low
+     - A rule that every spare input is tied and every spare output open fails on every stitched spare flop, since stitching drives its scan input, scan enable and output.
+     - The tie and open rules apply to spare gates and to a spare flop's data and reset inputs. Its scan pins, clock and output are judged by the chain and clock rules.
+     - ``spare-check`` and its failing inputs, ``check-floorplan``'s chain rules, and ``scan-shift`` through every chain with the spare flops in them
+   * - S5
+     - low
+     - The counter saturation takes 8 to 11 cells, and a cluster holds one A21OI and two NAND2, so one cluster within 120 um can't take the fix.
+     - Every control cell has at least three whole clusters within 200 um (specification section 12.2).
+     - ``spare-check``'s count per control unit on both final layouts, and the ECO's use of the spares in release 1.5

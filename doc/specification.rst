@@ -1169,3 +1169,196 @@ rises from 52.2% to 52.8% (``douala_peq``) and to 53.2%
 size. At placement the floorplan check holds 53.8% and 54.3% within 0.5
 points. The outline is locked by the chip, so the difference from the 52%
 that sized it stands.
+
+12 Spare cells (release 1.4)
+============================
+
+Release 1.4 places spare cells in both layouts, so that a logic fix found
+after the masks are made can be taken in the metal and via masks alone. The
+RTL, the function, the pins and pin order, the outline, the supply taps, the
+power grid and the macro places are release 1.3's. Release 1.5 uses the
+spares in a metal-only ECO (section 13).
+
+12.1 Cluster
+------------
+
+Spare cells stand in clusters. The table below gives a cluster's cells.
+
+.. table::
+
+   ====================  ===============  =====  =============================================
+   Kind                  Master           Count  Typical use
+   ====================  ===============  =====  =============================================
+   Scan flop             sg13g2_sdfrbp_1  1      a new state bit, already clocked and tested
+   NAND2                 sg13g2_nand2_1   2      gate an enable, decode
+   NOR2                  sg13g2_nor2_1    2      gate an enable, decode
+   Inverter              sg13g2_inv_1     1      change a polarity
+   And-or-invert         sg13g2_a21oi_1   1      and-or term, hold or select with the O21AI
+   Or-and-invert         sg13g2_o21ai_1   1      or-and term
+   Buffer                sg13g2_buf_4     1      repair the timing of a rerouted net
+   Low and high tie      sg13g2_tielo,    1 + 1  the cluster's own ties
+                         sg13g2_tiehi
+   ====================  ===============  =====  =============================================
+
+A cluster holds 11 cells on two rows, 20.16 x 7.56 um. The two-input gates,
+the inverter and the and-or pair serve most control fixes (decode, compare,
+gate, hold, a new flag). A four-input gate, a 2:1 multiplexer or an
+exclusive-or is built from two or three of them. Those masters are left out
+because the distance rules of section 12.2 need 121 and 139 clusters, and
+with them the spares would take about 5% of the synthesized cells.
+
+Every gate input is tied to the cluster's low tie cell and every gate output
+is left open. The gates, the ties and the tie nets are ``dont_touch``. The
+flop's data input is tied low and its reset input high. Its clock pin is on
+``clk``, which the tree then drives, and stitching puts it in the nearest core
+chain, with its scan enable on ``scan_en``. The flop is not ``dont_touch``,
+because the tree builder must take it. Repair may give it a stronger drive
+for its scan output (``sg13g2_sdfrbp_2``).
+
+12.2 Distance rules and sites
+-----------------------------
+
+A late fix must find spares close to the logic that it changes. A cluster is
+within a distance of a cell when every cell of the cluster lies within that
+distance of the cell's centre. The table below gives the rules.
+
+.. table::
+
+   ===========================================  ==================================================
+   Cells                                        Rule
+   ===========================================  ==================================================
+   Every logic cell                             a whole cluster within 200 um
+   Control units (register port, sequencer,     a whole cluster within 120 um, and at least three
+   capture, memory BIST)                        whole clusters within 200 um
+   ===========================================  ==================================================
+
+A fix of about ten gates draws on three or more clusters, which is why a
+control cell needs three within reach. A cell counts with a unit by its
+name, or by the unit that alone receives its output.
+
+The sites are chosen after global placement. The bank array leaves only
+60 um of rows between the halos of two bank pairs, and a regular grid at
+the pitch that the rules give misses those channels, so the sites are chosen
+from a lattice of free places instead:
+
+* A candidate site is a cluster footprint on two rows, placed in 10 um steps,
+  clear of the macros with their 20 um halos and of the placement
+  blockages, and either wholly inside one exclusive region or outside them
+  all.
+* The area to serve is every point of the standard-cell area on a 10 um
+  lattice, because the tree, repair and legalization still move cells and
+  add buffers. A point within 60 um of a control cell at global placement,
+  or of a pin of the capture unit's symbol buffer, is a control point.
+* The sites are planned 30 um inside each distance, for the cluster's own
+  extent and the moves of detailed placement.
+* Each step takes the site that serves the most points still short of a
+  rule, until none is short.
+
+A cluster that falls in an exclusive region joins the region's group, so
+that detailed placement keeps it inside. The table below gives the result
+for both blocks.
+
+.. table::
+
+   ================================  ==============  ====================
+   Figure                            ``douala_peq``  ``douala_peq_2lane``
+   ================================  ==============  ====================
+   Clusters                          121             139
+   In lane regions                   10              21
+   In the multiplier region          6               10
+   In the input buffer region        none            2
+   Spare cells                       1,331           1,529
+   Share of the synthesized cells    3.6%            3.1%
+   Spare area, um2                   18,276          20,962
+   Spare flops                       121             139
+   ================================  ==============  ====================
+
+12.3 Flow
+---------
+
+The spare stage runs between global placement and scan stitching. It reads
+the placed DEF, chooses the sites (``scripts/spare_sites.py``) and builds the
+clusters on them. Stitching then takes the spare flops into the seven core
+chains by location like any other flop, and the chains stay within one flop
+of each other. Detailed placement legalizes the clusters and locks the
+spare cells, so that each cluster keeps together through the later
+legalizations. The equivalence proof of the placed netlist against the
+synthesized one puts a low tie cell in place of each spare flop in its copy,
+because the synthesized netlist has no partner for it and its output reaches
+only a scan data pin, which ``scan_en`` at 0 leaves unread. A spare output
+on any other pin would make the proof fail.
+
+12.4 Data transition limit
+--------------------------
+
+The constraints of every mode limit the transition at every pin, so that
+sign-off's electrical check holds it. Release 1.3's worst setup path at the
+slow corner crossed a bank channel net with a 1.94 ns edge, which only the
+end of the kit's tables at 2.51 ns bounded. Edges that slow are sensitive to
+coupling and to the delay model. The table below gives the limits.
+
+.. table::
+
+   ====================  =========  ==================================================
+   Corner                Limit, ns  Reason
+   ====================  =========  ==================================================
+   slow_1p08V_125C       0.80       a tenth of the 8.138 ns core period, between the
+                                    kit's table points of 0.64 and 1.26 ns
+   typ_1p20V_25C         0.62       0.80 ns times 0.773
+   fast_1p32V_m40C       0.50       0.80 ns times 0.616
+   ====================  =========  ==================================================
+
+The factors for the typical and fast corners are the 95th percentile of the
+ratio of a cell's output transition at that corner to its output transition
+at the slow corner, over every table point of the kit's cells whose slow
+edge is 0.5 ns or more. An edge that meets the slow limit then meets the
+others too, as a rule. The flow repairs to the slow limit, and the routed
+round with a 10% margin. The register port's clock and the scan shift clock
+are slower, and keep the same limits.
+
+12.5 Utilization
+----------------
+
+The spares come after the floorplan, so the starting utilization of the L
+is release 1.3's. The table below gives the utilization of the L with cells
+at their placed size.
+
+.. table::
+
+   ==========================================  ==============  ====================
+   Utilization of the L                        ``douala_peq``  ``douala_peq_2lane``
+   ==========================================  ==============  ====================
+   Floorplan, cells at scan size               52.8%           53.2%
+   Placement, without the spares               54.2%           54.7%
+   Placement, with the spares                  54.5%           55.1%
+   Final layout, with the spares               56.2%           55.9%
+   ==========================================  ==============  ====================
+
+The requirements' 52% is the starting utilization, which release 1.3
+already left at 52.8% and 53.2% at the locked outline (section 11.3). At
+placement the repair to the data transition limit adds about 0.4 points to
+release 1.3's figures, and the spares 0.36 points. The floorplan check
+holds 54.5% and 55.1% within 0.5 points.
+
+12.6 Checks and view
+--------------------
+
+The spare check (``make spare-check``) reads a DEF with the planned sites and
+the chain order. It reports the clusters and cells of each kind per region
+and the distances per unit, and fails on any of the following:
+
+* a planned cluster that is missing or not whole, or a cluster outside its
+  planned region or group;
+* a logic cell or a control cell beyond its distance, or a control cell with
+  fewer than three whole clusters within 200 um;
+* a spare gate input, or a spare flop's data or reset input, that is not on
+  its cluster's tie cell, or a spare gate output that drives a net;
+* a spare flop outside the core chains, without ``scan_en``, or not reached
+  from ``clk`` (through a tree cell on the final layout).
+
+A spare flop's scan input, scan enable, clock and output are judged by the
+chain and clock rules, because stitching connects them. CI runs the check on
+the placed layout, and ``make signoff`` on the final one. Each run also shows
+it failing on a copy with one cluster deleted and on a copy with one gate
+input untied. The view ``views/BLOCK_spares.rst`` lists every spare cell with
+its kind, master, cluster, location, state and scan chain.

@@ -139,3 +139,7 @@ built     = "build/views/douala_peq_pins.rst"
 [[rebuilt]]
 committed = "views/douala_peq_grid.rst"
 built     = "build/views/douala_peq_grid.rst"
+
+[[rebuilt]]
+committed = "views/douala_peq_spares.rst"
+built     = "build/views/douala_peq_spares.rst"

@@ -140,3 +140,7 @@ built     = "build/2lane/views/douala_peq_2lane_pins.rst"
 [[rebuilt]]
 committed = "views/douala_peq_2lane_grid.rst"
 built     = "build/2lane/views/douala_peq_2lane_grid.rst"
+
+[[rebuilt]]
+committed = "views/douala_peq_2lane_spares.rst"
+built     = "build/2lane/views/douala_peq_2lane_spares.rst"
