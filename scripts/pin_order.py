@@ -211,10 +211,20 @@ class Constraints:
             text = open(path).read()
         except OSError as error:
             raise InputError(f"cannot read {path}: {error}")
-        for command in re.sub(r"\\\n", " ", text).splitlines():
-            command = command.strip()
-            if command and not command.startswith("#"):
-                self.run(tcl_split(command), path)
+        # A braced body may span lines, so lines are joined until the
+        # braces balance
+        pending = ""
+        for line in re.sub(r"\\\n", " ", text).splitlines():
+            line = line.strip()
+            if not pending and (not line or line.startswith("#")):
+                continue
+            pending = f"{pending}\n{line}" if pending else line
+            if pending.count("{") > pending.count("}"):
+                continue
+            self.run(tcl_split(pending), path)
+            pending = ""
+        if pending:
+            raise InputError(f"{path}: unbalanced command: {pending[:80]}")
 
     def ports(self, word, path):
         if word.startswith("$"):
