@@ -360,6 +360,8 @@ VIEWS_DIR    := $(CHECK_DIR)/views
 VIEW_CORNERS := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 VIEW_MODES   := func shift bist
 PIN_ORDER    := $(VIEWS_DIR)/$(DESIGN)_pins.rst
+SPARE_SITES  := $(FLOW_DIR)/spare_sites.txt
+SPARE_VIEW   := $(VIEWS_DIR)/$(DESIGN)_spares.rst
 
 .PHONY: pin-order views-check committed-views view-corners view-corners-fails
 
@@ -419,9 +421,6 @@ committed-views: views grid-report
 # The spare check holds the clusters to their planned sites, the distance
 # rules and the tie, chain and clock rules, on the placed layout in CI and on
 # the final one at sign-off, where a spare flop must hang on the tree.
-SPARE_SITES := $(FLOW_DIR)/spare_sites.txt
-SPARE_VIEW  := $(VIEWS_DIR)/$(DESIGN)_spares.rst
-
 .PHONY: spare-check spare-check-fails spare-check-placed spare-check-placed-fails spare-view
 
 spare-check-placed: $(FLOW_DIR)/dpl.odb
