@@ -154,7 +154,7 @@ puts "ECO: $macro_splits macro clock pins given a buffer of their own"
 puts [format "ECO: %d clock nets split halfway by %d buffers for slews over %.3f ns, %.3f ns at registers" \
   [dict size $slow_clock_pins] $midpoint_buffers $clock_slew_limit $register_slew_limit]
 
-repair_design -slew_margin $eco_slew_margin -cap_margin $eco_cap_margin
+repair_design -slew_margin $eco_data_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
 repair_timing -hold -hold_margin $eco_hold_margin
 

@@ -73,6 +73,142 @@ if {[llength $chain_buffers]} {
 }
 puts "Placement: [llength $chain_buffers] buffers of global placement removed"
 
+# ----------------------------------------------------------------------------
+# Constant nets
+# ----------------------------------------------------------------------------
+# Synthesis and timing-driven placement drive the tied pins (the reset pins
+# of flops without a reset among them) through trees of buffers and
+# inverters. Those cells switch nothing, yet the electrical check times
+# their edges, and a weak one on a long net passed the transition limit. Each
+# tree goes, and its loads hang on a tie cell of their own value, which the
+# repair below splits by fanout beside its loads. Spare ties stay as built.
+set tie_masters [dict create sg13g2_tiehi 1 sg13g2_tielo 0]
+set tie_outputs [dict create sg13g2_tiehi L_HI sg13g2_tielo L_LO]
+
+proc passes_value {inst} {
+  set master [[$inst getMaster] getName]
+  if {[string match spare_* [$inst getName]] || [$inst isDoNotTouch]} {
+    return {}
+  }
+  if {[string match sg13g2_buf_* $master]} {
+    return buffer
+  }
+  if {[string match sg13g2_inv_* $master]} {
+    return inverter
+  }
+  return {}
+}
+
+proc output_iterm {inst} {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return NULL
+}
+
+# Loads of a net with the value they see, and the cells passed on the way.
+# A tree that reaches a port is left alone.
+proc constant_tree {net value} {
+  set leaves {}
+  set cells {}
+  if {[llength [$net getBTerms]]} {
+    return {}
+  }
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set kind [passes_value $inst]
+    set output [output_iterm $inst]
+    if {$kind ne {} && $output ne "NULL" && [$output getNet] ne "NULL"} {
+      set below [constant_tree [$output getNet] [expr {$kind eq "inverter" ? !$value : $value}]]
+      if {$below eq {}} {
+        return {}
+      }
+      lappend cells $inst {*}[lindex $below 1]
+      lappend leaves {*}[lindex $below 0]
+    } else {
+      lappend leaves [list $iterm $value]
+    }
+  }
+  return [list $leaves $cells]
+}
+
+set tie_bin   [expr {round(40.0 * [$block getDbUnitsPerMicron])}]
+set tie_fanout 8
+set tie_count 0
+set removed 0
+set retied 0
+set roots {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[dict exists $tie_masters $master] && ![string match spare_* [$inst getName]]} {
+    lappend roots $inst
+  }
+}
+foreach root $roots {
+  set net [[$root findITerm [dict get $tie_outputs [[$root getMaster] getName]]] getNet]
+  if {$net eq "NULL"} {
+    continue
+  }
+  set tree [constant_tree $net [dict get $tie_masters [[$root getMaster] getName]]]
+  if {$tree eq {} || ![llength [lindex $tree 1]]} {
+    continue
+  }
+  lassign $tree leaves cells
+
+  # Loads of one value in one bin share a tie cell, eight at most
+  set groups [dict create]
+  foreach leaf $leaves {
+    lassign $leaf iterm value
+    lassign [$iterm getAvgXY] found x y
+    set key [list $value [expr {$x / $tie_bin}] [expr {$y / $tie_bin}]]
+    dict lappend groups $key $iterm
+  }
+  dict for {key iterms} $groups {
+    set value [lindex $key 0]
+    set master [expr {$value ? "sg13g2_tiehi" : "sg13g2_tielo"}]
+    for {set first 0} {$first < [llength $iterms]} {incr first $tie_fanout} {
+      set members [lrange $iterms $first [expr {$first + $tie_fanout - 1}]]
+      set sum_x 0
+      set sum_y 0
+      foreach iterm $members {
+        lassign [$iterm getAvgXY] found x y
+        incr sum_x $x
+        incr sum_y $y
+      }
+      set tie [odb::dbInst_create $block [[ord::get_db] findMaster $master] "tie_[incr ::tie_count]"]
+      $tie setLocation [expr {$sum_x / [llength $members]}] [expr {$sum_y / [llength $members]}]
+      $tie setPlacementStatus PLACED
+      set tie_net [odb::dbNet_create $block "tie_net_$::tie_count"]
+      [$tie findITerm [dict get $tie_outputs $master]] connect $tie_net
+      foreach iterm $members {
+        $iterm disconnect
+        $iterm connect $tie_net
+        incr retied
+      }
+    }
+  }
+  foreach cell [lsort -unique $cells] {
+    set output [output_iterm $cell]
+    set cell_net [$output getNet]
+    odb::dbInst_destroy $cell
+    if {$cell_net ne "NULL" && ![llength [$cell_net getITerms]]} {
+      odb::dbNet_destroy $cell_net
+    }
+    incr removed
+  }
+  if {![llength [$net getITerms]] || [llength [$net getITerms]] == 1} {
+    odb::dbInst_destroy $root
+    odb::dbNet_destroy $net
+  }
+}
+global_connect
+puts "Placement: $removed buffers and inverters taken off constant nets, $retied loads tied again to $tie_count tie cells"
+
 # Every data port gets a buffer of its own once the scan outputs are joined
 # to their chains, so that no port drives or loads the logic behind it.
 buffer_ports -inputs -outputs

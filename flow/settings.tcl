@@ -198,6 +198,11 @@ set eco_slew_margin        10
 set register_clock_slew    0.150
 set slow_slew_ratio        1.2
 set eco_cap_margin         10
+# The round estimates its new data nets before they are routed. A scan
+# enable branch that the router led round the bank array came out 0.83 ns at
+# the slow corner against the 0.80 ns limit after a repair to 10% margin, so
+# data nets are repaired to a wider one.
+set eco_data_slew_margin   25
 set clock_midpoint_buffer  sg13g2_buf_8
 # Slow clock loads within this Manhattan distance of one another, in um,
 # share a midpoint buffer, and loads further apart get one each.
