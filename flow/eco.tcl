@@ -48,6 +48,13 @@ global_route -start_incremental
 set clock_slew_limit [expr {min([dict get $clock_slew_targets $slow_corner],
   [dict get $clock_slew_targets typ_1p20V_25C] * $slow_slew_ratio) * (1.0 - $eco_slew_margin / 100.0)}]
 set register_slew_limit [expr {$register_clock_slew * $slow_slew_ratio * (1.0 - $eco_slew_margin / 100.0)}]
+# A midpoint adds its delay to every register below it. One on a trunk net
+# of douala_peq put a whole subtree 0.41 ns after the clock's mean, so a tree
+# cell's input is split only past the slow limit itself. Its net is routed
+# already and the round leaves it alone, so the routed figure holds.
+set trunk_slew_limit [expr {min([dict get $clock_slew_targets $slow_corner],
+  [dict get $clock_slew_targets typ_1p20V_25C] * $slow_slew_ratio)}]
+set trunk_pins_kept 0
 set register_clock_pins [dict create]
 foreach pin [all_registers -edge_triggered -clock_pins] {
   dict set register_clock_pins [get_full_name $pin] 1
@@ -61,6 +68,10 @@ foreach pin [get_pins -hierarchical *] {
   set slew [get_property $pin slew_max]
   set limit [expr {[dict exists $register_clock_pins [get_full_name $pin]] ? $register_slew_limit : $clock_slew_limit}]
   if {[string is double -strict $slew] && $slew > $limit} {
+    if {[string match clkbuf_* [get_full_name [get_cells -of_objects $pin]]] && $slew <= $trunk_slew_limit} {
+      incr trunk_pins_kept
+      continue
+    }
     dict lappend slow_clock_pins [get_full_name [get_nets -of_objects $pin]] $pin
   }
 }
@@ -111,6 +122,38 @@ proc clock_load_groups {pins} {
   return [dict values $groups]
 }
 
+# A midpoint that falls on a macro or its halo goes to the edge of the halo
+# that faces its loads. Legalization would otherwise move it to any side,
+# and one of douala_peq's went to the bank channel above its loads, 700 um
+# from them.
+set keepouts {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    set halo [expr {round($macro_halo * $dbu)}]
+    lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
+      [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
+  }
+}
+proc clear_of_macros {x y load_x load_y} {
+  set step [expr {$::dbu}]
+  foreach box $::keepouts {
+    lassign $box x0 y0 x1 y1
+    if {$x > $x0 && $x < $x1 && $y > $y0 && $y < $y1} {
+      if {$load_y <= $y0} {
+        set y [expr {$y0 - $step}]
+      } elseif {$load_y >= $y1} {
+        set y [expr {$y1 + $step}]
+      } elseif {$load_x <= $x0} {
+        set x [expr {$x0 - $step}]
+      } else {
+        set x [expr {$x1 + $step}]
+      }
+    }
+  }
+  return [list $x $y]
+}
+
 set macro_splits 0
 set midpoint_buffers 0
 dict for {net pins} $slow_clock_pins {
@@ -144,15 +187,16 @@ dict for {net pins} $slow_clock_pins {
       set load_x [expr {$load_x + $px / double([llength $group])}]
       set load_y [expr {$load_y + $py / double([llength $group])}]
     }
+    lassign [clear_of_macros [expr {($x + $load_x) / 2.0}] [expr {($y + $load_y) / 2.0}] $load_x $load_y] mid_x mid_y
     insert_buffer -load_pins $group -buffer_cell $clock_midpoint_buffer \
-      -location [list [expr {($x + $load_x) / 2.0 / $dbu}] [expr {($y + $load_y) / 2.0 / $dbu}]] \
+      -location [list [expr {$mid_x / $dbu}] [expr {$mid_y / $dbu}]] \
       -buffer_name clock_midpoint -net_name clock_midpoint
     incr midpoint_buffers
   }
 }
 puts "ECO: $macro_splits macro clock pins given a buffer of their own"
-puts [format "ECO: %d clock nets split halfway by %d buffers for slews over %.3f ns, %.3f ns at registers" \
-  [dict size $slow_clock_pins] $midpoint_buffers $clock_slew_limit $register_slew_limit]
+puts [format "ECO: %d clock nets split halfway by %d buffers for slews over %.3f ns, %.3f ns at registers, %d tree pins left below %.3f ns" \
+  [dict size $slow_clock_pins] $midpoint_buffers $clock_slew_limit $register_slew_limit $trunk_pins_kept $trunk_slew_limit]
 
 repair_design -slew_margin $eco_data_slew_margin -cap_margin $eco_cap_margin
 repair_timing -setup -setup_margin $eco_setup_margin
