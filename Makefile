@@ -82,7 +82,7 @@ include tools/survivors.mk
 .PHONY: ci xcheck xcheck-fails bist-fault bist-fault-fails model-tests function listed-equivalence listed-placed-wns listed-fails \
         synth floorplan pdn scan place spares stitch dpl cts route eco gds views gds-fails views-fails signoff ci-flow equivalence early \
         check-floorplan check-floorplan-fails check-flow-fails clock-report clock-report-fails l-utilization l-utilization-fails \
-        routed-timing abstract-route scan-shift scan-shift-fails tm2-spacing tm2-spacing-fails ir-em-report ir-em-report-fails picture picture-route clean FORCE
+        routed-timing abstract-route picture-spares scan-shift scan-shift-fails tm2-spacing tm2-spacing-fails ir-em-report ir-em-report-fails picture picture-route clean FORCE
 
 synth:     $(FLOW_DIR)/synth.v
 floorplan: $(FLOW_DIR)/floorplan.odb
@@ -493,6 +493,10 @@ picture-route: $(FINAL_DB)
 	  PICTURE_LAYERS="Metal2 Metal3 Metal4 Metal5" \
 	  openroad -no_splash -exit flow/picture.tcl > $(CHECK_DIR)/picture_route.log 2>&1
 	@echo "wrote $(CHECK_DIR)/routed.png"
+
+# The final GDS with a marker over each spare cluster
+picture-spares: $(FINAL_GDS)
+	$(PYTHON_EXE) scripts/spare_picture.py --gds $(FINAL_GDS) --def $(FINAL_DEF) -o $(CHECK_DIR)/spares.png
 
 clean:
 	rm -rf $(FLOW_DIR)

@@ -72,6 +72,7 @@ from the release commit named in the README.
    Pin order                 ``views/douala_peq_pins.rst``           ``views/douala_peq_2lane_pins.rst``                 ``make views``, committed
    Grid report               ``views/douala_peq_grid.rst``           ``views/douala_peq_2lane_grid.rst``                 ``make grid-report``,
                                                                                                                          committed
+   Spare cells               ``views/douala_peq_spares.rst``         ``views/douala_peq_2lane_spares.rst``               ``make views``, committed
    Netlist                   ``build/views/douala_peq.v``            ``build/2lane/views/douala_peq_2lane.v``            ``make views``
    Constraints, per mode     ``build/views/douala_peq_MODE.sdc``     ``build/2lane/views/douala_peq_2lane_MODE.sdc``     ``make views``
    Parasitics, per corner    ``build/views/douala_peq_CORNER.spef``  ``build/2lane/views/douala_peq_2lane_CORNER.spef``  ``make views``
@@ -836,3 +837,98 @@ Release 1.3 is commit 91be049. A first release commit, b48284f, left one
 clock tree pin of ``douala_peq`` over its transition target, and its views
 are replaced by those of 91be049. The routed round of 91be049 gives far clock loads a
 buffer each, which moved the clock network's power by 0.07 mW.
+
+13 Release 1.4
+==============
+
+Release 1.4 adds spare cells to both layouts and a transition limit on data
+nets, and changes nothing that the chip sees at a port, a register, a pin or
+the floorplan (specification section 12). Both blocks are built again from
+release 1.3's RTL with the release's flow and its spare stage.
+
+13.1 What stays
+---------------
+
+Ports, function, register map, ``ID`` (version 2), pin shapes, pin order,
+outline, supply taps, power grid and macro places are those of release 1.3,
+and the committed pin-order views equal release 1.3's. The port budgets and
+the constraints at the ports are unchanged. Every bench run of both lane
+counts shows the same port transfers in the same cycles as the baseline
+(``make port-trace``), and the final netlists are proved equal to the
+synthesized netlists and the RTL.
+
+13.2 Spare cells
+----------------
+
+Each block holds clusters of 11 cells, each cluster with its own tie cells.
+The table below gives the cells of both blocks.
+
+.. table::
+
+   ==============================  ==============  ====================
+   Spare cells                     ``douala_peq``  ``douala_peq_2lane``
+   ==============================  ==============  ====================
+   Clusters                        121             139
+   Scan flops (sg13g2_sdfrbp_1/2)  121             139
+   NAND2 and NOR2                  242 each        278 each
+   INV, A21OI, O21AI, BUF_4        121 each        139 each
+   Tie cells, low and high         121 each        139 each
+   ==============================  ==============  ====================
+
+``views/BLOCK_spares.rst`` lists every spare cell with its kind, master,
+cluster, location, state and scan chain. The instances are named
+``spare_CLUSTER_KIND_INDEX`` and the tie cells ``spare_CLUSTER_tielo`` and
+``spare_CLUSTER_tiehi``, which drive the nets ``spare_CLUSTER_low`` and
+``spare_CLUSTER_high``. Every logic cell has a whole cluster within 200 um,
+and every cell of the register port, sequencer, capture and memory BIST one
+within 120 um and three within 200 um.
+
+A metal-only fix takes free spare gates near the logic that it changes. It
+moves their inputs from the cluster's low tie net to the signals, connects
+their outputs where the new logic enters a net, and routes the changed nets.
+No cell is added, removed, moved or resized, and the fill stays. A spare
+flop is already clocked by the tree and stitched into a core chain, so using
+it changes only its data input, and its reset if the new state needs one.
+The spare buffers repair the timing of rerouted nets. Release 1.5 makes
+such a fix (specification section 13).
+
+13.3 What changes
+-----------------
+
+The chip team takes new views and GDS of both blocks. Each core scan chain
+holds about 17 spare flops more, so the chains' order changes. The table
+below compares the main figures with release 1.3's (run r32).
+
+.. table::
+
+   ========================================  ==============  ==============  ==============  ==============
+   Figure                                    ``douala_peq``  ``douala_peq``  2-lane          2-lane
+                                             1.3 (r32)       1.4             1.3 (r32)       1.4
+   ========================================  ==============  ==============  ==============  ==============
+   Power, sustained peak run, typical        29.97 mW        31.61 mW        48.29 mW        50.49 mW
+   Power at slow and fast                    24.82, 36.81    26.18, 38.76    40.40, 59.49    42.22, 62.19
+   Rail current at 1.25 times peak, fast     34.86 mA        36.70 mA        56.34 mA        58.90 mA
+   Worst drop at 1.25 times peak             0.225%          0.252%          0.427%          0.447%
+   Worst supply cut at 1.25 times peak       0.511           0.648           0.693           0.720
+   Setup slack, func and bist, slow          +0.351 ns       +0.493 ns       +0.677 ns       +0.626 ns
+   Hold slack, fast                          +0.069 ns       +0.071 ns       +0.060 ns       +0.083 ns
+   Spare cells                               none            1,331           none            1,529
+   ========================================  ==============  ==============  ==============  ==============
+
+The spare flops take 0.64 and 0.74 mW at typical, and the clock tree that
+reaches them part of the clock network's rise. The supply cut figures are
+fractions of 70% of the LEF's current limit, for one rail, and the grid is
+release 1.3's with no strap removed.
+
+13.4 Constraints, timing models and scan
+----------------------------------------
+
+Every mode's SDC now limits the transition at every pin: 0.80 ns at the
+slow corner, 0.62 ns at typical and 0.50 ns at fast, chosen by the corner
+that sign-off names. The SDC views of ``make views`` carry the slow limit.
+A chip that reads the block's pins at another corner should hold the
+block's input pins to that corner's limit. The timing models are rebuilt,
+a corner per session, and ``make view-corners`` holds their delays in
+corner order. The spare flops shift with the rest of each chain in
+``test_mode``, and the chains' order is written to
+``build/flow/scan_chains.txt`` and ``build/2lane/flow/scan_chains.txt``.

@@ -1312,9 +1312,17 @@ The factors for the typical and fast corners are the 95th percentile of the
 ratio of a cell's output transition at that corner to its output transition
 at the slow corner, over every table point of the kit's cells whose slow
 edge is 0.5 ns or more. An edge that meets the slow limit then meets the
-others too, as a rule. The flow repairs to the slow limit, and the routed
-round with a 10% margin. The register port's clock and the scan shift clock
-are slower, and keep the same limits.
+others too, as a rule. The flow repairs to the slow limit. The routed round
+repairs data nets to a 25% margin, because it estimates its new nets before
+the router leads them round the bank array. The register port's clock and
+the scan shift clock are slower, and keep the same limits.
+
+Synthesis and placement drive tied pins, the reset pins of flops without a
+reset among them, through trees of buffers and inverters. Those cells switch
+nothing, but the electrical check times their edges, and weak ones on long
+nets passed the limit. Detailed placement removes the trees and gives each
+group of up to eight loads within 40 um its own tie cell (455 cells removed
+in ``douala_peq`` and 588 in ``douala_peq_2lane``).
 
 12.5 Utilization
 ----------------
