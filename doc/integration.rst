@@ -897,7 +897,8 @@ such a fix (specification section 13).
 
 The chip team takes new views and GDS of both blocks. Each core scan chain
 holds about 17 spare flops more, so the chains' order changes. The table
-below compares the main figures with release 1.3's (run r32).
+below compares the main figures with release 1.3's (run r32). The 1.4
+figures come from the release run, run r37, of commit 85ab311.
 
 .. table::
 
@@ -905,13 +906,13 @@ below compares the main figures with release 1.3's (run r32).
    Figure                                    ``douala_peq``  ``douala_peq``  2-lane          2-lane
                                              1.3 (r32)       1.4             1.3 (r32)       1.4
    ========================================  ==============  ==============  ==============  ==============
-   Power, sustained peak run, typical        29.97 mW        31.61 mW        48.29 mW        50.49 mW
-   Power at slow and fast                    24.82, 36.81    26.18, 38.76    40.40, 59.49    42.22, 62.19
-   Rail current at 1.25 times peak, fast     34.86 mA        36.70 mA        56.34 mA        58.90 mA
+   Power, sustained peak run, typical        29.97 mW        31.56 mW        48.29 mW        50.48 mW
+   Power at slow and fast                    24.82, 36.81    26.15, 38.71    40.40, 59.49    42.21, 62.18
+   Rail current at 1.25 times peak, fast     34.86 mA        36.66 mA        56.34 mA        58.88 mA
    Worst drop at 1.25 times peak             0.225%          0.252%          0.427%          0.447%
-   Worst supply cut at 1.25 times peak       0.511           0.648           0.693           0.720
-   Setup slack, func and bist, slow          +0.351 ns       +0.493 ns       +0.677 ns       +0.626 ns
-   Hold slack, fast                          +0.069 ns       +0.071 ns       +0.060 ns       +0.083 ns
+   Worst supply cut at 1.25 times peak       0.511           0.652           0.693           0.720
+   Setup slack, func and bist, slow          +0.351 ns       +0.439 ns       +0.677 ns       +0.626 ns
+   Hold slack, fast                          +0.069 ns       +0.080 ns       +0.060 ns       +0.083 ns
    Spare cells                               none            1,331           none            1,529
    ========================================  ==============  ==============  ==============  ==============
 

@@ -55,3 +55,10 @@ r32,release,1,0.70,0.351,0.000,0.069,,,,0,37082,905725,54.9,release 1.3 (91be049
 r32,release,2,0.70,0.677,0.000,0.060,,,,0,49352,1139960,55.2,release 1.3 (91be049): as for one lane; worst tree pin 0.244 ns at slow; extra DRC rules 862 and no marker; SIGNOFF PASS 31 passed in 3679 s; every own check passes; 48.29 mW
 r33,check,1,,,,,,,,0,37082,,,release 1.3 (91be049) layout of r32: bench's 12 runs take 29.1 s together in Verilator; a stricter copy of the kit's antenna deck finds 0 markers (22 with the 3 antenna diodes deleted)
 r33,check,2,,,,,,,,0,49352,,,release 1.3 (91be049) layout of r32: bench's 12 runs take 30.5 s together; the stricter antenna deck finds 0 markers
+r34,dpl,1,0.70,,,,,,,,37082,,54.6,spare sites from the distance rules: 121 clusters of 11 cells (3.6% of synthesized cells); 85 clusters of 20 cells at first (4.6%); placed and final spare checks pass with a 30 um margin and the spares locked after detailed placement
+r34,dpl,2,0.70,,,,,,,,49352,,55.1,139 clusters of 11 cells (3.1%); 111 of 20 cells at first (4.5%); a second hold round at global route for two new scan links at -0.058 ns; notch pin strips guarded during detailed routing
+r35,check,2,,,,,,,,,49352,,,release 1.3 power (r32) per lane: tap words 1.08 mW (1 lane) against 1.81 and 1.82 mW a lane; same passes per us; 39-symbol bursts against 20 toggle the shared word data bus 13.3 against 7.3 bits a cycle
+r36,signoff,1,0.70,0.493,0.000,0.071,,,,0,37082,953520,55.9,electrical first failed on 103 pins of constant-net buffer trees and then on one scan enable branch (0.832 ns); fixed; SIGNOFF PASS 30 passed; own clock report then failed (offset 0.411 ns; tree pin 0.304 ns) and the routed round's midpoint rules were changed
+r36,signoff,2,0.70,0.626,0.000,0.083,,,,0,49352,1188730,56.0,electrical first failed on 24 pins of constant-net buffer trees; fixed; SIGNOFF PASS 30 passed
+r37,release,1,0.70,0.439,0.000,0.080,,,,0,37082,953440,55.9,release 1.4 (85ab311): 121 spare clusters; worst logic cell 185.6 um and control cell 107.9 um from a whole cluster; clock offset 0.345 ns; extra DRC rules 862 and no marker; SIGNOFF PASS 31 passed in 4273 s; every own check passes; 31.56 mW
+r37,release,2,0.70,0.626,0.000,0.083,,,,0,49352,1188710,56.0,release 1.4 (85ab311): 139 spare clusters; 189.4 um and 104.2 um; clock offset 0.244 ns; extra DRC rules 862 and no marker; SIGNOFF PASS 31 passed in 4936 s; every own check passes; 50.48 mW
