@@ -43,6 +43,11 @@ FUNC_SDC       := constraints/func.sdc
 SDC_SOURCES    := $(wildcard constraints/*.sdc constraints/*.tcl)
 SPARE_SCRIPTS  := scripts/spare_sites.py scripts/spare_common.py scripts/unit_cells.py scripts/check_floorplan.py
 
+# Release 1.4's final database of each block is the start of ECO 2, whose
+# layout, checks and views sit in a folder of their own. ECO=eco2 selects
+# them, and the release's stages still build the start database.
+ECO ?=
+ifeq ($(ECO),)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FINAL_STEM     := $(FLOW_DIR)/eco
 FINAL_GDS      := $(FLOW_DIR)/$(DESIGN).gds
@@ -52,6 +57,21 @@ COMMITTED_DIR  := views
 SIM_RTL_FILES   = $(RTL_FILES)
 BENCH_DIR      := tb
 CASE_FILES      = $(wildcard tests/cases/*.hex tests/cases/two_lane/*.hex)
+else ifeq ($(ECO),eco2)
+SIGNOFF_CONFIG := signoff/$(DESIGN)_eco2.toml
+DESIGN_JSON    := eco/$(basename $(DESIGN_JSON))_eco2.json
+FINAL_STEM     := $(BUILD_DIR)/eco2/final
+FINAL_GDS      := $(BUILD_DIR)/eco2/$(DESIGN).gds
+SCAN_CHAINS    := $(FLOW_DIR)/scan_chains.txt
+CHECK_DIR      := $(BUILD_DIR)/eco2
+COMMITTED_DIR  := views/eco2
+SIM_RTL_FILES   = $(ECO_RTL_FILES)
+BENCH_DIR      := $(BUILD_DIR)/eco2/src/tb
+BENCH_DEFINES  := +define+PEQ_CASES=\"$(BUILD_DIR)/eco2/src/tests/cases$(if $(filter douala_peq_2lane,$(BLOCK)),/two_lane)\"
+CASE_FILES      = $(BUILD_DIR)/eco2/src/patched
+else
+$(error ECO is empty or eco2, not $(ECO))
+endif
 FINAL_DB       := $(FINAL_STEM).odb
 FINAL_DEF      := $(FINAL_STEM).def
 FINAL_SPEF     := $(FINAL_STEM).spef
@@ -76,6 +96,7 @@ include tests/trace/trace.mk
 include tools/trace.mk
 include tests/survivors/survivors.mk
 include tools/survivors.mk
+include eco/eco2.mk
 
 .DEFAULT_GOAL := synth
 
@@ -462,10 +483,10 @@ views-fails: views
 # one fails. RECORD=--record writes the run's figures to runs/signoff.csv,
 # and RELEASE=--release holds the run to the release bars.
 OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check port-trace \
-              view-corners spare-check
+              view-corners spare-check $(if $(ECO),$(ECO_OWN_CHECKS))
 OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
-              l-utilization-fails xcheck-fails gds-fails views-fails port-trace-fails view-corners-fails \
-              spare-check-fails
+              l-utilization-fails xcheck-fails gds-fails views-fails $(if $(ECO),eco2-port-trace-fails,port-trace-fails) view-corners-fails \
+              spare-check-fails $(if $(ECO),$(ECO_OWN_FAILS))
 RECORD     ?=
 RELEASE    ?=
 
@@ -604,13 +625,16 @@ ci-two:
 	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault port-trace busy-bench \
 	  survivor-tests view-corners dpl listed-placed-wns listed-equivalence early check-floorplan spare-check-placed
 
-# Both parts run side by side, each with its own log, printed once it ends.
+# The four parts run side by side, each with its own log, printed once it
+# ends: release 1.4's two blocks and ECO 2 of each.
+CI_PARTS := ci-one ci-two ci-eco2-one ci-eco2-two
+
 ci:
-	@start=$$(date +%s); mkdir -p build; \
-	$(MAKE) --no-print-directory ci-one > build/ci_one.log 2>&1 & one=$$!; \
-	$(MAKE) --no-print-directory ci-two > build/ci_two.log 2>&1 & two=$$!; \
-	wait $$one; one_status=$$?; wait $$two; two_status=$$?; \
-	cat build/ci_one.log build/ci_two.log; \
-	echo "ci-one: exit $$one_status, ci-two: exit $$two_status"; \
-	if [ $$one_status -eq 0 ] && [ $$two_status -eq 0 ]; then echo "ci: passed in $$(( $$(date +%s) - start )) s"; \
+	@start=$$(date +%s); mkdir -p build; pids=""; \
+	for part in $(CI_PARTS); do $(MAKE) --no-print-directory $$part > build/$$part.log 2>&1 & pids="$$pids $$!"; done; \
+	status=0; set -- $(CI_PARTS); for pid in $$pids; do \
+	  if wait $$pid; then echo "$$1: passed" >> build/ci_parts.log; else echo "$$1: FAILED" >> build/ci_parts.log; status=1; fi; shift; \
+	done; \
+	for part in $(CI_PARTS); do cat build/$$part.log; done; cat build/ci_parts.log; rm -f build/ci_parts.log; \
+	if [ $$status -eq 0 ]; then echo "ci: passed in $$(( $$(date +%s) - start )) s"; \
 	else echo "ci: FAILED after $$(( $$(date +%s) - start )) s"; exit 1; fi
