@@ -114,6 +114,20 @@ class Connections:
         return None, first
 
 
+def gate_use(layout, links, plain, master):
+    """A spare gate is used once its output drives a net with a load. Gives
+    the state, the driven net and the net of every pin."""
+    pins = [(pin, direction) for (cell_master, pin), direction in layout.directions.items()
+            if cell_master == master and pin not in ("VDD", "VSS")]
+    nets = {pin: links.net_of.get((plain, pin)) for pin, _ in pins}
+    for pin, direction in pins:
+        net = nets[pin]
+        if direction == "OUTPUT" and net is not None and any(other != (plain, pin) for other in links.pins_of.get(net, [])):
+            return "used", net, nets
+    tied = all(links.tie_kind(nets[pin]) is not None for pin, direction in pins if direction == "INPUT")
+    return ("free" if tied else "untied"), None, nets
+
+
 # ----------------------------------------------------------------------------
 # Checks
 # ----------------------------------------------------------------------------
@@ -160,6 +174,24 @@ def check(layout, settings, sites, chains, tree, report):
           + ", ".join(f"{kinds[kind]} {kind} ({masters_of_kind[kind]})" for kind in kinds_expected)
           + "; flops " + ", ".join(f"{count} {master}" for master, count in sorted(drives.items())))
 
+    # Used spares
+    used = {}
+    for cluster in sorted(members):
+        for plain, kind, master in sorted(members[cluster]):
+            if kind in TIE_PINS or kind == "flop":
+                continue
+            use, driven, nets = gate_use(layout, links, plain, master)
+            if use == "used":
+                used[plain] = (kind, cluster, driven, nets)
+    used_kinds = Counter(kind for kind, *_ in used.values())
+    gates = sum(1 for cells_of in members.values() for _, kind, _ in cells_of if kind not in TIE_PINS and kind != "flop")
+    print(f"INFO  used spares           {len(used)} of {gates} spare gates"
+          + (": " + ", ".join(f"{used_kinds[kind]} {kind}" for kind in kinds_expected if used_kinds[kind]) if used else ""))
+    for plain, (kind, cluster, driven, nets) in used.items():
+        print(f"INFO  used {plain:<22} {kind:<6} cluster {cluster:<4} "
+              + " ".join(f"{pin}={unescape(net) if net else '-'}" for pin, net in nets.items()))
+    used_clusters = {cluster for kind, cluster, *_ in used.values()}
+
     # Boxes of whole clusters
     boxes = {}
     for cluster in whole:
@@ -200,19 +232,28 @@ def check(layout, settings, sites, chains, tree, report):
                   + (f"; {outside_group[0]}" if outside_group else ""))
 
     # Distances
+    # The distance rules judge the clusters as placed. A cluster that an ECO
+    # drew on still holds its other cells, and its used ones are listed above.
     units = layout_units(layout, settings)
     controls = control_units(settings)
     cells = demand_cells(layout, units, spares=False)
+    free_boxes = boxes
+    print(f"INFO  distance clusters     {len(boxes)} whole clusters, {len(used_clusters & set(boxes))} of them "
+          f"with used cells")
     corners = {cluster: [(box[0], box[1]), (box[0], box[3]), (box[2], box[1]), (box[2], box[3])]
-               for cluster, box in boxes.items()}
-    centres = list(boxes)
-    grid = Grid([((boxes[c][0] + boxes[c][2]) / 2.0, (boxes[c][1] + boxes[c][3]) / 2.0) for c in centres], 100.0)
+               for cluster, box in free_boxes.items()}
+    centres = list(free_boxes)
+    grid = Grid([((free_boxes[c][0] + free_boxes[c][2]) / 2.0, (free_boxes[c][1] + free_boxes[c][3]) / 2.0)
+                 for c in centres], 100.0)
     search = rules["reach"] + spread
     by_unit = defaultdict(lambda: {"cells": 0, "worst": 0.0, "where": None, "fewest": None, "serving": set()})
     far, close_short, count_short = [], [], []
     for name, x, y, unit in cells:
+        # Past the search radius every cluster is measured, so that a cell
+        # far from all of them still gets its true distance
+        nearby = grid.within(x, y, search) or range(len(centres))
         distances = sorted(max(math.hypot(cx - x, cy - y) for cx, cy in corners[centres[index]])
-                           for index in grid.within(x, y, search))
+                           for index in nearby)
         nearest = distances[0] if distances else math.inf
         entry = by_unit[unit]
         entry["cells"] += 1
@@ -246,7 +287,9 @@ def check(layout, settings, sites, chains, tree, report):
                   f"{rules['reach']:.0f} um" + (f", fewest {fewest[0]} at {fewest[1]}" if count_short else ""))
 
     # Tied inputs and open outputs
-    untied, driving, foreign = [], [], []
+    # The tie and open rules hold for unused gates. A used gate's input may
+    # take a signal or stay on its tie, but never float.
+    untied, floating, foreign = [], [], []
     for cluster, cells_of in members.items():
         for plain, kind, master in cells_of:
             for (cell_master, pin), direction in layout.directions.items():
@@ -267,17 +310,17 @@ def check(layout, settings, sites, chains, tree, report):
                     if tie is None or tie[0] != wanted:
                         untied.append(f"{plain}/{pin}")
                     continue
-                if direction == "INPUT":
-                    if links.tie_kind(net) is None:
-                        untied.append(f"{plain}/{pin}")
-                elif direction == "OUTPUT" and net is not None:
-                    loads = [pin_ for pin_ in links.pins_of.get(net, []) if pin_ != (plain, pin)]
-                    if loads:
-                        driving.append(f"{plain}/{pin}")
-    report.result("inputs tied", not untied, f"{len(untied)} spare gate inputs, flop data or reset pins not tied"
+                if direction != "INPUT":
+                    continue
+                if plain in used:
+                    if net is None or not links.driver(net):
+                        floating.append(f"{plain}/{pin}")
+                elif links.tie_kind(net) is None:
+                    untied.append(f"{plain}/{pin}")
+    report.result("inputs tied", not untied, f"{len(untied)} unused spare gate inputs, flop data or reset pins not tied"
                   + (f"; {untied[0]}" if untied else ""))
-    report.result("outputs open", not driving, f"{len(driving)} spare gate outputs drive a net"
-                  + (f"; {driving[0]}" if driving else ""))
+    report.result("used gate inputs", not floating, f"{len(floating)} inputs of the {len(used)} used spare gates "
+                  "without a driven net" + (f"; {floating[0]}" if floating else ""))
     report.result("own ties", not foreign, f"{len(foreign)} tie cells that drive nothing or another cluster's cells"
                   + (f"; {foreign[0]}" if foreign else ""))
 

@@ -13,7 +13,7 @@ import sys
 from collections import Counter, defaultdict
 
 from check_floorplan import InputError, read_settings, unescape
-from check_spares import Connections, read_chains, read_sites
+from check_spares import Connections, gate_use, read_chains, read_sites
 from spare_common import SPARE_NAME, cluster_cells, read_layout
 
 
@@ -63,21 +63,20 @@ def main():
         print("ERROR  the DEF holds no spare cell")
         return 2
 
-    # A gate is free while every input is tied and its output is open, and a
-    # flop while its data and reset are tied.
+    # A gate is used once its output drives a net, and a flop once its data
+    # or reset leaves its tie
+    used_gates = {}
+
     def state(plain, kind, master):
         if kind in ("tielo", "tiehi"):
             return "tie"
-        for (cell_master, pin), direction in layout.directions.items():
-            if cell_master != master or pin in ("VDD", "VSS"):
-                continue
-            net = links.net_of.get((plain, pin))
-            if kind == "flop":
-                if pin in ("D", "RESET_B") and links.tie_kind(net) is None:
-                    return "used"
-            elif direction == "INPUT" and links.tie_kind(net) is None:
-                return "used"
-            elif direction == "OUTPUT" and net and len(links.pins_of.get(net, [])) > 1:
+        if kind != "flop":
+            use, driven, nets = gate_use(layout, links, plain, master)
+            if use == "used":
+                used_gates[plain] = (driven, nets)
+            return use
+        for pin in ("D", "RESET_B"):
+            if links.tie_kind(links.net_of.get((plain, pin))) is None:
                 return "used"
         return "free"
 
@@ -120,6 +119,20 @@ def main():
     lines += title("2 Cells", "=")
     lines += ["The table below lists every spare cell by cluster.", ""]
     lines += table(("Instance", "Kind", "Master", "Cluster", "x", "y", "Orient", "State", "Scan"), rows)
+    if used_gates:
+        used_rows = []
+        for plain, kind, master, cluster, x, y, *_ in rows:
+            if plain in used_gates:
+                driven, nets = used_gates[plain]
+                inputs = ", ".join(f"{pin} {unescape(net) if net else 'open'}" for pin, net in nets.items()
+                                   if layout.directions.get((master, pin)) == "INPUT")
+                used_rows.append((plain, kind, cluster, x, y, unescape(driven), inputs))
+        lines += title("3 Used spares", "=")
+        lines += ["A used gate drives a net from its output, and each of its inputs takes a signal or stays on its",
+                  "cluster's tie. The spare check counts only clusters without a used cell as whole for its",
+                  "distance rules. The table below lists the used gates with the net that each drives and the",
+                  "nets on its inputs.", ""]
+        lines += table(("Instance", "Kind", "Cluster", "x", "y", "Drives", "Inputs"), used_rows)
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines).rstrip() + "\n")
     print(f"Spare view: {len(cells)} clusters, {len(rows)} cells, {free} free and {used} used, "
