@@ -124,7 +124,7 @@ CASES = [
     (used_input_floating, "used gate inputs", None),
     (used_on_signals, None, [r"INFO  used spares +1 of \d+ spare gates: 1 nand2",
                              r"INFO  used spare_\d+_nand2_0 +nand2 .* Y=" + USED_NET,
-                             r"INFO  distance clusters +\d+ whole clusters without a used cell, 1 whole"]),
+                             r"INFO  distance clusters +\d+ whole clusters, 1 of them with used cells"]),
 ]
 SITES_TEXT = ""
 
