@@ -89,9 +89,23 @@ eco2-start-fails:
 	  echo "eco2-start-fails: a wrong start checksum passed"; exit 1; fi
 	@grep -q "release 1.4's is 0000" $(ECO_FAILS_DIR)/start.log && echo "eco2-start-fails: a wrong start checksum is caught"
 
+# The patch script's own simulation must refuse a reference that lacks the
+# change: release 1.4's synthesized netlist in place of the patched one.
+.PHONY: eco2-patch-fails
+
+eco2-patch-fails: $(ECO_DIR)/held_start.txt
+	@mkdir -p $(ECO_FAILS_DIR)
+	@if $(PYTHON) eco/eco2_patch.py --start $(FLOW_DIR)/eco.v --def $(ECO_START_DEF) --synthesized $(FLOW_DIR)/synth.v \
+	  --liberty $(ECO_LIBERTY) --held $(ECO_DIR)/held_start.txt --edits $(ECO_FAILS_DIR)/edits.txt \
+	  --nets $(ECO_FAILS_DIR)/changed_nets.txt --report $(ECO_FAILS_DIR)/patch_report.txt --avoid eco/eco2_avoid.txt \
+	  --block $(DESIGN) > $(ECO_FAILS_DIR)/patch.log 2>&1; then \
+	  echo "eco2-patch-fails: the patch passed against release 1.4's own netlist"; exit 1; fi
+	@grep "has the same next state\|differ" $(ECO_FAILS_DIR)/patch.log | tail -1
+	@echo "eco2-patch-fails: a reference without the change is refused"
+
 # Own checks that sign-off runs for the ECO beside the release's
 ECO_OWN_CHECKS := eco2-counter-proof eco2-masks
-ECO_OWN_FAILS  := eco2-counter-proof-fails eco2-masks-fails eco2-start-fails
+ECO_OWN_FAILS  := eco2-counter-proof-fails eco2-masks-fails eco2-start-fails eco2-patch-fails
 
 # ----------------------------------------------------------------------------
 # Layout

@@ -56,21 +56,13 @@ def spare_inventory(places):
     return spares
 
 
-# The first routes crowded the clusters' pins when a cluster gave all its
-# gates to one change, so each cluster gives a few at most.
-CLUSTER_USE = 8
-
-
 class SpareAllocator:
     def __init__(self, spares):
         self.free = {cluster: list(cells) for cluster, cells in spares.items()}
-        self.used = []
 
     def take(self, role, x, y):
         best = None
         for cluster, cells in self.free.items():
-            if sum(1 for _, _, used in self.used if used == cluster) >= CLUSTER_USE:
-                continue
             for preference, (kind, pins) in enumerate(ROLE_CELLS[role]):
                 for cell in cells:
                     if cell[0] != kind:
@@ -84,7 +76,6 @@ class SpareAllocator:
             fail(f"no spare left for a {role} gate")
         _, cluster, cell, pins = best
         self.free[cluster].remove(cell)
-        self.used.append((role, cell, cluster))
         return cell, pins
 
 
@@ -128,11 +119,10 @@ def counter_cone(netlist, flops):
     return cone, leaves
 
 
-# The gate on the event must reach the counter's bits alone. Gates of the
-# cone that also feed other registers (the buffers of the event that
-# DROP_LAST shares) keep the event, and the gated event enters at the pins
-# where the counter's own logic begins. Each such pin must carry the event or
-# its complement, which a simulation of the two nets decides.
+# The change must reach the counter's bits alone. Gates of the cone that
+# also feed other registers (the buffers of the event that DROP_LAST shares)
+# stay as they are, and the counter's own logic begins at the pins of its
+# exclusive gates that take any other net than its bits.
 def boundary_pins(netlist, flops, cone, bits, event):
     own_pins = {(flop, "D") for flop in flops}
     exclusive = set()
@@ -192,12 +182,6 @@ class Change:
                 netlist.loads.setdefault(net, []).append((instance, pin))
             pins[pin] = net
 
-    def changed_nets(self):
-        nets = set(self.new_nets)
-        for instance, pin, net in self.connections:
-            nets.add(net)
-        return nets
-
 
 def output_pin(netlist, name):
     pins = [pin for pin in netlist.instances[name][1] if pin in OUTPUT_PINS]
@@ -256,10 +240,6 @@ def cluster_of(name):
 def improve_placement(change, allocator, fixed):
     taken = {entry["cell"][1] for entry in change.gates}
     free = [cell for cells in allocator.free.values() for cell in cells if cell[1] not in taken]
-    occupancy = {}
-    for entry in change.gates:
-        cluster = cluster_of(entry["cell"][1])
-        occupancy[cluster] = occupancy.get(cluster, 0) + 1
     kinds_of = {role: [kind for kind, _ in options] for role, options in ROLE_CELLS.items()}
     on_net = {}
     for entry in change.gates:
@@ -290,13 +270,9 @@ def improve_placement(change, allocator, fixed):
             nets = set(entry["inputs"]) | {entry["output"]}
             before = sum(cost_of(net) for net in nets)
             x, y = entry["cell"][2], entry["cell"][3]
-            here = cluster_of(entry["cell"][1])
             best = (before - 0.5, None)
             for cell in free:
                 if cell[0] not in kinds_of[entry["role"]] or abs(cell[2] - x) + abs(cell[3] - y) > SEARCH_REACH:
-                    continue
-                cluster = cluster_of(cell[1])
-                if cluster != here and occupancy.get(cluster, 0) >= CLUSTER_USE:
                     continue
                 after = sum(cost_of(net, entry, cell) for net in nets)
                 if after < best[0]:
@@ -304,8 +280,6 @@ def improve_placement(change, allocator, fixed):
             if best[1] is not None:
                 free.remove(best[1])
                 free.append(entry["cell"])
-                occupancy[here] -= 1
-                occupancy[cluster_of(best[1][1])] = occupancy.get(cluster_of(best[1][1]), 0) + 1
                 entry["cell"] = best[1]
                 moves += 1
                 improved = True
@@ -327,8 +301,8 @@ def improve_placement(change, allocator, fixed):
             break
     costs = sorted(((cost_of(net), net) for net in on_net), reverse=True)
     print(f"ECO 2 patch: {moves} spare moves, placement cost {sum(c for c, _ in costs):.0f}")
-    long_nets = [net for cost, net in costs if cost > LONG_NET + 5 * 80]
-    print(f"ECO 2 patch: {len(long_nets)} nets longer than {LONG_NET + 80:.0f} um: " + " ".join(n.strip() for n in long_nets))
+    long_nets = [net for cost, net in costs if cost > LONG_NET]
+    print(f"ECO 2 patch: {len(long_nets)} nets cost more than {LONG_NET:.0f} um: " + " ".join(n.strip() for n in long_nets))
 
 
 # A net still longer than REPEAT_NET of its driver after the moves gets a

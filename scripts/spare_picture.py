@@ -11,9 +11,11 @@ import sys
 import klayout.db as db
 import klayout.lay as lay
 
-# Metal5 and the top metals of the kit's layer map, and the markers' layer
+# Metal5 and the top metals of the kit's layer map, and the markers' layers:
+# red for a cluster whose gates are all free, yellow for one that an ECO used
 SHOWN = {(67, 0): "#5a7fd0", (126, 0): "#3a3a3a", (134, 0): "#2a2a2a", (189, 0): "#999999"}
 MARKER = (1000, 0)
+USED_MARKER = (1001, 0)
 
 
 def clusters(def_path):
@@ -25,6 +27,13 @@ def clusters(def_path):
         x0, y0, x1, y1 = boxes.get(cluster, (x, y, x, y))
         boxes[cluster] = (min(x0, x), min(y0, y), max(x1, x), max(y1, y))
     return boxes
+
+
+def used_clusters(def_path):
+    text = open(def_path).read()
+    nets = text[text.index("\nNETS "):]
+    return {int(cluster) for cluster in
+            re.findall(r"\( spare_(\d+)_(?:nand2|nor2|inv|a21oi|o21ai|buf)_\d+ [XY] \)", nets)}
 
 
 def main():
@@ -44,11 +53,13 @@ def main():
     index = view.load_layout(arguments.gds, True)
     layout = view.cellview(index).layout()
     top = view.cellview(index).cell
-    marker = layout.layer(*MARKER)
+    used = used_clusters(arguments.def_path)
+    markers = {False: layout.layer(*MARKER), True: layout.layer(*USED_MARKER)}
     half = arguments.marker / 2.0
-    for x0, y0, x1, y1 in boxes.values():
+    for cluster, (x0, y0, x1, y1) in boxes.items():
         centre_x, centre_y = (x0 + x1) / 2.0, (y0 + y1) / 2.0
-        top.shapes(marker).insert(db.DBox(centre_x - half, centre_y - half, centre_x + half, centre_y + half))
+        top.shapes(markers[cluster in used]).insert(db.DBox(centre_x - half, centre_y - half, centre_x + half,
+                                                            centre_y + half))
     view.add_missing_layers()
 
     # Only the upper metals and the markers are drawn
@@ -56,12 +67,12 @@ def main():
     while not layers.at_end():
         properties = layers.current().dup()
         key = (properties.source_layer, properties.source_datatype)
-        properties.visible = key in SHOWN or key == MARKER
+        properties.visible = key in SHOWN or key in (MARKER, USED_MARKER)
         if key in SHOWN:
             properties.fill_color = properties.frame_color = int(SHOWN[key][1:], 16)
             properties.dither_pattern = 1
-        if key == MARKER:
-            properties.fill_color = properties.frame_color = 0xff2020
+        if key in (MARKER, USED_MARKER):
+            properties.fill_color = properties.frame_color = 0xff2020 if key == MARKER else 0xffd000
             properties.dither_pattern = 0
         view.set_layer_properties(layers, properties)
         layers.next()
@@ -71,7 +82,8 @@ def main():
     bbox = top.dbbox()
     height = int(arguments.width * bbox.height() / bbox.width())
     view.save_image(arguments.output, arguments.width, height)
-    print(f"spare picture: {len(boxes)} clusters marked, written to {arguments.output}")
+    print(f"spare picture: {len(boxes)} clusters marked, {len(used & set(boxes))} of them used, "
+          f"written to {arguments.output}")
     return 0
 
 

@@ -129,9 +129,8 @@ def main():
                 used_rows.append((plain, kind, cluster, x, y, unescape(driven), inputs))
         lines += title("3 Used spares", "=")
         lines += ["A used gate drives a net from its output, and each of its inputs takes a signal or stays on its",
-                  "cluster's tie. The spare check counts only clusters without a used cell as whole for its",
-                  "distance rules. The table below lists the used gates with the net that each drives and the",
-                  "nets on its inputs.", ""]
+                  "cluster's tie. The spare check's distance rules judge the clusters as placed. The table below",
+                  "lists the used gates with the net that each drives and the nets on its inputs.", ""]
         lines += table(("Instance", "Kind", "Cluster", "x", "y", "Drives", "Inputs"), used_rows)
     with open(arguments.output, "w") as handle:
         handle.write("\n".join(lines).rstrip() + "\n")

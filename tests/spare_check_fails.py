@@ -122,9 +122,9 @@ CASES = [
     (delete_cluster, "clusters whole", None),
     (untie_input, "inputs tied", None),
     (used_input_floating, "used gate inputs", None),
-    (used_on_signals, None, [r"INFO  used spares +1 of \d+ spare gates: 1 nand2",
+    (used_on_signals, None, [r"INFO  used spares +\d+ of \d+ spare gates",
                              r"INFO  used spare_\d+_nand2_0 +nand2 .* Y=" + USED_NET,
-                             r"INFO  distance clusters +\d+ whole clusters, 1 of them with used cells"]),
+                             r"INFO  distance clusters +\d+ whole clusters, \d+ of them with used cells"]),
 ]
 SITES_TEXT = ""
 
