@@ -59,6 +59,26 @@ douala_peq_2lane_eco1,setup_slack_ns,0.23486
 douala_peq_2lane_eco1,synth_cells,45376
 douala_peq_2lane_eco1,timed_endpoints,84780
 douala_peq_2lane_eco1,wire_length_um,4.32586e+06
+douala_peq_2lane_eco2,bench_cycles_per_symbol,23.9172
+douala_peq_2lane_eco2,bench_peak_cycles_per_symbol,23.9992
+douala_peq_2lane_eco2,bench_peak_from_ns,16532.3
+douala_peq_2lane_eco2,bench_peak_to_ns,519265
+douala_peq_2lane_eco2,bench_post_cycles,466
+douala_peq_2lane_eco2,bench_post_duty_pct,99.57
+douala_peq_2lane_eco2,bench_short_cycles_per_symbol,29.125
+douala_peq_2lane_eco2,cell_area_um2,1.18871e+06
+douala_peq_2lane_eco2,core_area_um2,6.77089e+06
+douala_peq_2lane_eco2,die_area_um2,6.81532e+06
+douala_peq_2lane_eco2,excepted_endpoints,21730
+douala_peq_2lane_eco2,exceptions,25
+douala_peq_2lane_eco2,hold_slack_ns,0.082384
+douala_peq_2lane_eco2,max_delays_ns,68.138
+douala_peq_2lane_eco2,period_ns,8.138
+douala_peq_2lane_eco2,power_mw,50.496
+douala_peq_2lane_eco2,setup_slack_ns,0.628383
+douala_peq_2lane_eco2,synth_cells,49512
+douala_peq_2lane_eco2,timed_endpoints,86964
+douala_peq_2lane_eco2,wire_length_um,4.63798e+06
 douala_peq_eco1,bench_cycles_per_symbol,24
 douala_peq_eco1,bench_peak_cycles_per_symbol,24
 douala_peq_eco1,bench_peak_from_ns,12821.4
@@ -79,3 +99,23 @@ douala_peq_eco1,setup_slack_ns,0.179349
 douala_peq_eco1,synth_cells,34689
 douala_peq_eco1,timed_endpoints,69681
 douala_peq_eco1,wire_length_um,3.71145e+06
+douala_peq_eco2,bench_cycles_per_symbol,24
+douala_peq_eco2,bench_peak_cycles_per_symbol,24
+douala_peq_eco2,bench_peak_from_ns,12821.4
+douala_peq_eco2,bench_peak_to_ns,532351
+douala_peq_eco2,bench_post_cycles,466
+douala_peq_eco2,bench_post_duty_pct,97.08
+douala_peq_eco2,bench_short_cycles_per_symbol,24
+douala_peq_eco2,cell_area_um2,953445
+douala_peq_eco2,core_area_um2,6.08232e+06
+douala_peq_eco2,die_area_um2,6.12458e+06
+douala_peq_eco2,excepted_endpoints,17542
+douala_peq_eco2,exceptions,25
+douala_peq_eco2,hold_slack_ns,0.079989
+douala_peq_eco2,max_delays_ns,68.138
+douala_peq_eco2,period_ns,8.138
+douala_peq_eco2,power_mw,31.5867
+douala_peq_eco2,setup_slack_ns,0.432729
+douala_peq_eco2,synth_cells,37137
+douala_peq_eco2,timed_endpoints,71133
+douala_peq_eco2,wire_length_um,3.97168e+06

@@ -173,10 +173,11 @@ layers = ["Metal5", "TopMetal1", "TopMetal2", "Via4", "TopVia1", "TopVia2"]
 # ----------------------------------------------------------------------------
 # ECO goals
 # ----------------------------------------------------------------------------
-# Set from the change before the layout: the patch script connects spare
-# gates to about 135 existing and new nets. Rerouted nets may be three times
-# as many, since the router also moves neighbours below the held layers.
-# No cell is added, removed, moved or resized.
+# Set from the change before the layouts that sign-off judged: the patch
+# script's trials changed the pins of 113 to 144 existing and new nets
+# (run r38). Rerouted nets may be three times as many, since the router also
+# moves neighbours below the held layers. No cell is added, removed, moved
+# or resized.
 [[goal]]
 figure = "nets_rerouted"
 max = 400
