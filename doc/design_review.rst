@@ -304,10 +304,10 @@ P1 already known. The plan was changed as the table below gives.
 
 Release 1.4 adds spare cells to both layouts, and release 1.5 uses them in a
 metal-only ECO that makes the drop counters saturate (specification
-section 12). One reviewer who had no part in the plan worked cases through
-it with the requirements and the released design. The plan was changed as
-the table below gives. The rows of ECO 2 are covered only once release 1.5
-is built.
+sections 12 and 13). One reviewer who had no part in the plan worked cases
+through it with the requirements and the released design. The plan was
+changed as the table below gives. Rows S2, S3 and S5 are covered by the
+checks of release 1.5.
 
 .. list-table::
    :header-rows: 1
@@ -327,12 +327,12 @@ is built.
      - medium
      - 65,536 tag drops added inside an existing bench run move every later transfer, so the port traces of that run no longer equal release 1.4's, and release 1.4's RTL can't give a new reference because it fails the new checks.
      - The saturation cases are appended after the run's last release 1.4 transfer, and the trace check compares up to that point with ``ID`` reads masked.
-     - Release 1.5: ``make port-trace`` on the ECO configurations and its failing input (open)
+     - ``make port-trace ECO=eco2`` on both blocks, with ``ID`` reads masked, and its failing input
    * - S3
      - low
      - Taking ``DROPS_CUT`` across 0xFFFF costs about 3.15 million cycles with one lane, about 31 s of bench time, against sign-off's 40 s guide for the whole bench.
      - The bench takes ``DROPS_TAG`` and ``DROPS_BUSY`` across 0xFFFF, and a proof on the patched RTL covers every drop counter's stop.
-     - Release 1.5: the saturation run, its fault and the counter proof with its failing input (open)
+     - The saturation run on both blocks, the ``[[fault]]`` of both ECO configurations, and the counter proof with its failing input, the proof run on release 1.4's counter
    * - S4
      - low
      - A rule that every spare input is tied and every spare output open fails on every stitched spare flop, since stitching drives its scan input, scan enable and output.
@@ -342,4 +342,4 @@ is built.
      - low
      - The counter saturation takes 8 to 11 cells, and a cluster holds one A21OI and two NAND2, so one cluster within 120 um can't take the fix.
      - Every control cell has at least three whole clusters within 200 um (specification section 12.2).
-     - ``spare-check``'s count per control unit on both final layouts, and the ECO's use of the spares in release 1.5
+     - ``spare-check``'s count per control unit on both final layouts, and the ECO's use of the spares in release 1.5. The fix took 73 and 72 spare gates from 16 and 15 clusters, more than the estimate, because synthesis merged each counter's event into its incrementer (specification section 13.2, run r38)

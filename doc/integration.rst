@@ -933,3 +933,67 @@ a corner per session, and ``make view-corners`` holds their delays in
 corner order. The spare flops shift with the rest of each chain in
 ``test_mode``, and the chains' order is written to
 ``build/flow/scan_chains.txt`` and ``build/2lane/flow/scan_chains.txt``.
+
+14 Release 1.5
+==============
+
+Release 1.5 makes the drop counters ``DROPS_TAG``, ``DROPS_BUSY`` and
+``DROPS_CUT`` stop at 0xFFFF and ``ID`` read version 3 (interface section
+3.2), as a metal-only ECO on release 1.4's final databases (specification
+section 13). A chip that holds release 1.4 takes release 1.5 in the masks
+of Metal1 to Metal4 and Via1 to Via3 alone.
+
+14.1 What stays
+---------------
+
+Ports, pin shapes, pin order, outline, supply taps, power grid, macro
+places, taps, fill and every cell with its place and size are release 1.4's.
+The committed pin-order views list the same pins as release 1.4's. Every
+other function is release 1.4's: each bench run of both blocks shows the
+same port transfers in the same cycles as release 1.4 up to the appended
+saturation cases, with ``ID`` reads masked (``make ECO=eco2 port-trace``).
+The scan chains and their order are release 1.4's, since the ECO takes no
+spare flop.
+
+14.2 What changes
+-----------------
+
+The table below gives the registers that read differently.
+
+.. table::
+
+   ==================================  ==========================  ==========================
+   Register                            Release 1.4                 Release 1.5
+   ==================================  ==========================  ==========================
+   ``DROPS_TAG``, ``DROPS_BUSY``,      wrap from 0xFFFF to 0       stay at 0xFFFF, and
+   ``DROPS_CUT``                                                   ``DROP_LAST`` is written
+   ``ID`` of ``douala_peq``            0x5045_5121                 0x5045_5131
+   ``ID`` of ``douala_peq_2lane``      0x5045_5122                 0x5045_5132
+   ==================================  ==========================  ==========================
+
+The change is built from spare gates around the register port, as the
+table below gives (run r38). The spare view ``views/eco2/BLOCK_spares.rst``
+lists each used gate with its cluster, place, the net that it drives and
+the nets on its inputs.
+
+.. table::
+
+   ========================================  ================================  ================================
+   Spares used                               ``douala_peq``                    ``douala_peq_2lane``
+   ========================================  ================================  ================================
+   Gates in all                              73                                72
+   NAND2, NOR2, A21OI, O21AI                 19, 22, 11, 0                     21, 22, 9, 1
+   INV, BUF_4                                8, 13                             8, 11
+   Clusters drawn on                         16                                15
+   Spare flops used                          none                              none
+   ========================================  ================================  ================================
+
+The gates of ``ID`` sit beside the read register, and the others within
+370 um (one lane) and 280 um (two lanes) of the centre of the drop
+counters' flops.
+
+The masks that differ from release 1.4's, from the layer-by-layer
+comparison of the GDS (``make ECO=eco2 eco2-masks``), are Metal1, Via1,
+Metal2, Via2, Metal3, Via3 and Metal4 on both blocks. Metal5, Via4,
+TopVia1, TopMetal1, TopVia2 and TopMetal2 and every device layer are equal
+to release 1.4's.

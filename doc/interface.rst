@@ -211,7 +211,7 @@ writes, and unlisted bits read 0. Every register is reset by ``rst_n``.
    =======  ==============  ======  =============  ==========================================================
    Address  Name            Access  Reset          Fields
    =======  ==============  ======  =============  ==========================================================
-   0x000    ``ID``          R       0x5045_512L    31:8 0x504551, 7:4 version 2, 3:0 ``NUM_LANES``
+   0x000    ``ID``          R       0x5045_513L    31:8 0x504551, 7:4 version 3, 3:0 ``NUM_LANES``
    0x001    ``CONFIG``      RW      0x0100_0507    4:0 ``MAIN_TAP``, 11:8 ``MU_SHIFT``, 24:16 ``REF_LEVEL``
    0x002    ``CONTROL``     RW      0x0000_0000    0 ``INIT``, 1 ``BIST``
    0x003    ``STATUS``      R       see text       0 ``IDLE``, 1 ``INIT_BUSY``, 2 ``BIST_BUSY``,
@@ -219,20 +219,29 @@ writes, and unlisted bits read 0. Every register is reset by ``rst_n``.
    0x004    ``BIST_FAIL``   R       0x0000_0000    bit b for bank b (0 to 11), bit 12+l for lane l's buffer
    0x005    ``BURSTS``      R       0x0000_0000    15:0 kept bursts, wrapping
    0x006    ``SETS``        R       0x0000_0000    15:0 sets sent (``coef_last`` transferred), wrapping
-   0x007    ``DROPS_TAG``   R       0x0000_0000    15:0 bursts dropped for a tag of 512 or more, wrapping
-   0x008    ``DROPS_BUSY``  R       0x0000_0000    15:0 bursts dropped for a busy modem, wrapping
+   0x007    ``DROPS_TAG``   R       0x0000_0000    15:0 bursts dropped for a tag of 512 or more, saturating
+   0x008    ``DROPS_BUSY``  R       0x0000_0000    15:0 bursts dropped for a busy modem, saturating
    0x009    ``DROP_LAST``   R       0x0000_0000    11:0 tag, 14:12 channel, 17:16 reason (0 tag of 512 or
                                                    more, 1 busy, 2 cut), 31 valid
-   0x00A    ``DROPS_CUT``   R       0x0000_0000    15:0 kept bursts cut, wrapping
+   0x00A    ``DROPS_CUT``   R       0x0000_0000    15:0 kept bursts cut, saturating
    0x010    ``STORE_SEL``   RW      0x0000_0000    8:0 modem, 20:16 tap
    0x011    ``STORE_DATA``  RW      none           read or write of the selected tap
    =======  ==============  ======  =============  ==========================================================
 
-``ID`` reads 0x5045_5121 on ``douala_peq`` and 0x5045_5122 on
-``douala_peq_2lane``, and release 1.1 read version 1. ``BURSTS`` counts every
-kept burst when its first symbol is transferred, a burst that is cut later
+``ID`` reads 0x5045_5131 on ``douala_peq`` and 0x5045_5132 on
+``douala_peq_2lane``. Releases 1.2 to 1.4 read version 2 (0x5045_5121 and
+0x5045_5122), and release 1.1 read version 1. ``BURSTS`` counts every kept
+burst when its first symbol is transferred, a burst that is cut later
 included. ``DROP_LAST`` is written by every drop and every cut, and bit 16
 keeps its release 1.1 meaning for tag and busy drops.
+
+The drop counters ``DROPS_TAG``, ``DROPS_BUSY`` and ``DROPS_CUT`` saturate.
+Below 0xFFFF each drop or cut adds one to its counter. A drop or cut while
+its counter reads 0xFFFF leaves the counter at 0xFFFF and still writes
+``DROP_LAST``. A saturated counter stays at 0xFFFF until the next core
+reset. ``BURSTS`` and ``SETS`` wrap from 0xFFFF to 0, so that software can
+take the difference of two reads. Release 1.4 and earlier releases wrap the
+drop counters too.
 
 ``MAIN_TAP`` takes values 0 to 23, and a written value above 23 is stored as
 23. ``MU_SHIFT`` is the step size as a right shift, and ``REF_LEVEL`` the QPSK
@@ -286,6 +295,8 @@ outcomes are correct.
    A lane finishes while the input buffer is full       the lane waits for it, and nothing is lost (section 2.3)
    Second burst of a busy modem                         dropped and counted (section 2.1)
    Burst with a tag of 512 or more                      dropped and counted
+   Drop or cut while its counter reads 0xFFFF           the counter stays at 0xFFFF, and ``DROP_LAST`` is
+                                                        written (section 3.2)
    ``sym_first`` while a kept burst is open             the open burst is cut at that edge: no set, no store
                                                         access, modem not busy, counted in ``DROPS_CUT``,
                                                         ``DROP_LAST`` reason 2. The symbol starts a new burst

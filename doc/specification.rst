@@ -454,6 +454,10 @@ for bit 16, and ``ID`` reports version 2. A cut and a drop never reach the
 register file in one cycle, because a cutting symbol is decided a cycle after
 its cut.
 
+Release 1.5 makes the three drop counters stop at 0xFFFF and ``ID`` report
+version 3 by a metal-only ECO on release 1.4's layouts (section 13). The RTL
+in ``rtl/`` stays release 1.4's, and the change is a patch to it.
+
 4.7 Maintenance: initialization and memory BIST
 -----------------------------------------------
 
@@ -1359,14 +1363,210 @@ and the distances per unit, and fails on any of the following:
   planned region or group;
 * a logic cell or a control cell beyond its distance, or a control cell with
   fewer than three whole clusters within 200 um;
-* a spare gate input, or a spare flop's data or reset input, that is not on
-  its cluster's tie cell, or a spare gate output that drives a net;
+* an input of an unused spare gate, or a spare flop's data or reset input,
+  that is not on its cluster's tie cell;
+* an input of a used spare gate that is on no net or on a net without a
+  driver;
 * a spare flop outside the core chains, without ``scan_en``, or not reached
   from ``clk`` (through a tree cell on the final layout).
 
+A spare gate is used once its output drives a net with a load, as after
+an ECO, and the check lists each used gate with its cluster and the nets on
+its pins. A used gate's input may take a signal or stay on its tie. The
+distance rules judge the clusters as placed, so a cluster that an ECO drew
+on still counts, and the report gives how many clusters have used cells.
 A spare flop's scan input, scan enable, clock and output are judged by the
 chain and clock rules, because stitching connects them. CI runs the check on
 the placed layout, and ``make signoff`` on the final one. Each run also shows
-it failing on a copy with one cluster deleted and on a copy with one gate
-input untied. The view ``views/BLOCK_spares.rst`` lists every spare cell with
-its kind, master, cluster, location, state and scan chain.
+it failing on a copy with one cluster deleted, on a copy with one gate input
+untied, and on a copy with a used gate whose input floats. The view
+``views/BLOCK_spares.rst`` lists every spare cell with its kind, master,
+cluster, location, state and scan chain, and, after an ECO, the used gates
+with the nets they drive.
+
+13 ECO 2: saturating drop counters (release 1.5)
+================================================
+
+Release 1.5 makes the drop counters ``DROPS_TAG``, ``DROPS_BUSY`` and
+``DROPS_CUT`` stop at 0xFFFF instead of wrapping, and ``ID`` read version 3,
+in both blocks (interface section 3.2). Software reads the drop counters
+seldom, and a drop counter that has wrapped looks like a quiet channel. The
+change is made as a metal-only ECO on release 1.4's final databases, so that
+a chip built with release 1.4 takes it in its metal and via masks alone.
+
+Release 1.4's RTL, testbench, cases and flow scripts are unchanged, so make
+rebuilds each block's 1.4 final database with the recorded DEF checksum, and
+the ECO is a further stage on that database. ``make signoff ECO=eco2`` runs
+sign-off on ``signoff/douala_peq_eco2.toml`` and
+``signoff/douala_peq_2lane_eco2.toml``, each of which includes the locked
+limits file of its own name, equal to its block's limits. ``make signoff``
+still signs off release 1.4.
+
+13.1 Change
+-----------
+
+The table below gives the counters and ``ID`` in both releases.
+
+.. table::
+
+   ==================================  ==========================  ==========================
+   Register                            Release 1.4                 Release 1.5
+   ==================================  ==========================  ==========================
+   ``DROPS_TAG``, ``DROPS_BUSY``,      wrap from 0xFFFF to 0       stay at 0xFFFF, and
+   ``DROPS_CUT``                                                   ``DROP_LAST`` is written
+   ``BURSTS``, ``SETS``                wrap from 0xFFFF to 0       wrap from 0xFFFF to 0
+   ``ID`` of ``douala_peq``            0x5045_5121, version 2      0x5045_5131, version 3
+   ``ID`` of ``douala_peq_2lane``      0x5045_5122, version 2      0x5045_5132, version 3
+   ==================================  ==========================  ==========================
+
+Below 0xFFFF a drop counter counts as before, and a core reset still clears
+every counter. ``BURSTS`` and ``SETS`` keep wrapping, because software takes
+differences of them. Every other transfer at the ports is release 1.4's,
+cycle for cycle.
+
+The RTL change is the patch ``eco/rtl.patch`` to the register port. The
+reference model, the testbench and the case generator change through
+``eco/bench.patch``, which appends the saturation cases of section 13.4 to
+one bench run. The build applies both patches to a copy of ``rtl/``,
+``model/``, ``tb/`` and ``tests/`` in the block's ``eco2`` folder
+(``build/eco2/src`` and ``build/2lane/eco2/src``) and generates the block's
+cases there.
+
+13.2 Mechanism
+--------------
+
+Each drop counter is a 16-bit register with a ripple incrementer, and adds
+one in the cycle of its event. In both release 1.4 netlists synthesis merged
+the event into the head of the incrementer, so the output of the event
+register enters the first AND of the carry chain. No net of the database
+carries the AND of the counter bits without the event, and the
+incrementer's carry into bit 15 includes the event. A gate on the event fed
+from that carry would close a combinational loop. The plan's estimate of 8
+to 11 cells in all, two or three per counter on that carry and one or two
+for ``ID``, does not hold (design review row S5).
+
+Each drop counter therefore gets its own detection of 0xFFFF from its 16
+bits, a tree of 15 two-input spare gates (eight NAND2, four NOR2 and two
+NAND2 on those). The event nets are left as they are, because some of them
+cross the block on Metal5. The change acts instead at the boundary gates,
+the first gates of the counter's own logic that take the event, whose
+outputs reach only that counter's bits. While the detection is true, each
+boundary gate's output is held at the value that it gives at 0xFFFF without
+an event, so the counter's next value is its present one. A boundary gate
+that gives 1 there is followed by an O21AI of the detection's two halves and
+its inverted output, and one that gives 0 by an O21AI of the halves and its
+output and an inverter. The value is found by simulation of the start
+netlist with the bits at 0xFFFF and the event low. The gates that feed
+``DROP_LAST`` are not boundary gates, so ``DROP_LAST`` is still written. The
+change holds no new state, so it takes no spare flop.
+
+A counter bit whose net has wiring on a held layer is not tapped, since its
+route would change. In ``douala_peq`` this is bit 0 of ``DROPS_TAG``. A
+boundary gate that gives the NAND of that bit and the event stands in for
+it through an inverter, so that counter's detection includes the event. This
+is enough, because without an event the hold gates pass the boundary gates'
+outputs as they are.
+
+``ID`` changes in bit 4 alone. A net of the start netlist carries the decode
+of ``ID``'s address for the read register, and an OR of that net with the
+register's bit 4 input (a NOR2 and an inverter) gives the new input. The
+net is found by simulation, as the one whose OR with the old input equals
+the patched synthesis's input.
+
+The ECO builds the change from spare gates only. A used spare input moves
+from its cluster's low tie net to its signal, and a net is split where the
+new logic enters it. No cell is added, removed, moved or resized, fillers
+included. Timing is repaired with the spare buffers and routing alone. The
+table below gives the layers that the ECO may change.
+
+.. table::
+
+   ==================================  ==========  ================================================
+   Layers                              ECO         Reason
+   ==================================  ==========  ================================================
+   Device layers and contacts          kept        no cell changes
+   Metal1 to Metal4, Via1 to Via3      may change  the new connections and their routes
+   Metal5, Via4                        held        power straps and the bank path over the macros
+   TopMetal1, TopMetal2, TopVia1,      held        power grid and supply taps
+   TopVia2
+   ==================================  ==========  ================================================
+
+A chip that holds release 1.4 takes release 1.5 with new Metal1 to Metal4
+and Via1 to Via3 masks only.
+
+13.3 ECO stage
+--------------
+
+The stage works on the block's release 1.4 final database and writes its
+results in the block's ``eco2`` folder (``build/eco2`` and
+``build/2lane/eco2``). ``make ECO=eco2 eco2-layout`` runs it, and each step
+is redone only when its inputs' content changes.
+
+1. The start's final DEF must have release 1.4's recorded checksum.
+2. The patched RTL is synthesized with the release's script and settings.
+   That netlist is the reference of sign-off's ``equiv`` check.
+3. ``eco/eco2_patch.py`` builds the change on the start netlist, puts each
+   new gate on a free spare gate, and checks the changed netlist against the
+   patched synthesis by simulation of every register and macro input. The
+   spare gates are first taken nearest their inputs, then moved and swapped
+   to shorten the new nets, where the nets of the weaker drivers count more.
+   A net still longer than a driver can take within the data transition
+   limit gets a spare BUF_4 for its far loads. Spares listed in
+   ``eco/eco2_avoid.txt`` are left out, because the router could reach none
+   of their pins beside the held clock wiring.
+4. ``eco/eco2_route.tcl`` reads the start DEF in a scratch session. Clock
+   nets and every net with wiring on a held layer become special nets,
+   whose wiring the router only avoids. The edits are applied inside an
+   incremental global route, and detailed routing runs on Metal1 to Metal4.
+5. ``eco/eco2_splice.py`` writes the routed DEF from the scratch session's,
+   with the held nets taken back from the start DEF unchanged.
+6. The final database, the GDS, the SPEF and the views are written from
+   that DEF as for the release.
+
+13.4 Verification
+-----------------
+
+The saturation cases are appended at the end of one bench run, after its
+last release 1.4 transfer, because the bench already has as many runs as
+sign-off's design check allows, and cases added inside a run would move
+every later transfer. They take ``DROPS_TAG`` and ``DROPS_BUSY`` through
+65,536 events and more each, one cycle per event, and read each counter at
+0xFFFE, at 0xFFFF and after further events. Tag drops are one-symbol bursts
+with a tag of 512 or more. Busy drops are one-symbol bursts of a modem that
+stays busy because ``coef_ready`` is held low, so that its set never leaves.
+The model checks every read.
+
+``DROPS_CUT`` is not taken across 0xFFFF in the bench. A cut costs its lane
+a pass on each symbol of the cut burst and one on the mark, so 65,536 cuts
+take about 3.15 million cycles with one lane, about 31 s of bench time
+against sign-off's guide of 40 s for the whole bench. A proof on the patched
+RTL shows instead that each drop counter never passes from 0xFFFF to 0 and
+never stops below 0xFFFF. The same proof on release 1.4's counter is its
+failing input and must fail.
+
+The table below gives the other checks of the ECO.
+
+.. table::
+
+   ======================================  ==============================================================
+   Check                                   Requirement
+   ======================================  ==============================================================
+   ``make port-trace ECO=eco2``            each run of the ECO's bench equals release 1.4's traces up to
+                                           the appended cases, with ``ID`` reads masked. Its failing
+                                           input must fail
+   ``[[fault]]`` of each configuration     release 1.4's RTL under the ECO's bench fails the run that
+                                           holds the saturation cases
+   Sign-off's ``equiv`` and ``rtl``        the final netlist is equal to the patched netlist of step 2
+                                           and to the patched RTL
+   Sign-off's ``frozen``                   starts at the block's release 1.4 final database. It keeps
+                                           ``base_layers``, ports, pins, pin order and outline, and
+                                           holds Metal5, TopMetal1, TopMetal2, Via4, TopVia1 and TopVia2
+   GDS comparison                          lists the masks that differ between release 1.4's GDS and
+                                           release 1.5's, and fails if a held layer differs
+   ======================================  ==============================================================
+
+``base_layers`` allows no cell to be added, removed, moved or resized. Each
+ECO configuration also holds a goal on the ``frozen`` check's
+``nets_rerouted``, set from the change's size before the layout, with
+margin. Every other check of sign-off runs with the block's limits, as for
+the release.
