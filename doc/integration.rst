@@ -997,3 +997,36 @@ comparison of the GDS (``make ECO=eco2 eco2-masks``), are Metal1, Via1,
 Metal2, Via2, Metal3, Via3 and Metal4 on both blocks. Metal5, Via4,
 TopVia1, TopMetal1, TopVia2 and TopMetal2 and every device layer are equal
 to release 1.4's.
+
+14.3 Timing, power and views
+----------------------------
+
+The table below compares the main figures with release 1.4's (run r37). The
+1.5 figures come from the sign-off of both ECO configurations, run r39.
+
+.. table::
+
+   ========================================  ==============  ==============  ==============  ==============
+   Figure                                    ``douala_peq``  ``douala_peq``  2-lane          2-lane
+                                             1.4 (r37)       1.5 (r39)       1.4 (r37)       1.5 (r39)
+   ========================================  ==============  ==============  ==============  ==============
+   Setup slack, func and bist, slow          +0.439 ns       +0.433 ns       +0.626 ns       +0.628 ns
+   Setup slack, func and bist, typ, fast     +2.102, +2.673  +2.090, +2.666  +2.425, +2.898  +2.428, +2.899
+   Setup slack, shift, slow                  +12.454 ns      +12.452 ns      +21.052 ns      +21.042 ns
+   Hold slack, slow and typ                  +0.202, +0.168  +0.202, +0.168  +0.262, +0.148  +0.259, +0.147
+   Hold slack, fast                          +0.080 ns       +0.080 ns       +0.083 ns       +0.082 ns
+   Power, sustained peak run, typical        31.56 mW        31.59 mW        50.48 mW        50.50 mW
+   Worst drop at 1.25 times peak             0.252%          0.252%          0.447%          0.447%
+   Worst supply cut at 1.25 times peak       0.652           0.652           0.720           0.720
+   Register offset from the clock mean       0.345 ns        0.343 ns        0.244 ns        0.240 ns
+   ========================================  ==============  ==============  ==============  ==============
+
+``douala_peq``'s worst setup path at the slow corner is now a drop counter's
+carry into bit 15 through the detection, at +0.433 ns. The views of both
+blocks are written again from the ECO's final databases and stand in
+``views/eco2``. The pin-order views list release 1.4's pins, and sign-off's
+frozen check holds the pins and their shapes. The abstracts' obstructions
+on Metal1 to Metal4 follow the new wiring. The timing models have release
+1.4's pins and 442 timing groups each, with their values written again from
+the ECO's layout. The chip team takes the GDS, abstract, netlist, SPEF and
+timing models of release 1.5 and keeps the floorplan of release 1.4.

@@ -62,3 +62,7 @@ r36,signoff,1,0.70,0.493,0.000,0.071,,,,0,37082,953520,55.9,electrical first fai
 r36,signoff,2,0.70,0.626,0.000,0.083,,,,0,49352,1188730,56.0,electrical first failed on 24 pins of constant-net buffer trees; fixed; SIGNOFF PASS 30 passed
 r37,release,1,0.70,0.439,0.000,0.080,,,,0,37082,953440,55.9,release 1.4 (85ab311): 121 spare clusters; worst logic cell 185.6 um and control cell 107.9 um from a whole cluster; clock offset 0.345 ns; extra DRC rules 862 and no marker; SIGNOFF PASS 31 passed in 4273 s; every own check passes; 31.56 mW
 r37,release,2,0.70,0.626,0.000,0.083,,,,0,49352,1188710,56.0,release 1.4 (85ab311): 139 spare clusters; 189.4 um and 104.2 um; clock offset 0.244 ns; extra DRC rules 862 and no marker; SIGNOFF PASS 31 passed in 4936 s; every own check passes; 50.48 mW
+r38,eco,1,,0.433,0.000,0.080,,,,0,37082,953445,55.9,ECO 2 layout on release 1.4's final DEF (md5 56b61eaf); 73 spare gates from 16 clusters; 144 nets changed; first trials: gated event nets carry Metal5 and a tree on far clusters gave -1.967 ns and 42 slew pins; boundary-gate holds with placement moves and 13 spare buffers close it
+r38,eco,2,,0.628,0.000,0.082,,,,0,49352,1188710,56.0,ECO 2 layout on release 1.4's final DEF (md5 51c339b2); 72 spare gates from 15 clusters; 144 nets changed; first route with every net held left 34 violations; 35 slew pins before the placement moves and 11 spare buffers
+r39,signoff,1,,0.433,0.000,0.080,,,,0,37082,953445,55.9,ECO 2 SIGNOFF PASS 32 passed (6431e66 tree); nets_rerouted 183 of 400; no held layer changed; faults caught by the tags run; 31.59 mW; spare check's failing-input test then fixed
+r39,signoff,2,,0.628,0.000,0.082,,,,0,49352,1188710,56.0,ECO 2 SIGNOFF PASS 32 passed (6431e66 tree); nets_rerouted 163 of 400; no held layer changed; faults caught by the tags run; 50.50 mW
