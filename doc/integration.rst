@@ -1030,3 +1030,14 @@ on Metal1 to Metal4 follow the new wiring. The timing models have release
 1.4's pins and 442 timing groups each, with their values written again from
 the ECO's layout. The chip team takes the GDS, abstract, netlist, SPEF and
 timing models of release 1.5 and keeps the floorplan of release 1.4.
+
+14.4 Release
+------------
+
+Release 1.5 is commit 23027c9. ``make -j3 signoff ECO=eco2
+RELEASE=--release`` rebuilt release 1.4's final databases from a clean
+checkout with their recorded checksums, ran the ECO stage and gave SIGNOFF
+PASS for both ECO configurations, with every own check passing, in 78
+minutes for ``douala_peq`` and 93 for ``douala_peq_2lane``, run side by
+side (run r40). The kit's extra DRC rules found no marker on either ECO
+layout (run r39).

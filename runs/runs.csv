@@ -66,3 +66,5 @@ r38,eco,1,,0.433,0.000,0.080,,,,0,37082,953445,55.9,ECO 2 layout on release 1.4'
 r38,eco,2,,0.628,0.000,0.082,,,,0,49352,1188710,56.0,ECO 2 layout on release 1.4's final DEF (md5 51c339b2); 72 spare gates from 15 clusters; 144 nets changed; first route with every net held left 34 violations; 35 slew pins before the placement moves and 11 spare buffers
 r39,signoff,1,,0.433,0.000,0.080,,,,0,37082,953445,55.9,ECO 2 SIGNOFF PASS 32 passed (6431e66 tree); nets_rerouted 183 of 400; no held layer changed; faults caught by the tags run; 31.59 mW; spare check's failing-input test then fixed
 r39,signoff,2,,0.628,0.000,0.082,,,,0,49352,1188710,56.0,ECO 2 SIGNOFF PASS 32 passed (6431e66 tree); nets_rerouted 163 of 400; no held layer changed; faults caught by the tags run; 50.50 mW
+r40,release,1,,0.433,0.000,0.080,,,,0,37082,953445,55.9,release 1.5 (23027c9): start DEF = 1.4's (56b61eaf); ECO final DEF = r39's; SIGNOFF PASS 33 passed in 4654 s; every own check passes; masks Metal1-4 and Via1-3; 31.59 mW
+r40,release,2,,0.628,0.000,0.082,,,,0,49352,1188710,56.0,release 1.5 (23027c9): start DEF = 1.4's (51c339b2); ECO final DEF = r39's; SIGNOFF PASS 33 passed in 5578 s; every own check passes; masks Metal1-4 and Via1-3; 50.50 mW
