@@ -58,8 +58,10 @@ DROP_REASON_BUSY = 1
 DROP_REASON_CUT = 2
 
 # Version 1 is release 1.1. Version 2 is release 1.2, which defines cut bursts
-# and adds DROPS_CUT.
-VERSIONS = (1, 2)
+# and adds DROPS_CUT. Version 3 is release 1.5, whose drop counters stop at
+# 0xFFFF.
+VERSIONS = (1, 2, 3)
+DROP_COUNT_STOP = 0xFFFF
 
 
 def id_value(num_lanes=2, version=1):
@@ -420,11 +422,11 @@ class PeqModel:
 
         # tag and busy check
         if tag >= NUM_MODEMS:
-            self.drops_tag = (self.drops_tag + 1) & 0xFFFF
+            self.drops_tag = self._drop_count(self.drops_tag)
             self._record_drop(tag, chan, DROP_REASON_TAG)
             record = BurstRecord(tag, chan, False, "tag", None, config)
         elif tag in self.pending:
-            self.drops_busy = (self.drops_busy + 1) & 0xFFFF
+            self.drops_busy = self._drop_count(self.drops_busy)
             self._record_drop(tag, chan, DROP_REASON_BUSY)
             record = BurstRecord(tag, chan, False, "busy", None, config)
         elif stopped:
@@ -455,9 +457,15 @@ class PeqModel:
         self.open = None
         if record.kept:
             record.cut = True
-            self.drops_cut = (self.drops_cut + 1) & 0xFFFF
+            self.drops_cut = self._drop_count(self.drops_cut)
             self._record_drop(record.tag, record.chan, DROP_REASON_CUT)
         return record
+
+    def _drop_count(self, value):
+        """A drop counter after one more drop. BURSTS and SETS keep wrapping."""
+        if self.version >= 3:
+            return min(value + 1, DROP_COUNT_STOP)
+        return (value + 1) & 0xFFFF
 
     def _record_drop(self, tag, chan, reason):
         self.drop_last = (1 << 31) | (reason << 16) | (chan << 12) | tag

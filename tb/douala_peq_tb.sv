@@ -53,6 +53,8 @@ module douala_peq_tb;
   localparam int OP_HOLD        = 26;
   localparam int OP_PAUSE       = 27;
   localparam int OP_READY_COST  = 28;
+  localparam int OP_DROP_RUN    = 29;
+  localparam int OP_APPENDED    = 30;
   localparam int OP_END         = 63;
 
   localparam int CALL_CORE_RESET_TRAFFIC = 1;
@@ -98,6 +100,7 @@ module douala_peq_tb;
   localparam logic [11:0] ADDR_STORE_SEL  = 12'h010;
   localparam logic [11:0] ADDR_STORE_DATA = 12'h011;
 
+  localparam logic [27:0] ID_RELEASE   = 28'h5045513;
   localparam logic [31:0] CONFIG_RESET = 32'h0100_0507;
   localparam logic [31:0] UNITY_TAP    = 32'h2000_0000;
 
@@ -317,7 +320,9 @@ module douala_peq_tb;
     return int'(script[entry][15:0]);
   endfunction
 
+  // A drop run holds the high bits of its count in the set field
   function automatic int burst_length(int entry);
+    if (op_of(entry) == OP_DROP_RUN) return int'({script[entry][57:47], script[entry][27:16]});
     return int'(script[entry][27:16]);
   endfunction
 
@@ -477,10 +482,13 @@ module douala_peq_tb;
       return;
     end
     sym_valid = 1'b1;
-    sym_data  = pool[burst_offset(entry) + drive_position];
+    sym_data  = pool[burst_offset(entry) + ((op_of(entry) == OP_DROP_RUN) ? 0 : drive_position)];
     sym_tag   = 12'(burst_tag(entry));
     sym_chan  = 3'(burst_chan(entry));
-    if (op_of(entry) == OP_STRAY) begin
+    if (op_of(entry) == OP_DROP_RUN) begin
+      sym_first = 1'b1;
+      sym_last  = 1'b1;
+    end else if (op_of(entry) == OP_STRAY) begin
       sym_first = 1'b0;
       sym_last  = 1'(drive_position % 3 == 1);
     end else if (is_open(entry)) begin
@@ -500,7 +508,11 @@ module douala_peq_tb;
     op  = op_of(entry);
     symbols_accepted++;
     if (position == 0) first_accept[entry] = cycle + 1;
-    if (position == 0 && op != OP_STRAY) begin
+    if (op == OP_DROP_RUN && tag < NUM_MODEMS && expect_entry[tag] < 0) begin
+      fail($sformatf("scenario: burst %0d of drop run %0d, modem %0d, was to be dropped as busy, but no set is in flight",
+                     position, entry, tag));
+    end
+    if (position == 0 && op != OP_STRAY && op != OP_DROP_RUN) begin
       if (op == OP_DROP_TAG && tag < NUM_MODEMS) begin
         fail($sformatf("script entry %0d: tag %0d is not a dropped tag", entry, tag));
       end
@@ -524,6 +536,10 @@ module douala_peq_tb;
     end
     if (position == burst_length(entry) - 1) begin
       burst_sent[entry] = 1'b1;
+    end
+    if (op == OP_DROP_RUN && position == burst_length(entry) - 1) begin
+      $display("%s: drop run %0d, %0d bursts of tag %0d accepted from cycle %0d to %0d", test_name, entry,
+               position + 1, tag, first_accept[entry], cycle + 1);
     end
   endfunction
 
@@ -1012,6 +1028,23 @@ module douala_peq_tb;
     end
   endtask
 
+  // The entries after this one follow the run's last transfer of release
+  // 1.4. The line gives the number of rising edges of each clock so far, so
+  // that a port trace can be cut there. The reg_clk edges are counted from
+  // the time, since a process of its own to count them would reseed the
+  // bench's later processes and change their random traffic.
+  task automatic appended_part();
+    longint now_ps;
+    longint half_ps;
+
+    if (drive_queue.size() > 0 || drive_entry >= 0 || expect_count > 0 || beat_index != 0) begin
+      fail("traffic is still in flight where the appended part starts");
+    end
+    now_ps  = longint'($realtime * 1000.0);
+    half_ps = longint'(reg_clk_period * 500.0);
+    $display("APPENDED clk %0d reg_clk %0d", cycle, (now_ps / half_ps + 1) / 2);
+  endtask
+
   task automatic run_script();
     int entry;
     int op;
@@ -1025,8 +1058,11 @@ module douala_peq_tb;
       op   = int'(word[63:58]);
       case (op)
         OP_BURST, OP_DROP_TAG, OP_DROP_BUSY, OP_BURST_ALT, OP_STRAY, OP_GAP, OP_CUT, OP_OPEN_DROP, OP_HOLD,
-        OP_PAUSE: begin
+        OP_PAUSE, OP_DROP_RUN: begin
           drive_queue.push_back(entry);
+        end
+        OP_APPENDED: begin
+          appended_part();
         end
         OP_ORDER: begin
           check_order(int'(word[15:0]), int'(word[31:16]));
@@ -2305,8 +2341,8 @@ module douala_peq_tb;
 
     // The lane count comes from ID and must be the one the cases were made for
     reg_read(ADDR_ID, id_value);
-    if (id_value !== {28'h5045512, 4'(case_lanes)}) begin
-      fail($sformatf("ID reads %08h, the cases are for %08h", id_value, {28'h5045512, 4'(case_lanes)}));
+    if (id_value !== {ID_RELEASE, 4'(case_lanes)}) begin
+      fail($sformatf("ID reads %08h, the cases are for %08h", id_value, {ID_RELEASE, 4'(case_lanes)}));
     end
     num_lanes = int'(id_value[3:0]);
     if (num_lanes < 1 || num_lanes > 3) begin
