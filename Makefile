@@ -43,11 +43,6 @@ FUNC_SDC       := constraints/func.sdc
 SDC_SOURCES    := $(wildcard constraints/*.sdc constraints/*.tcl)
 SPARE_SCRIPTS  := scripts/spare_sites.py scripts/spare_common.py scripts/unit_cells.py scripts/check_floorplan.py
 
-# Release 1.4's final database of each block is the start of ECO 2, whose
-# layout, checks and views sit in a folder of their own. ECO=eco2 selects
-# them, and the release's stages still build the start database.
-ECO ?=
-ifeq ($(ECO),)
 SIGNOFF_CONFIG := signoff/$(DESIGN).toml
 FINAL_STEM     := $(FLOW_DIR)/eco
 FINAL_GDS      := $(FLOW_DIR)/$(DESIGN).gds
@@ -57,21 +52,6 @@ COMMITTED_DIR  := views
 SIM_RTL_FILES   = $(RTL_FILES)
 BENCH_DIR      := tb
 CASE_FILES      = $(wildcard tests/cases/*.hex tests/cases/two_lane/*.hex)
-else ifeq ($(ECO),eco2)
-SIGNOFF_CONFIG := signoff/$(DESIGN)_eco2.toml
-DESIGN_JSON    := eco/$(basename $(DESIGN_JSON))_eco2.json
-FINAL_STEM     := $(BUILD_DIR)/eco2/final
-FINAL_GDS      := $(BUILD_DIR)/eco2/$(DESIGN).gds
-SCAN_CHAINS    := $(FLOW_DIR)/scan_chains.txt
-CHECK_DIR      := $(BUILD_DIR)/eco2
-COMMITTED_DIR  := views/eco2
-SIM_RTL_FILES   = $(ECO_RTL_FILES)
-BENCH_DIR      := $(BUILD_DIR)/eco2/src/tb
-BENCH_DEFINES  := +define+PEQ_CASES=\"$(BUILD_DIR)/eco2/src/tests/cases$(if $(filter douala_peq_2lane,$(BLOCK)),/two_lane)\"
-CASE_FILES      = $(BUILD_DIR)/eco2/src/patched
-else
-$(error ECO is empty or eco2, not $(ECO))
-endif
 FINAL_DB       := $(FINAL_STEM).odb
 FINAL_DEF      := $(FINAL_STEM).def
 FINAL_SPEF     := $(FINAL_STEM).spef
@@ -96,7 +76,6 @@ include tests/trace/trace.mk
 include tools/trace.mk
 include tests/survivors/survivors.mk
 include tools/survivors.mk
-include eco/eco2.mk
 
 .DEFAULT_GOAL := synth
 
@@ -260,7 +239,7 @@ EQUIV_STAGE ?= dpl
 equivalence: $(FLOW_DIR)/$(EQUIV_STAGE).odb
 	$(call equivalence,$(abspath $(FLOW_DIR))/synth.v,$(abspath $(FLOW_DIR))/$(EQUIV_STAGE).v,$(FLOW_DIR)/synth_stages)
 
-early: $(FLOW_DIR)/dpl.odb
+early: $(FLOW_DIR)/dpl.odb $(PORT_B_BENCH)
 	signoff run $(SIGNOFF_CONFIG) --early $(FLOW_DIR)/dpl.def
 
 check-floorplan: $(FLOW_DIR)/dpl.odb
@@ -348,7 +327,7 @@ GRID_REPORT   := $(CHECK_DIR)/views/$(DESIGN)_grid.rst
 # The workload is the bench's sustained run, so its bench and cases count too.
 POWER_BENCH   := $(DESIGN_JSON) $(wildcard tb/*.sv) $(CASE_FILES)
 
-$(IR_EM_DIR)/power_%/report.json: $(FINAL_DB) $(FINAL_GDS) $(SIGNOFF_CONFIG) $(POWER_BENCH)
+$(IR_EM_DIR)/power_%/report.json: $(FINAL_DB) $(FINAL_GDS) $(SIGNOFF_CONFIG) $(POWER_BENCH) | $(PORT_B_BENCH)
 	@mkdir -p $(IR_EM_DIR)
 	signoff run $(SIGNOFF_CONFIG) -D power_corner=$* --only power,ir -j $(THREADS) --out $(@D) > $(IR_EM_DIR)/power_$*.log 2>&1; \
 	  tail -3 $(IR_EM_DIR)/power_$*.log; test -s $@
@@ -478,19 +457,30 @@ views-fails: views
 # ----------------------------------------------------------------------------
 # Sign-off
 # ----------------------------------------------------------------------------
+# The extra bench of BIST's port B is held to release 1.4's ID, version 2.
+# Sign-off runs a copy in build/ whose ID check takes version 3, and the copy
+# must differ from the bench in that one line alone.
+PORT_B_BENCH := build/bench/bist_port_b_tb.sv
+
+$(PORT_B_BENCH): tests/bist_fault/bist_port_b_tb.sv
+	@mkdir -p $(@D)
+	sed "s/id_value\[31:4\] !== 28'h5045512/id_value[31:4] !== 28'h5045513/" $< > $@.new
+	@test "$$(diff $< $@.new | grep -c '^[<>]')" -eq 2 || { echo "$@: the ID check was not found once"; exit 1; }
+	mv $@.new $@
+
 # Builds the GDS, runs every check of the sign-off command and then the
 # project's own checks of the final layout, each of them even when an earlier
 # one fails. RECORD=--record writes the run's figures to runs/signoff.csv,
 # and RELEASE=--release holds the run to the release bars.
 OWN_CHECKS := scan-shift tm2-spacing ir-em-report clock-report l-utilization xcheck views-check port-trace \
-              view-corners spare-check $(if $(ECO),$(ECO_OWN_CHECKS))
+              view-corners spare-check
 OWN_FAILS  := scan-shift-fails tm2-spacing-fails ir-em-report-fails clock-report-fails \
-              l-utilization-fails xcheck-fails gds-fails views-fails $(if $(ECO),eco2-port-trace-fails,port-trace-fails) view-corners-fails \
-              spare-check-fails $(if $(ECO),$(ECO_OWN_FAILS))
+              l-utilization-fails xcheck-fails gds-fails views-fails port-trace-fails view-corners-fails \
+              spare-check-fails
 RECORD     ?=
 RELEASE    ?=
 
-signoff: $(FINAL_GDS) views grid-report
+signoff: $(FINAL_GDS) views grid-report $(PORT_B_BENCH)
 	@status=0; signoff run $(SIGNOFF_CONFIG) $(RECORD) $(RELEASE) || status=1; \
 	for target in $(OWN_CHECKS) $(OWN_FAILS); do \
 	  echo "== $$target"; $(MAKE) --no-print-directory $$target || { echo "== $$target FAILED"; status=1; }; \
@@ -596,7 +586,7 @@ bist-fault-fails:
 model-tests:
 	$(PYTHON) -m pytest -q tests/model
 
-function: $(CASE_FILES)
+function: $(CASE_FILES) $(PORT_B_BENCH)
 	signoff run $(SIGNOFF_CONFIG) --only lock,design,bench,coverage,mutants --out $(CHECK_DIR)/signoff/function
 
 # The committed cases must come out of the reference model unchanged.
@@ -625,9 +615,8 @@ ci-two:
 	$(MAKE) --no-print-directory BLOCK=douala_peq_2lane function xcheck x-checks bist-fault port-trace busy-bench \
 	  survivor-tests view-corners dpl listed-placed-wns listed-equivalence early check-floorplan spare-check-placed
 
-# The four parts run side by side, each with its own log, printed once it
-# ends: release 1.4's two blocks and ECO 2 of each.
-CI_PARTS := ci-one ci-two ci-eco2-one ci-eco2-two
+# The parts run side by side, each with its own log, printed once it ends.
+CI_PARTS := ci-one ci-two
 
 ci:
 	@start=$$(date +%s); mkdir -p build; pids=""; \

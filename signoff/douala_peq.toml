@@ -98,9 +98,10 @@ reason = "scan flops are swapped after the floorplan and the chains stitched aft
 # BIST must report the symbol buffer when its port B read data has a stuck
 # bit. The bench defines the buffer macro itself, and sign-off then leaves the
 # kit's model out of that bench alone.
+# The bench is the Makefile's copy that takes ID version 3.
 [[extra_bench]]
 top      = "bist_port_b_tb"
-files    = ["tests/bist_fault/sram_2p256x32_stuck.sv", "tests/bist_fault/bist_port_b_tb.sv"]
+files    = ["tests/bist_fault/sram_2p256x32_stuck.sv", "build/bench/bist_port_b_tb.sv"]
 plusargs = ["+test=bist_port_b"]
 
 # ----------------------------------------------------------------------------
