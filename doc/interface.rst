@@ -45,8 +45,9 @@ flop, except ``coef_ready`` (section 2.2). The table below lists the ports.
    ``scan_out``                out  8      clk        chain outputs, chain 7 on reg_clk
    ==========================  ===  =====  =========  =======================================================
 
-A set tap is 32 bits, 16-bit I in bits 31:16 and 16-bit Q in bits 15:0, with
-1.0 at 0x2000.
+Each clock may run at any frequency up to its rated one, at any ratio to the
+other. A set tap is 32 bits, 16-bit I in bits 31:16 and 16-bit Q in bits
+15:0, with 1.0 at 0x2000.
 
 2 Streams
 =========
@@ -56,13 +57,15 @@ A set tap is 32 bits, 16-bit I in bits 31:16 and 16-bit Q in bits 15:0, with
 
 A symbol is transferred at a rising edge of ``clk`` at which ``sym_valid`` and
 ``sym_ready`` are both high. ``sym_ready`` is a register output and may be
-high while ``sym_valid`` is low. A burst holds the stream from ``sym_first``
-to ``sym_last`` and never interleaves with another burst. ``sym_tag`` and
-``sym_chan`` are read at the first symbol. A burst may be one symbol long.
-The demodulator cluster buffers each burst and forwards it whole at up to one
-symbol per cycle. Two lanes keep pace with the stream only because of that,
-since a burst offered at the channel rate of one symbol per 24 cycles would
-hold the stream for its whole length while the other lane idles.
+high while ``sym_valid`` is low. The sender may lower ``sym_valid``, or change
+the symbol, before it is transferred. A burst holds the stream from
+``sym_first`` to ``sym_last`` and never interleaves with another burst.
+``sym_tag`` and ``sym_chan`` are read at the first symbol. A burst may be one
+symbol long. The demodulator cluster buffers each burst and forwards it whole
+at up to one symbol per cycle. Two lanes keep pace with the stream only
+because of that, since a burst offered at the channel rate of one symbol per
+24 cycles would hold the stream for its whole length while the other lane
+idles.
 
 A burst whose tag is 512 or more, or whose modem is busy, is accepted and
 discarded, and it is counted in ``DROPS_TAG`` or ``DROPS_BUSY``. A modem is
@@ -72,15 +75,19 @@ edge as the modem's ``coef_last`` beat or later starts a kept burst. Bursts
 transmitted before the modem applied its new set must not be forwarded, since
 their correction would be applied twice.
 
-``sym_ready`` is low while ``rst_n`` is asserted, during the store
-initialization that follows every core reset (about 520 cycles), and from the
-end of the current burst until a requested initialization or BIST has ended.
-It also falls when the lane that the next symbol goes to has no room. While a
-kept burst is open, its lane's symbol buffer keeps one word free for the mark
-that a cut of the burst would need, so ``sym_ready`` falls one word earlier
-than in release 1.1. A lane with no unread symbol whose filter passes wait for
-the post-processor therefore takes 231 symbols of an open kept burst before
-``sym_ready`` falls, where release 1.1 took 232.
+``sym_ready`` is low while ``rst_n`` is asserted and during the store
+initialization that follows every core reset. It rises at the 534th rising
+edge of ``clk`` after ``rst_n`` is released, so the first symbol can be
+transferred at the 535th. It is also low from the end of the current burst
+until a requested initialization or BIST has ended.
+
+``sym_ready`` also falls when the lane that the next symbol goes to has no
+room. While a kept burst is open, its lane's symbol buffer keeps one word free
+for the mark that a cut of the burst would need, so ``sym_ready`` falls one
+word earlier than in release 1.1. A lane with no unread symbol whose filter
+passes wait for the post-processor therefore takes 231 symbols of an open kept
+burst before ``sym_ready`` falls, where release 1.1 took 232. Within three
+words of the room limit, the edges at which ``sym_ready`` is high are free.
 
 A burst is open from the transfer of its ``sym_first`` until the transfer of
 its ``sym_last``. A burst whose first symbol also has ``sym_last`` is never
@@ -166,19 +173,20 @@ the other ``coef_*`` ports.
 --------------
 
 A lane takes one symbol every 24 cycles with no turnaround between bursts. A
-merge takes 466 cycles at the reset value of ``MAIN_TAP`` (7) and at most 486
-(``MAIN_TAP`` 11 or 12), under the 699-cycle limit. With back-to-back bursts
-of 48 to 80 symbols on every lane the block sustains 24.25 cycles per symbol
-or fewer.
+merge takes the convolution's 300 + m (23 - m) products plus 54 cycles
+between first beats, where m is ``MAIN_TAP``: 354 at 0 and 23, 466 at the
+reset value 7, and 486 at 11 and 12, the longest, under the 699-cycle limit.
+With one or two lanes and back-to-back bursts of 48 to 80 symbols on every
+lane the block sustains 24.25 cycles per symbol or fewer.
 
 With back-to-back bursts of N symbols, L lanes deliver a set every 24 N / L
 cycles, so they keep pace with the post-processor for bursts of at least
 L x merge / 24 symbols. With two lanes that is 39 symbols at ``MAIN_TAP`` 7
-and 41 at the longest merge, and with one lane 20 and 21. With shorter bursts
-the post-processor sets the pace at one set per merge. A lane that has
-finished a burst waits for the post-processor's input buffer, and once the
-symbol buffers fill, ``sym_ready`` falls as section 2.1 states. No symbol or
-set is lost, and sets leave in the order of section 2.2.
+and 41 at the longest merge, with one lane 20 and 21, and with three lanes 59
+and 61. With shorter bursts the post-processor sets the pace at one set per
+merge. A lane that has finished a burst waits for the post-processor's input
+buffer, and once the symbol buffers fill, ``sym_ready`` falls as section 2.1
+states. No symbol or set is lost, and sets leave in the order of section 2.2.
 
 3 Register port
 ===============
@@ -186,19 +194,21 @@ set is lost, and sets leave in the order of section 2.2.
 3.1 Transfers
 -------------
 
-The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` and then
-raises ``reg_req``, holding all of them until ``reg_ack`` is high. The port
-performs the access in the core and raises ``reg_ack`` with ``reg_rdata``
-valid. The master then lowers ``reg_req``, the port lowers ``reg_ack``, and
-the master raises ``reg_req`` again only after ``reg_ack`` is low. For a
-write, ``reg_rdata`` is 0. A transfer starts at a rising edge of ``reg_req``
-seen by the port, so the first transfer after ``reg_rst_n`` is released needs
-``reg_req`` to rise after the release.
+The master drives ``reg_write``, ``reg_addr`` and ``reg_wdata`` no later than
+the edge at which it raises ``reg_req``, and holds all of them until
+``reg_ack`` is high. The port performs the access in the core and raises
+``reg_ack`` with ``reg_rdata`` valid. The master then lowers ``reg_req``, the
+port lowers ``reg_ack``, and the master raises ``reg_req`` again only after
+``reg_ack`` is low. For a write, ``reg_rdata`` is 0. A transfer starts at a
+rising edge of ``reg_req`` seen by the port, so the first transfer after
+``reg_rst_n`` is released needs ``reg_req`` to rise after the release.
 
-A register access takes a few cycles of each clock to cross. A store access
-also waits while another owner has the store, at most one merge of about 500
-``clk`` cycles in traffic, 512 cycles during an initialization, and about
-5,700 cycles during BIST and its initialization.
+At the rated clocks, ``reg_ack`` of a read or write of any register but
+``STORE_DATA`` rises at the ninth rising edge of ``reg_clk`` after the last
+edge that samples ``reg_req`` low, so the master samples it high at the
+tenth. A store access also waits while another owner has the store, at most
+one merge in traffic (section 2.3), 512 cycles during an initialization, and
+about 5,700 cycles during BIST and its initialization.
 
 3.2 Registers
 -------------
@@ -255,10 +265,13 @@ Writing 1 to ``CONTROL.INIT`` or ``CONTROL.BIST`` requests that sequence, and
 writing 0 does nothing. A bit reads 1 from the request until its sequence has
 ended. ``STATUS.IDLE`` is 1 when no symbol, burst, set or beat is in the block
 and no sequence is running. ``INIT_BUSY`` and ``BIST_BUSY`` are 1 from the
-request, drain included, to the end. ``BIST_DONE`` is set at the end of a BIST
-run and cleared by the next BIST request. ``BIST_PASS`` is 1 when
-``BIST_DONE`` is set and ``BIST_FAIL`` is zero. After a core reset ``STATUS``
-reads ``INIT_BUSY`` until the first initialization ends.
+request, drain included, to the end. ``BIST_DONE`` is set when the March
+elements end and cleared by the next BIST request. ``BIST_PASS`` is 1 when
+``BIST_DONE`` is set and ``BIST_FAIL`` is zero. ``CONTROL.BIST`` and
+``BIST_BUSY`` stay 1 through the initialization that follows the March
+elements. ``INIT_BUSY`` follows ``CONTROL.INIT`` and the initialization after
+a core reset, so it reads 1 until that initialization ends, and 0 during
+BIST's own initialization unless INIT was requested too.
 
 A read of ``STORE_DATA`` reads tap ``STORE_SEL.tap`` of modem
 ``STORE_SEL.modem`` from the store, and a write writes that tap. A tap above
@@ -287,6 +300,7 @@ outcomes are correct.
    BIST or INIT request during a burst                  the burst is accepted to its end, or until the bound of
                                                         section 2.1 ends it, then the block drains
    BIST and INIT requested together or while draining   one sequence, BIST first, then one initialization
+   INIT request during BIST's March elements            one sequence, BIST first, then one initialization
    BIST or INIT request during an initialization        a further sequence follows it
    BIST request during a BIST sequence                  ignored
    Two lanes ask for the post-processor's input buffer  granted in the order in which their bursts' last passes
@@ -348,7 +362,7 @@ The table below states what a reset of one domain alone does.
    Item                            ``rst_n`` alone                           ``reg_rst_n`` alone
    ==============================  ========================================  ===========================================
    ``sym_ready``                   low at once, high after the store         unaffected
-                                   initialization (about 520 cycles)
+                                   initialization (section 2.1)
    Bursts in flight                lost, with their sets; symbols of a       unaffected
                                    burst that the reset interrupts are
                                    discarded until the next ``sym_first``
@@ -367,10 +381,12 @@ The table below states what a reset of one domain alone does.
    ==============================  ========================================  ===========================================
 
 A request made in the first cycle after either reset is released waits until
-both sides are ready and is then performed once. A transfer whose done toggle
-is already crossing to the port when ``rst_n`` is asserted, within about 3
-``reg_clk`` periods of ``reg_ack``, is acknowledged with its result from
-before the reset, and the reset then clears what it did.
+both sides are ready and is then performed once. After ``reg_rst_n`` the core
+first finishes a store access that the reset abandoned, which waits as section
+3.1 gives. A transfer whose done toggle is already crossing to the port when
+``rst_n`` is asserted, within about 3 ``reg_clk`` periods of ``reg_ack``, is
+acknowledged with its result from before the reset, and the reset then clears
+what it did.
 
 After ``reg_rst_n`` the port starts a transfer only on a rising edge of
 ``reg_req``. A request that stays high through the port's reset waits until
@@ -378,6 +394,4 @@ After ``reg_rst_n`` the port starts a transfer only on a rising edge of
 
 The register port's crossings use three synchronizer stages for the request
 and done toggles and two for the ready flags, so a toggle cleared by a reset
-never arrives before the ready flag that announces the reset. A plain register
-read takes 10 ``reg_clk`` cycles from the edge before ``reg_req`` rises to
-``reg_ack``.
+never arrives before the ready flag that announces the reset.

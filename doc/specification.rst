@@ -382,12 +382,13 @@ when the merge starts), it computes the following.
 The set o is written to the tap store at modem t and then sent as 12 beats.
 The reciprocal r is computed by a restoring divider while the convolution
 runs. One complex multiply-accumulate of 20-bit operands runs per cycle, so a
-merge takes the convolution's products (412 for m = 7, at most 432), one
-product each for P and g, and 24 scalings. The store writes overlap the
-scalings. The merge takes 466 cycles between first beats at m = 7 and 486 at
-m = 11. The multiply-accumulate has seven stages. Each 20 x 21 product is split
-at bits 7 and 14 of one operand into three 20 x 8 products, which are
-summed in the next stage.
+merge takes the convolution's products (300 + m (23 - m), which is 412 for
+m = 7 and at most 432), one product each for P and g, and 24 scalings. The
+store writes overlap the scalings. The merge takes the products plus 54 cycles
+between first beats, 466 at m = 7 and 486 at m = 11 and 12. The
+multiply-accumulate has seven stages. Each 20 x 21 product is split at bits 7
+and 14 of one operand into three 20 x 8 products, which are summed in the next
+stage.
 
 The merge writes all 12 words to the store whatever ``coef_ready`` does,
 releases the store, and then sends the beats from its result buffer. The next
@@ -463,11 +464,14 @@ in ``rtl/`` stays release 1.4's, and the change is a patch to it.
 
 Writing 1 to ``CONTROL.INIT`` or ``CONTROL.BIST`` requests maintenance. The
 block first drains. Capture accepts the current burst up to its ``sym_last``,
-or until the idle bound below ends it, and then lowers ``sym_ready``. Because ``sym_ready`` is registered, one symbol
-of a following burst may be accepted in the cycle after ``sym_last``. Capture
-holds that symbol, outside the drain condition, until maintenance ends. The
-lanes finish their queued bursts, the post-processor merges every set and the
-output sends every beat. The drain therefore waits for ``coef_ready``.
+or until the idle bound below ends it, and then lowers ``sym_ready``. Because
+``sym_ready`` is registered, one symbol of a following burst may be accepted
+at the edge after the one at which capture takes up ``sym_last``. That is one
+edge after the transfer of ``sym_last``, or two when ``sym_last`` follows a
+cutting symbol (section 4.1). Capture holds that symbol, outside the drain
+condition, until maintenance ends. The lanes finish their queued bursts, the
+post-processor merges every set and the output sends every beat. The drain
+therefore waits for ``coef_ready``.
 
 A sender may stop in mid-burst, so the wait for ``sym_last`` is bounded.
 While the stream is stopped for maintenance and a burst is open, capture
