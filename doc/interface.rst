@@ -79,7 +79,13 @@ their correction would be applied twice.
 initialization that follows every core reset. It rises at the 534th rising
 edge of ``clk`` after ``rst_n`` is released, so the first symbol can be
 transferred at the 535th. It is also low from the end of the current burst
-until a requested initialization or BIST has ended.
+until a requested initialization or BIST has ended. Because ``sym_ready`` is
+registered, one symbol may still be transferred at the edge after the one at
+which the burst's ``sym_last`` is taken up (defined below). The block holds
+that symbol until the sequence has ended. A first symbol held so is kept or
+dropped as at its own transfer edge, so a ``coef_last`` beat of its modem
+transferred after it does not clear the busy flag for it. Section 3.2 gives
+when it is counted.
 
 ``sym_ready`` also falls when the lane that the next symbol goes to has no
 room. While a kept burst is open, its lane's symbol buffer keeps one word free
@@ -242,8 +248,11 @@ writes, and unlisted bits read 0. Every register is reset by ``rst_n``.
 ``douala_peq_2lane``. Releases 1.2 to 1.4 read version 2 (0x5045_5121 and
 0x5045_5122), and release 1.1 read version 1. ``BURSTS`` counts every kept
 burst when its first symbol is transferred, a burst that is cut later
-included. ``DROP_LAST`` is written by every drop and every cut, and bit 16
-keeps its release 1.1 meaning for tag and busy drops.
+included. A first symbol that the block holds through a requested sequence
+(section 2.1) is counted in ``BURSTS``, ``DROPS_TAG`` or ``DROPS_BUSY``, and
+written to ``DROP_LAST``, only when the sequence ends. ``DROP_LAST`` is
+written by every drop and every cut, and bit 16 keeps its release 1.1 meaning
+for tag and busy drops.
 
 The drop counters ``DROPS_TAG``, ``DROPS_BUSY`` and ``DROPS_CUT`` saturate.
 Below 0xFFFF each drop or cut adds one to its counter. A drop or cut while
@@ -322,6 +331,9 @@ outcomes are correct.
    Cutting first symbol and ``coef_last`` of its modem  the busy rule of section 2.1 at the symbol's own
    near the same edge                                   transfer edge: kept when the beat is transferred at
                                                         the same edge or earlier, dropped otherwise
+   ``coef_last`` for a first symbol held in a drain     the busy rule of section 2.1 at the symbol's own
+                                                        transfer edge. The burst is counted when the sequence
+                                                        ends (section 3.2)
    Cut while an earlier burst of the same lane waits    the earlier burst is handed off and its set sent
    for its hand-off                                     normally, in the order of section 2.2
    Cut while the other lane finishes a burst            that burst's set is sent normally, in the order of

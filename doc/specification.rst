@@ -198,12 +198,13 @@ The mark takes the write slot of the cycle in which the cutting symbol is
 decided, and the cutting symbol waits in the held register of section 4.7 for
 one cycle. A symbol accepted in that cycle follows it through the register, so
 no accepted symbol is lost or reordered. While a symbol is held, ``sym_ready``
-is lowered for the edge after next if a symbol can still be transferred at
-the next edge, or if the held symbol may then find no free word. A held
-symbol is decided as at its own transfer, so a ``coef_last`` beat of its modem
-transferred after it does not clear the busy flag for it. The busy flags have
-one clear decoder for ``coef_last`` and cuts, and a cut that meets a
-``coef_last`` clears its modem one cycle later.
+is lowered for the edge after next if a symbol can still be transferred at the
+next edge, or if the held symbol may then find no free word. A held symbol is
+decided as at its own transfer, also when it is held through maintenance
+(section 4.7), so a ``coef_last`` beat of its modem transferred after it does
+not clear the busy flag for it. The busy flags have one clear decoder for
+``coef_last`` and cuts, and a cut that meets a ``coef_last`` clears its modem
+one cycle later.
 
 The 512 busy flags stand in 64 groups of eight neighbouring tags, and each
 group has a clock gate that opens only in a cycle with a set or a clear of
@@ -469,9 +470,10 @@ or until the idle bound below ends it, and then lowers ``sym_ready``. Because
 at the edge after the one at which capture takes up ``sym_last``. That is one
 edge after the transfer of ``sym_last``, or two when ``sym_last`` follows a
 cutting symbol (section 4.1). Capture holds that symbol, outside the drain
-condition, until maintenance ends. The lanes finish their queued bursts, the
-post-processor merges every set and the output sends every beat. The drain
-therefore waits for ``coef_ready``.
+condition, until maintenance ends. A held first symbol is decided as at its
+own transfer (section 4.1) and counted when capture releases it. The lanes
+finish their queued bursts, the post-processor merges every set and the output
+sends every beat. The drain therefore waits for ``coef_ready``.
 
 A sender may stop in mid-burst, so the wait for ``sym_last`` is bounded.
 While the stream is stopped for maintenance and a burst is open, capture
