@@ -242,9 +242,9 @@ port and sequencer. The plan was changed as the table below gives.
      - ``tags``, cut cases on both lane counts: a burst cut with its buffer full, with at least 8 refused symbols to show that the buffer was full (305 and 535 seen), the earlier burst's set and every other set bit-exact. Sign-off's ``bench`` and ``gatesim`` runs of both ECO configurations, runs r27 and r28
    * - E2
      - high
-     - Kept burst B is open and its sender stops. Software writes ``CONTROL.INIT``, and the drain waits for B's end. Software then reads ``STORE_DATA``, which waits for the drain, so ``reg_ack`` stays low and a register command to cut B could never be taken.
-     - No register command cuts a burst. A drain that waits for an open burst ends it after 256 consecutive edges with ``sym_valid`` low, so a drain always ends (interface section 2.1).
-     - ``tags``: a stopped burst, then ``CONTROL.INIT`` and a ``STORE_DATA`` read. The read returns at least 768 cycles after its request rises (816 to 845 seen) and at most 968 cycles after the ``CONTROL`` write is acknowledged (793 to 824 seen), and later bursts are kept. The same with a stopped busy-dropped burst, and with BIST (5,960 cycles against 6,156)
+     - Kept burst B is open and its sender stops. Software writes ``CONTROL.INIT``, and the drain waits for B's end. Software then reads ``STORE_DATA``, which waits for the drain, so ``reg_ack`` stays low and a register command to cut B could never be taken. The drain also waits for the MAC to take every beat, so with ``coef_ready`` held low the read waits as long as the MAC stalls, and no register can be read meanwhile.
+     - No register command cuts a burst. A drain that waits for an open burst ends it after 256 consecutive edges with ``sym_valid`` low (interface section 2.1). A drain still waits for a stalled MAC, so the register port is granted the store while the block drains, between merges and ahead of the sequence, and a store access never waits for the drain (interface section 3.1, specification section 4.5).
+     - ``tags``: a stopped burst, then ``CONTROL.INIT`` and a ``STORE_DATA`` read answered with the stored set, and later bursts kept. The same with a stopped busy-dropped burst, and with BIST. A ``STORE_DATA`` read while a drain waits for a stalled MAC, answered within the bound of interface section 3.1 with the stored set. Neither has been run on the RTL that grants the store during the drain yet
    * - E3
      - high
      - During a drain B (tag 17) has stopped and software writes a cut command. Before it reaches the core the demodulator sends C0 (tag 40), which cuts B and opens C. The command then cuts C at its tenth symbol, so modem 40's burst is lost.

@@ -212,9 +212,12 @@ rising edge of ``reg_req`` seen by the port, so the first transfer after
 At the rated clocks, ``reg_ack`` of a read or write of any register but
 ``STORE_DATA`` rises at the ninth rising edge of ``reg_clk`` after the last
 edge that samples ``reg_req`` low, so the master samples it high at the
-tenth. A store access also waits while another owner has the store, at most
-one merge in traffic (section 2.3), 512 cycles during an initialization, and
-about 5,700 cycles during BIST and its initialization.
+tenth. A store access also waits while another owner has the store. In
+traffic, and while a requested sequence drains, the wait is one merge at most
+(section 2.3). During the writes of an initialization it is 512 ``clk``
+cycles at most, and during BIST's March elements and the initialization that
+follows them about 5,700 cycles. After a core reset a store access waits until
+the reset's initialization ends (section 2.1).
 
 3.2 Registers
 -------------
@@ -274,13 +277,14 @@ Writing 1 to ``CONTROL.INIT`` or ``CONTROL.BIST`` requests that sequence, and
 writing 0 does nothing. A bit reads 1 from the request until its sequence has
 ended. ``STATUS.IDLE`` is 1 when no symbol, burst, set or beat is in the block
 and no sequence is running. ``INIT_BUSY`` and ``BIST_BUSY`` are 1 from the
-request, drain included, to the end. ``BIST_DONE`` is set when the March
-elements end and cleared by the next BIST request. ``BIST_PASS`` is 1 when
-``BIST_DONE`` is set and ``BIST_FAIL`` is zero. ``CONTROL.BIST`` and
-``BIST_BUSY`` stay 1 through the initialization that follows the March
-elements. ``INIT_BUSY`` follows ``CONTROL.INIT`` and the initialization after
-a core reset, so it reads 1 until that initialization ends, and 0 during
-BIST's own initialization unless INIT was requested too.
+request, drain included, to the end. The drain does not hold store accesses
+(section 3.1). ``BIST_DONE`` is set when the March elements end and cleared
+by the next BIST request. ``BIST_PASS`` is 1 when ``BIST_DONE`` is set and
+``BIST_FAIL`` is zero. ``CONTROL.BIST`` and ``BIST_BUSY`` stay 1 through the
+initialization that follows the March elements. ``INIT_BUSY`` follows
+``CONTROL.INIT`` and the initialization after a core reset, so it reads 1
+until that initialization ends, and 0 during BIST's own initialization unless
+INIT was requested too.
 
 A read of ``STORE_DATA`` reads tap ``STORE_SEL.tap`` of modem
 ``STORE_SEL.modem`` from the store, and a write writes that tap. A tap above
@@ -304,8 +308,12 @@ outcomes are correct.
                                                         the set back; free. The sent set and the store agree with
                                                         the order taken
    Store read of a modem whose burst is in flight       returns the set before or after that merge; free
-   Store access during initialization                   waits until the initialization ends, then sees unity sets
-   Store access during BIST                             waits until BIST and its initialization end
+   Store access while a requested sequence drains       performed between merges with the stored set, ahead of
+                                                        the sequence
+   Store access during an initialization's writes       waits until the initialization ends, then sees unity sets
+   Store access before the reset's initialization ends  waits until it ends, then sees unity sets
+   Store access during BIST's March elements            waits until BIST and its initialization end, then sees
+                                                        unity sets
    BIST or INIT request during a burst                  the burst is accepted to its end, or until the bound of
                                                         section 2.1 ends it, then the block drains
    BIST and INIT requested together or while draining   one sequence, BIST first, then one initialization

@@ -395,7 +395,7 @@ The merge writes all 12 words to the store whatever ``coef_ready`` does,
 releases the store, and then sends the beats from its result buffer. The next
 merge reads the store only once every beat of the previous set has been
 accepted, so the result buffer is never overwritten. A stalled MAC therefore
-blocks new merges but never the store.
+blocks new merges but never the store, during a drain too (section 4.5).
 
 4.4 Tap store
 -------------
@@ -430,6 +430,13 @@ the burst before raises ``handoff_waiting``, and the sequencer queues it at
 once, so that the burst takes its place in the order when it ends and not
 when the grant is released. The sequencer also grants the store to one
 owner at a time and runs the maintenance sequence of section 4.7.
+
+A merge wins the store over a register access that is ready in the same
+cycle. The register port is granted the store between merges in traffic and
+while a requested sequence drains, ahead of the sequence, because the drain
+holds no owner and only waits for the MAC to take beats. It is not granted
+the store during the initialization after a core reset, during the March
+elements or during the writes of an initialization.
 
 4.6 Register port
 -----------------
@@ -473,7 +480,9 @@ cutting symbol (section 4.1). Capture holds that symbol, outside the drain
 condition, until maintenance ends. A held first symbol is decided as at its
 own transfer (section 4.1) and counted when capture releases it. The lanes
 finish their queued bursts, the post-processor merges every set and the output
-sends every beat. The drain therefore waits for ``coef_ready``.
+sends every beat. The drain therefore waits for ``coef_ready``. It holds no
+store owner, so the register port still reaches the store between merges
+(section 4.5).
 
 A sender may stop in mid-burst, so the wait for ``sym_last`` is bounded.
 While the stream is stopped for maintenance and a burst is open, capture
