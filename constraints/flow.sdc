@@ -27,4 +27,6 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -thr
 set_false_path -hold -from [get_clocks reg_clk] -through $test_controls -to [get_clocks clk]
 
 # Crossings
+# The register port's crossings keep their hold checks for scan capture.
+set capture_hold_timed 1
 source constraints/crossings.tcl

@@ -23,4 +23,5 @@ source constraints/ports.tcl
 
 # Resets and crossings
 source constraints/resets.tcl
+set capture_hold_timed 0
 source constraints/crossings.tcl

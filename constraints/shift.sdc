@@ -32,5 +32,7 @@ set_max_delay -ignore_clock_latency $core_period -from [get_clocks reg_clk] -thr
 # Hold of that copy is checked against clk's own copy instead.
 set_false_path -hold -from [get_clocks reg_clk] -through $scan_enable -to [get_clocks clk]
 
-# Crossings
-source constraints/crossings.tcl
+# Register port
+# Both clocks run from one tester waveform here, and a capture cycle pulses
+# them together, so the register port's paths between them are timed as
+# ordinary paths and take none of the functional modes' crossing exceptions.
