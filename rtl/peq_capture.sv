@@ -139,13 +139,14 @@ module peq_capture #(
 
   // A held first symbol is decided later than its transfer, so a coef_last
   // of its modem transferred after it is recorded here and not taken as a
-  // clear of the busy flag.
+  // clear of the busy flag. This holds through maintenance too, where the
+  // drain sends the set of the held symbol's modem.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       held_done_q <= 1'b0;
     end else if (hold_now) begin
       held_done_q <= 1'b0;
-    end else if (held_valid_q && !stopped_q && set_done && set_done_tag == held_tag_q[8:0]) begin
+    end else if (held_valid_q && set_done && set_done_tag == held_tag_q[8:0]) begin
       held_done_q <= 1'b1;
     end
   end

@@ -23,14 +23,18 @@ CAPTURE_NO_HOLD    = $(CAPTURE_WORK)/no_hold/peq_capture.sv
 # Baseline and failing input
 # ----------------------------------------------------------------------------
 # The BIST read word of release 1.3 loads only for a compare, behind a gate
-# of its own that gate-proofs covers. The reference takes that load
-# condition, so that the paired proofs compare the busy flags' logic alone.
+# of its own that gate-proofs covers. A symbol held through maintenance
+# records a coef_last of its modem as at any other time, which release 1.2
+# did only outside maintenance. The reference takes both, so that the paired
+# proofs compare the busy flags' logic alone.
 capture-baseline:
 	@mkdir -p $(CAPTURE_WORK)/baseline
 	git show $(CAPTURE_BASELINE):rtl/peq_capture.sv | perl -0pe \
-	  's/always_ff \@\(posedge clk\) begin\n(\s*)read_word_q <= (port_b_q \? b_dout : a_dout);\n(\s*)end/always_ff \@(posedge clk) begin\n$$1if (check_q) begin\n$$1  read_word_q <= $$2;\n$$1end\n$$3end/' \
+	  's/always_ff \@\(posedge clk\) begin\n(\s*)read_word_q <= (port_b_q \? b_dout : a_dout);\n(\s*)end/always_ff \@(posedge clk) begin\n$$1if (check_q) begin\n$$1  read_word_q <= $$2;\n$$1end\n$$3end/; \
+	   s/held_valid_q && !stopped_q && set_done/held_valid_q && set_done/' \
 	  > $(CAPTURE_BASE_RTL)
 	@grep -q "if (check_q) begin" $(CAPTURE_BASE_RTL) || { echo "capture-baseline: the read word's load was not found"; exit 1; }
+	@grep -q "if (held_valid_q && set_done" $(CAPTURE_BASE_RTL) || { echo "capture-baseline: the held symbol's record was not found"; exit 1; }
 	sed 's/^module peq_capture\b/module peq_capture_base/' $(CAPTURE_BASE_RTL) > $(CAPTURE_BENCH_RTL)
 	@grep -q "^module peq_capture_base" $(CAPTURE_BENCH_RTL) || { echo "capture-baseline: module not renamed"; exit 1; }
 
