@@ -354,10 +354,15 @@ module peq_sequencer #(
   // --------------------------------------------------------------------------
 
   // A merge wins over a register access that is ready in the same cycle.
-  // Register accesses wait for every maintenance request to end.
-  logic maint_busy;
+  // Register accesses wait for the initialization after reset and for a
+  // sequence itself, but not for a drain, which holds no owner and waits
+  // for coef_ready. The drain's last cycle grants nothing, because the
+  // sequence starts at that edge.
+  logic regs_store_shut;
 
-  assign maint_busy = (maint_state_q != MAINT_IDLE) | init_pending_q | bist_pending_q;
+  assign regs_store_shut = reset_init_q
+                         | ((maint_state_q != MAINT_IDLE) & (maint_state_q != MAINT_DRAIN))
+                         | ((maint_state_q == MAINT_DRAIN) & (drain_count_q == 3'd7));
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -370,7 +375,7 @@ module peq_sequencer #(
         regs_store_gnt <= regs_store_req;
       end else if (post_store_req && !maint_quiet) begin
         post_store_gnt <= 1'b1;
-      end else if (regs_store_req && !maint_busy) begin
+      end else if (regs_store_req && !regs_store_shut) begin
         regs_store_gnt <= 1'b1;
       end
     end
@@ -379,6 +384,10 @@ module peq_sequencer #(
   // --------------------------------------------------------------------------
   // Idle status
   // --------------------------------------------------------------------------
+
+  logic maint_busy;
+
+  assign maint_busy = (maint_state_q != MAINT_IDLE) | init_pending_q | bist_pending_q;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin

@@ -1764,10 +1764,11 @@ module douala_peq_tb;
     join
   endtask
 
-  // A burst stopped before its sym_last while a maintenance request and a
-  // STORE_DATA read wait for the drain. The drain's idle bound must end the
-  // burst, so the read must be answered, no sooner than the idle bound and
-  // the sequence allow and no later than the case's limit.
+  // A burst stopped before its sym_last while a maintenance request waits
+  // for the drain, and a STORE_DATA read behind the request. The drain holds
+  // no owner of the store, so the read must be answered with the set from
+  // before the sequence, within the case's limit from the request's rise,
+  // which comes before the drain's idle bound can end the burst.
   task automatic stop_maintenance(input int base);
     logic [31:0] data;
     longint raised;
@@ -1790,13 +1791,9 @@ module douala_peq_tb;
       if (data !== aux[base + 1]) begin
         fail($sformatf("STORE_DATA reads %08h after CONTROL %0d, expected %08h", data, aux[base], aux[base + 1]));
       end
-      if (from_request < longint'(aux[base + 2])) begin
-        fail($sformatf("STORE_DATA read answered %0d cycles after the CONTROL request rose, before the idle bound and the sequence could end (%0d)",
+      if (from_request > longint'(aux[base + 2])) begin
+        fail($sformatf("STORE_DATA read answered %0d cycles after the CONTROL request rose, more than %0d, so it waited for the drain",
                        from_request, aux[base + 2]));
-      end
-      if (from_write > longint'(aux[base + 3])) begin
-        fail($sformatf("STORE_DATA read answered %0d cycles after CONTROL was acknowledged, more than %0d",
-                       from_write, aux[base + 3]));
       end
     end
     release_driver();

@@ -1286,11 +1286,10 @@ def drop_counter_stops(case, traffic):
 # Cut bursts
 # ============================================================================
 
-# Drain idle bound, store initialization and BIST run in clk cycles, as the
-# interface specification gives them
+# Drain idle bound and store initialization in clk cycles, as the interface
+# specification gives them
 IDLE_BOUND = 256
 INIT_CYCLES = 512
-BIST_CYCLES = 5700
 
 # Cycles that a drain adds after the idle bound has cut its burst: the mark's
 # pass, the lane's idle pass and the register port's crossings
@@ -1309,16 +1308,19 @@ def stop_maintenance(case, control, modem, tap, wait):
     STORE_DATA read behind it. The idle bound ends the burst.
 
     The request waits until the lanes have filtered every symbol and sent
-    every set, so the drain ends with the idle bound."""
+    every set, so the drain ends with the idle bound. The drain holds no
+    owner of the store, so the read is served during it with the set from
+    before the sequence, and is answered before the idle bound can end the
+    burst."""
     case.wait(wait)
     case.write(pm.ADDR_STORE_SEL, (tap << 16) | modem)
+    case.model.drain()
+    value = case.model.store_read(modem, tap)
     if control & 2:
         case.model.bist()
-        longest = IDLE_BOUND + BIST_CYCLES + DRAIN_MARGIN
     else:
         case.model.init()
-        longest = IDLE_BOUND + INIT_CYCLES + DRAIN_MARGIN
-    base = case._add_aux([control, case.model.store_read(modem, tap), IDLE_BOUND + INIT_CYCLES, longest])
+    base = case._add_aux([control, value, IDLE_BOUND])
     case.call(CALL_STOP_MAINTENANCE, base)
     case.poll(pm.ADDR_CONTROL, 0x3, 0)
 
@@ -1504,9 +1506,9 @@ def cut_cases(case, traffic):
             raise AssertionError("%s: only %d marks end near the other lane's last pass" % (case.name, near))
         case.counters()
 
-    # E2: a stopped burst with INIT and then a STORE_DATA read waiting for the
-    # drain. The idle bound ends it, the read completes, the rest of the
-    # burst is discarded uncounted, and later bursts are kept.
+    # E2: a stopped burst with INIT and then a STORE_DATA read, which the
+    # drain does not hold up. The idle bound ends the burst, the rest of it
+    # is discarded uncounted, and later bursts are kept.
     case.param(sym_pct=100, junk=True)
     modem = next(tags)
     case.burst(modem, 0, traffic.window(40), expect="kept")
