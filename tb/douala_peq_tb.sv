@@ -73,6 +73,9 @@ module douala_peq_tb;
   localparam int CALL_RELEASE            = 14;
   localparam int CALL_CUT_CORE_RESET     = 15;
   localparam int CALL_CUT_REG_RESET      = 16;
+  localparam int CALL_HELD_BUSY          = 17;
+  localparam int CALL_DRAIN_STORE        = 18;
+  localparam int CALL_HANDOFF_BOUND      = 19;
 
   localparam int FIGURE_CYCLES = 1;
   localparam int FIGURE_POST   = 2;
@@ -96,6 +99,8 @@ module douala_peq_tb;
   localparam logic [11:0] ADDR_BIST_FAIL  = 12'h004;
   localparam logic [11:0] ADDR_BURSTS     = 12'h005;
   localparam logic [11:0] ADDR_SETS       = 12'h006;
+  localparam logic [11:0] ADDR_DROPS_BUSY = 12'h008;
+  localparam logic [11:0] ADDR_DROP_LAST  = 12'h009;
   localparam logic [11:0] ADDR_DROPS_CUT  = 12'h00A;
   localparam logic [11:0] ADDR_STORE_SEL  = 12'h010;
   localparam logic [11:0] ADDR_STORE_DATA = 12'h011;
@@ -207,6 +212,7 @@ module douala_peq_tb;
   realtime set_last_ns   [SCRIPT_WORDS];
   int     set_position   [SCRIPT_WORDS];
   longint first_accept   [SCRIPT_WORDS];
+  longint last_accept    [SCRIPT_WORDS];
   int     set_order[$];
   int     window_sets[$];
   int     order_pairs    = 0;
@@ -214,6 +220,7 @@ module douala_peq_tb;
   // modem expectations
   int     expect_entry [NUM_MODEMS];
   int     expect_count   = 0;
+  int     modem_sets   [NUM_MODEMS];
 
   // symbol driver
   int     drive_queue[$];
@@ -535,7 +542,8 @@ module douala_peq_tb;
       end
     end
     if (position == burst_length(entry) - 1) begin
-      burst_sent[entry] = 1'b1;
+      burst_sent[entry]  = 1'b1;
+      last_accept[entry] = cycle + 1;
     end
     if (op == OP_DROP_RUN && position == burst_length(entry) - 1) begin
       $display("%s: drop run %0d, %0d bursts of tag %0d accepted from cycle %0d to %0d", test_name, entry,
@@ -581,6 +589,7 @@ module douala_peq_tb;
       expect_entry[beat_tag] = -1;
       expect_count--;
     end
+    if (beat_tag >= 0 && beat_tag < NUM_MODEMS) modem_sets[beat_tag]++;
     sets_received++;
     beat_index = 0;
     beat_entry = -1;
@@ -1919,6 +1928,275 @@ module douala_peq_tb;
   endtask
 
   // ==========================================================================
+  // Held symbol of a busy modem
+  // ==========================================================================
+
+  // Cycles from the held symbol's transfer to the rise of coef_ready, and
+  // from the end of the sequence to the count of the modem's sets. A kept
+  // one-symbol burst would leave its set within two passes and a merge.
+  localparam int HELD_READY_DELAY = 500;
+  localparam int SECOND_SET_WAIT  = 1000;
+
+  // coef_ready low keeps modem T busy while a burst of modem D ends with
+  // the maintenance request of CONTROL pending. The one-symbol burst of T
+  // transferred at the next edge is held through the sequence, and the
+  // drain sends T's set before the release. The held burst must still be
+  // dropped as at its transfer, when T was busy.
+  task automatic held_busy(input int base);
+    int first;
+    int second;
+    int held;
+    int modem;
+    int sets_before;
+    logic [31:0] control;
+    logic [31:0] data;
+    longint raised;
+    longint written;
+    longint start;
+    string sequence_name;
+
+    first         = int'(aux[base]);
+    second        = int'(aux[base + 1]);
+    held          = int'(aux[base + 2]);
+    control       = aux[base + 3];
+    modem         = burst_tag(first);
+    sets_before   = modem_sets[modem];
+    sequence_name = (control[1]) ? "BIST" : "INIT";
+
+    wait_first_symbol(second, 20);
+    control_request(control, raised);
+    written = ack_exact_cycle;
+    start = cycle;
+    while (!burst_sent[held]) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("held symbol of modem %0d (burst %0d) is not accepted", modem, held));
+        finish_run();
+      end
+    end
+    $display("%s: CONTROL %0d acknowledged at cycle %0d, sym_last of modem %0d at %0d, first symbol of modem %0d at %0d",
+             test_name, control, written, burst_tag(second), last_accept[second], modem, first_accept[held]);
+    if (written >= last_accept[second]) begin
+      fail($sformatf("scenario: CONTROL %0d was acknowledged at cycle %0d, not before the sym_last of burst %0d at %0d",
+                     control, written, second, last_accept[second]));
+    end
+    if (first_accept[held] != last_accept[second] + 1) begin
+      fail($sformatf("scenario: the symbol of modem %0d was transferred %0d edges after the sym_last of burst %0d, not at the next edge",
+                     modem, first_accept[held] - last_accept[second], second));
+    end
+
+    while (cycle < first_accept[held] + HELD_READY_DELAY) @(negedge clk);
+    ready_mode = READY_HIGH;
+    start = cycle;
+    forever begin
+      reg_read(ADDR_CONTROL, data);
+      if (data == 0) break;
+      if (cycle - start > 100000) begin
+        fail($sformatf("%s does not end, CONTROL reads %08h", sequence_name, data));
+        finish_run();
+      end
+    end
+    if (!set_done[first] || set_last_beat[first] <= first_accept[held]) begin
+      fail($sformatf("scenario: the coef_last beat of modem %0d did not follow its held symbol", modem));
+    end
+
+    reg_read(ADDR_DROPS_BUSY, data);
+    if (data !== aux[base + 4]) begin
+      fail($sformatf("DROPS_BUSY reads %08h after %s, expected %08h: the first symbol of busy modem %0d held through %s was not dropped",
+                     data, sequence_name, aux[base + 4], modem, sequence_name));
+    end
+    reg_read(ADDR_DROP_LAST, data);
+    if (data !== aux[base + 5]) begin
+      fail($sformatf("DROP_LAST reads %08h after %s, expected %08h (reason 1, modem %0d, channel %0d of the held burst)",
+                     data, sequence_name, aux[base + 5], modem, burst_chan(held)));
+    end
+    reg_read(ADDR_BURSTS, data);
+    if (data !== aux[base + 6]) begin
+      fail($sformatf("BURSTS reads %08h after %s, expected %08h: the held burst of busy modem %0d was counted as kept",
+                     data, sequence_name, aux[base + 6], modem));
+    end
+
+    wait_clk(SECOND_SET_WAIT);
+    $display("%s: %0d sets of modem %0d after its held burst and %s", test_name, modem_sets[modem] - sets_before,
+             modem, sequence_name);
+    if (modem_sets[modem] - sets_before != 1) begin
+      fail($sformatf("%0d sets of modem %0d left, expected 1: the burst held through %s while the modem was busy gave a second set",
+                     modem_sets[modem] - sets_before, modem, sequence_name));
+    end
+  endtask
+
+  // ==========================================================================
+  // Store access in a drain that waits for the MAC
+  // ==========================================================================
+
+  // Rounds the given time up to whole clk cycles
+  function automatic int clk_cycles(real time_ns);
+    return int'($ceil(time_ns / clk_period));
+  endfunction
+
+  // A read answered within the given number of clk cycles of the rise of
+  // reg_req while coef_ready is low. A miss raises coef_ready, so that the
+  // drain and the read can end and the run goes on.
+  task automatic timed_read(input logic [11:0] address, input int limit, input string what,
+                            output logic [31:0] data, output bit in_time);
+    bit     ok;
+    longint raised;
+    longint waited;
+
+    in_time = 1'b0;
+    fork
+      reg_access(1'b0, address, 32'h0, data, ok);
+      begin
+        wait (reg_req == 1'b1);
+        raised = cycle;
+        while (!reg_ack && cycle - raised <= limit) @(negedge clk);
+        if (!reg_ack) begin
+          fail($sformatf("%s: no reg_ack within %0d cycles while coef_ready stays low, so the register port waits for the MAC",
+                         what, limit));
+          ready_mode = READY_HIGH;
+        end
+      end
+    join
+    if (!ok) begin
+      fail($sformatf("%s did not complete", what));
+      return;
+    end
+    waited  = ack_exact_cycle - raised;
+    in_time = (waited <= limit) && ready_mode == READY_LOW;
+    $display("%s: %s answered %0d cycles after reg_req rose, limit %0d", test_name, what, waited, limit);
+  endtask
+
+  // A set waits at the output with coef_ready low while an INIT drain waits
+  // for it, so no merge holds the store. A STORE_DATA read must be answered
+  // within one merge with the stored set, and STATUS and CONTROL after it.
+  // In the other form, reg_rst_n cuts the read, and the next read must not
+  // wait for the drain either.
+  task automatic drain_store(input int base);
+    int first;
+    int second;
+    bit cut;
+    int store_limit;
+    int plain_limit;
+    int reset_limit;
+    bit in_time;
+    bit ok;
+    logic [31:0] data;
+
+    first  = int'(aux[base]);
+    second = int'(aux[base + 1]);
+    cut    = aux[base + 4][0];
+
+    // one merge and a plain read of 10 reg_clk cycles, one more for the
+    // edge before reg_req, and the port's handshake after reg_rst_n
+    plain_limit = clk_cycles(11.0 * reg_clk_period);
+    store_limit = int'(aux[base + 5]) + plain_limit;
+    reset_limit = store_limit + clk_cycles(4.0 * reg_clk_period);
+
+    wait_first_symbol(second, 10);
+    reg_write_data(ADDR_CONTROL, 32'h1);
+    reg_write_data(ADDR_STORE_SEL, aux[base + 2]);
+    if (!(coef_valid && !coef_ready && beat_index == 0 && int'(coef_tag) == burst_tag(first))) begin
+      fail($sformatf("scenario: the set of modem %0d does not wait at the output for coef_ready", burst_tag(first)));
+    end
+
+    if (!cut) begin
+      timed_read(ADDR_STORE_DATA, store_limit, "STORE_DATA read in an INIT drain", data, in_time);
+      if (data !== aux[base + 3]) begin
+        fail($sformatf("STORE_DATA read in an INIT drain gives %08h, expected the stored tap %08h", data, aux[base + 3]));
+      end
+      if (in_time) begin
+        timed_read(ADDR_STATUS, plain_limit, "STATUS read in an INIT drain", data, in_time);
+        if (in_time && data !== aux[base + 6]) begin
+          fail($sformatf("STATUS reads %08h in an INIT drain, expected %08h", data, aux[base + 6]));
+        end
+      end
+      if (in_time) begin
+        timed_read(ADDR_CONTROL, plain_limit, "CONTROL read in an INIT drain", data, in_time);
+        if (in_time && data !== 32'h1) fail($sformatf("CONTROL reads %08h in an INIT drain, expected 00000001", data));
+      end
+      if (!in_time) $display("%s: reads behind the late one not made while coef_ready was low", test_name);
+    end else begin
+
+      // The cut is swept over the read, so that in some try the core has
+      // taken the request before the port is reset.
+      in_time = 1'b1;
+      for (int offset = 2; offset <= 8 && in_time; offset++) begin
+        fork
+          begin
+            reg_access(1'b0, ADDR_STORE_DATA, 32'h0, data, ok);
+            if (ok) fail($sformatf("a STORE_DATA read cut by reg_rst_n at reg_clk cycle %0d was acknowledged", offset));
+          end
+          begin
+            wait (reg_req == 1'b1);
+            repeat (offset) @(negedge reg_clk);
+            #3.1;
+            reg_reset(4.0 * reg_clk_period);
+          end
+        join
+        timed_read(ADDR_STATUS, reset_limit,
+                   $sformatf("STATUS read after reg_rst_n cut a STORE_DATA read in an INIT drain at reg_clk cycle %0d", offset),
+                   data, in_time);
+        if (in_time && data !== aux[base + 6]) begin
+          fail($sformatf("STATUS reads %08h after reg_rst_n in an INIT drain, expected %08h", data, aux[base + 6]));
+        end
+      end
+    end
+    if (ready_mode == READY_LOW && !(coef_valid && beat_index == 0)) begin
+      fail("scenario: the waiting set left while coef_ready was low");
+    end
+    ready_mode = READY_HIGH;
+  endtask
+
+  // ==========================================================================
+  // Hand-off of a burst followed by a stopped one
+  // ==========================================================================
+
+  // Burst A ends, and one symbol of burst B, whose sender then stops, goes
+  // to A's lane about when A's last pass ends. A's set must leave within
+  // the script's limit, one merge after A's last pass, counted from A's
+  // first symbol. The next burst then cuts B.
+  task automatic handoff_bound(input int base);
+    int     first;
+    int     stopped;
+    int     limit;
+    longint offset;
+    longint start;
+    longint took;
+
+    first   = int'(aux[base]);
+    stopped = int'(aux[base + 1]);
+    limit   = int'(aux[base + 3]);
+
+    start = cycle;
+    while (!burst_sent[stopped]) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("symbol of burst %0d is not accepted", stopped));
+        finish_run();
+      end
+    end
+    offset = first_accept[stopped] - first_accept[first];
+    if (offset != longint'(aux[base + 2])) begin
+      fail($sformatf("scenario: the symbol of burst %0d came %0d edges after the first symbol of burst %0d, not %0d",
+                     stopped, offset, first, aux[base + 2]));
+    end
+
+    while (!set_done[first] && cycle <= first_accept[first] + limit) @(negedge clk);
+    if (!set_done[first]) begin
+      fail($sformatf("no set of modem %0d (burst %0d) within %0d cycles of its first symbol: its hand-off waits for a second symbol of the stopped burst %0d, sent %0d edges after it",
+                     burst_tag(first), first, limit, stopped, offset));
+    end else begin
+      took = set_last_beat[first] - first_accept[first];
+      $display("%s: with a stopped burst %0d edges after it, the set of burst %0d left %0d cycles after its first symbol, limit %0d",
+               test_name, offset, first, took, limit);
+      if (took > limit) begin
+        fail($sformatf("set of modem %0d (burst %0d) left %0d cycles after its first symbol, more than %0d, with a stopped burst %0d edges after it",
+                       burst_tag(first), first, took, limit, offset));
+      end
+    end
+  endtask
+
+  // ==========================================================================
   // Calls from the scripts
   // ==========================================================================
 
@@ -1948,6 +2226,9 @@ module douala_peq_tb;
       CALL_RELEASE:            release_driver();
       CALL_CUT_CORE_RESET:     cut_core_reset(argument);
       CALL_CUT_REG_RESET:      cut_reg_reset(argument);
+      CALL_HELD_BUSY:          held_busy(argument);
+      CALL_DRAIN_STORE:        drain_store(argument);
+      CALL_HANDOFF_BOUND:      handoff_bound(argument);
       default: begin
         fail($sformatf("unknown call %0d", code));
         finish_run();
@@ -2299,11 +2580,13 @@ module douala_peq_tb;
       set_last_ns[i]    = 0.0;
       set_position[i]   = -1;
       first_accept[i]   = -1;
+      last_accept[i]    = -1;
       refused_first[i]  = 0;
       refused_rest[i]   = 0;
     end
     for (int tag = 0; tag < NUM_MODEMS; tag++) begin
       expect_entry[tag] = -1;
+      modem_sets[tag]   = 0;
     end
 
     load_cases();

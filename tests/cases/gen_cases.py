@@ -74,6 +74,9 @@ CALL_FIRST_IN_DRAIN = 13
 CALL_RELEASE = 14
 CALL_CUT_CORE_RESET = 15
 CALL_CUT_REG_RESET = 16
+CALL_HELD_BUSY = 17
+CALL_DRAIN_STORE = 18
+CALL_HANDOFF_BOUND = 19
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -925,6 +928,9 @@ def lanes_run(pool, traffic, lanes):
 
     handoff_cases(case, traffic.branch(24))
     case.counters()
+
+    handoff_bound_cases(case, traffic.branch(28))
+    case.counters()
     return case
 
 
@@ -968,6 +974,57 @@ def handoff_cases(case, traffic):
                     if times[2][0] != times[0][0] or times[1][0] == times[0][0]:
                         raise AssertionError("lanes: the one-symbol burst is not behind the first one")
                     offer(case, traffic, stream)
+
+
+# Burst A of the hand-off bound, and the longer filler that keeps every
+# other lane fuller than A's when B's symbol arrives
+BOUND_LENGTH = 20
+BOUND_FILLER = 60
+
+# B's first symbol in rising edges after A's, across the end of A's last pass
+# and beyond it
+BOUND_OFFSETS = (430, 440, 450, 455, 460, 465, 470, 475, 480, 490, 500)
+
+# Longest merge between first beats, at MAIN_TAP 11 or 12
+MERGE_LONGEST = 486
+
+
+def handoff_limit(length):
+    """Edges from a burst's first symbol to its coef_last beat, with coef_ready high and an idle post-processor.
+
+    The last pass ends 24 cycles per symbol after the first symbol is
+    written, the hand-off ends in the second pass after it, and the set
+    leaves one merge and 12 beats later."""
+    return WRITE_CYCLES + PASS_CYCLES * (length + 2) + MERGE_LONGEST + pm.NUM_BEATS
+
+
+def handoff_bound_cases(case, traffic):
+    """A complete burst A, then one symbol of a burst B on A's lane whose sender stops.
+
+    A's set must leave within one merge of its last pass, whatever B's
+    sender does. A later first symbol then cuts B."""
+    tags = iter(case.rng.sample(range(512), (case.lanes + 2) * len(BOUND_OFFSETS)))
+    case.param(sym_pct=100, ready_mode=READY_HIGH, junk=True)
+    limit = handoff_limit(BOUND_LENGTH)
+    fillers = case.lanes - 1
+    for offset in BOUND_OFFSETS:
+        gap = offset - BOUND_LENGTH - BOUND_FILLER * fillers
+        stream = [("burst", "A", BOUND_LENGTH)]
+        stream += [("burst", "filler%d" % lane, BOUND_FILLER) for lane in range(fillers)]
+        stream += [("gap", gap), ("cut", "B", 1), ("gap", limit), ("burst", "C", 1)]
+        times = finishing_times(stream, case.lanes)
+        if times["B"][0] is None or times["B"][0] != times["A"][0]:
+            raise AssertionError("%s: B's symbol at edge %d is not on A's lane: %s" % (case.name, offset, times))
+
+        first = case.burst(next(tags), 1, traffic.window(BOUND_LENGTH), expect="kept")
+        for lane in range(fillers):
+            case.burst(next(tags), 2 + lane, traffic.window(BOUND_FILLER), expect="kept")
+        case.gap(gap)
+        stopped = case.stopped_burst(next(tags), 4, traffic.window(1), expect="kept")
+        case.call(CALL_HANDOFF_BOUND, case._add_aux([first, stopped, offset, limit]))
+        case.burst(next(tags), 5, traffic.window(1), expect="kept")
+        case.drain()
+        case.read(pm.ADDR_DROPS_CUT)
 
 
 def registers(pool, traffic, lanes):
@@ -1711,7 +1768,49 @@ def store_access(pool, traffic, lanes):
         case.store_check(modem, base, entry)
 
     case.counters()
+
+    drain_store_cases(case, traffic.branch(29))
     return case
+
+
+# Longest wait of a store access for another owner in traffic, one merge, as
+# the interface specification gives it
+STORE_WAIT = 500
+
+# Set of the first burst written back and waiting at the output before the
+# second burst starts
+STALL_GAP = 1200
+
+
+def drain_store_cases(case, traffic):
+    """STORE_DATA read during an INIT drain that waits for a stalled MAC.
+
+    A set waits at the output with coef_ready low, so no merge holds the
+    store and the drain cannot end. The read must be answered within one
+    merge, with the stored set, and STATUS and CONTROL after it. A reg_rst_n
+    that cuts such a read must not hold up the next read."""
+    unity = pm.unity_words(case.model.main_tap)
+    stored = [modem for modem in range(100, 112) if case.model.store_read(modem, 3) != unity[3]]
+    if not stored:
+        raise AssertionError("%s: no stored set with tap 3 apart from the unity set" % case.name)
+    modem = stored[0]
+    select = (3 << 16) | modem
+    tags = iter(case.rng.sample(range(400, 512), 4))
+    for cut in (0, 1):
+        case.param(sym_pct=100, ready_mode=READY_LOW, junk=False)
+        first = case.burst(next(tags), 2, traffic.window(3), expect="kept")
+        case.gap(STALL_GAP)
+        second = case.burst(next(tags), 5, traffic.window(40), expect="kept")
+        stored = case.model.store_read(modem, 3)
+        case.model.store_sel = select
+        case.model.init()
+        status = pm.STATUS_INIT_BUSY | (case.model.status() & (pm.STATUS_BIST_DONE | pm.STATUS_BIST_PASS))
+        case.call(CALL_DRAIN_STORE, case._add_aux([first, second, select, stored, cut, STORE_WAIT, status]))
+        case.param(sym_pct=100, ready_mode=READY_HIGH, junk=False)
+        case.poll(pm.ADDR_CONTROL, 0x3, 0)
+        case.drain()
+        case.counters()
+        case.store_check(modem)
 
 
 def backpressure(pool, traffic, lanes):
@@ -1945,7 +2044,35 @@ def busy(pool, traffic, lanes):
     case.store_check(0)
     case.store_check(511)
     case.read(pm.ADDR_STATUS, pm.STATUS_IDLE)
+
+    held_busy_cases(case, traffic.branch(30))
     return case
+
+
+def held_busy_cases(case, traffic):
+    """A one-symbol burst of a busy modem transferred right after the sym_last that INIT or BIST waits for.
+
+    Capture holds it through the sequence, and the drain sends the modem's
+    set before the release. It is decided as at its transfer, so it is
+    dropped as busy and gives no second set."""
+    tags = iter(case.rng.sample(range(512), 4))
+    for control in (1, 2):
+        modem = next(tags)
+        case.param(sym_pct=100, ready_mode=READY_LOW, junk=False)
+        first = case.burst(modem, 2, traffic.window(3), expect="kept")
+        case.gap(400)
+        second = case.burst(next(tags), 4, traffic.window(60), expect="kept")
+        held = case.burst(modem, 6, traffic.window(1), expect="busy")
+        if control & 2:
+            case.model.bist()
+        else:
+            case.model.init()
+        case.call(CALL_HELD_BUSY, case._add_aux([first, second, held, control, case.model.drops_busy,
+                                                  case.model.drop_last, case.model.bursts]))
+        case.param(sym_pct=100, ready_mode=READY_HIGH, junk=False)
+        case.drain()
+        case.counters()
+    case.read(pm.ADDR_STATUS)
 
 
 def ready_room(pool, traffic, lanes):
