@@ -45,6 +45,9 @@ module peq_lane (
   // A burst's hand-off runs from cycle D of the pass after its last pass to
   // cycle D-1 of the pass after that. Without a following symbol these two
   // passes run with the filter idle, as a hand-off pass and a flush pass.
+  // When the next burst's first pass starts the hand-off and its second word
+  // is not written when that pass ends, the first pass is repeated, so that
+  // the hand-off never waits for the next burst's sender.
 
   // --------------------------------------------------------------------------
   // Pass issue
@@ -58,6 +61,7 @@ module peq_lane (
   logic       pass_last;
   logic [8:0] read_ptr;
   logic [8:0] keep_ptr;
+  logic       repeat_due;
   logic [1:0] handoff_pending;
   logic       handoff_active;
   logic       grant_stale;
@@ -71,7 +75,9 @@ module peq_lane (
   logic       start_symbol;
   logic       start_handoff;
   logic       start_flush;
+  logic       start_repeat;
   logic       start_pass;
+  logic       first_waiting;
   logic       at_handoff_cycle;
   logic       grant_wait;
   logic       handoff_start;
@@ -84,10 +90,12 @@ module peq_lane (
   assign burst_ended      = (pass_kind == KIND_SYMBOL) & pass_last;
   assign grant_ready      = handoff_grant & ~handoff_active & ~grant_stale;
 
-  assign start_symbol     = ~issue_busy & ~maint_quiet & symbol_ready;
+  assign start_symbol     = ~issue_busy & ~maint_quiet & symbol_ready & ~repeat_due;
   assign start_handoff    = ~issue_busy & ~maint_quiet & ~symbol_ready & burst_ended;
   assign start_flush      = ~issue_busy & ~maint_quiet & ~symbol_ready & (pass_kind == KIND_HANDOFF);
-  assign start_pass       = start_symbol | start_handoff | start_flush;
+  assign start_repeat     = ~issue_busy & ~maint_quiet & repeat_due;
+  assign start_pass       = start_symbol | start_handoff | start_flush | start_repeat;
+  assign first_waiting    = ~issue_busy & (pass_kind == KIND_SYMBOL) & pass_handoff & ~pass_last;
 
   assign at_handoff_cycle = issue_busy & pass_handoff & (issue_cycle == HANDOFF_CYCLE);
   assign grant_wait       = at_handoff_cycle & ~grant_ready;
@@ -97,7 +105,7 @@ module peq_lane (
   always_comb begin
     if (issue_busy) begin
       issue_kind = pass_kind;
-    end else if (start_symbol) begin
+    end else if (start_symbol | start_repeat) begin
       issue_kind = KIND_SYMBOL;
     end else if (start_handoff) begin
       issue_kind = KIND_HANDOFF;
@@ -107,9 +115,20 @@ module peq_lane (
   end
 
   // A hand-off pass has no symbol of its own, so its cycle 0 word is never
-  // written yet and is not read.
-  assign issue_base = issue_busy ? pass_base : read_ptr[7:0];
+  // written yet and is not read. A repeated pass reads the words of the pass
+  // before it.
+  assign issue_base = (issue_busy | repeat_due) ? pass_base : read_ptr[7:0];
   assign issue_read = issue & ((issue_kind == KIND_SYMBOL) | ((issue_kind == KIND_HANDOFF) & (issue_cycle != 5'd0)));
+
+  // A repeat is decided a cycle ahead, so that the buffer address does not
+  // wait for the write pointer compare.
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      repeat_due <= 1'b0;
+    end else begin
+      repeat_due <= first_waiting & ~maint_quiet & ~symbol_ready & ~repeat_due;
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -126,7 +145,7 @@ module peq_lane (
       end
       if (start_pass) begin
         pass_kind    <= issue_kind;
-        pass_base    <= read_ptr[7:0];
+        pass_base    <= issue_base;
         pass_handoff <= burst_ended;
         pass_last    <= 1'b0;
       end else if (last_pulse) begin
@@ -173,13 +192,16 @@ module peq_lane (
   logic [4:0] address_cycle;
   logic       address_symbol;
   logic       address_read;
+  logic       address_repeat;
   logic       memory_valid;
   logic [4:0] memory_cycle;
   logic       memory_symbol;
   logic       memory_read;
+  logic       memory_repeat;
   logic       ring_valid;
   logic [4:0] ring_cycle;
   logic       ring_symbol;
+  logic       ring_repeat;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -187,25 +209,31 @@ module peq_lane (
       address_cycle  <= 5'd0;
       address_symbol <= 1'b0;
       address_read   <= 1'b0;
+      address_repeat <= 1'b0;
       memory_valid   <= 1'b0;
       memory_cycle   <= 5'd0;
       memory_symbol  <= 1'b0;
       memory_read    <= 1'b0;
+      memory_repeat  <= 1'b0;
       ring_valid     <= 1'b0;
       ring_cycle     <= 5'd0;
       ring_symbol    <= 1'b0;
+      ring_repeat    <= 1'b0;
     end else begin
       address_valid  <= issue;
       address_cycle  <= issue_cycle;
       address_symbol <= (issue_kind == KIND_SYMBOL);
       address_read   <= issue_read;
+      address_repeat <= start_repeat;
       memory_valid   <= address_valid;
       memory_cycle   <= address_cycle;
       memory_symbol  <= address_symbol;
       memory_read    <= address_read;
+      memory_repeat  <= address_repeat;
       ring_valid     <= memory_valid;
       ring_cycle     <= memory_cycle;
       ring_symbol    <= memory_symbol;
+      ring_repeat    <= memory_repeat;
     end
   end
 
@@ -339,6 +367,9 @@ module peq_lane (
     .gated_clk (config_clk)
   );
 
+  // A repeated first pass gives the same sum as the pass before it. It takes
+  // an idle error, which leaves the unity taps as they are, so that the
+  // burst's first error is applied once, by the pass after it.
   always_ff @(posedge pass_clk or negedge rst_n) begin
     if (!rst_n) begin
       current_symbol     <= 1'b0;
@@ -359,7 +390,7 @@ module peq_lane (
       current_last       <= ring_symbol & word_last;
       current_index      <= index_now;
       current_train      <= (index_now >= main_tap_now);
-      previous_symbol    <= current_symbol;
+      previous_symbol    <= current_symbol & ~ring_repeat;
       previous_last      <= current_last;
       previous_index     <= current_index;
       previous_train     <= current_train;
