@@ -608,6 +608,9 @@ def finishing_times(stream, lanes, write_cycles=WRITE_CYCLES, seen_cycles=READ_S
     may wait, later passes and lane choices are known only from below, so
     their ends are lower bounds and their lanes None.
 
+    A first pass that starts a hand-off is repeated, from the cycle after the
+    one in which it finds no further word, as the lane does.
+
     A ("cut", key, length) item stops before its sym_last, and the next first
     symbol writes its mark to its lane. The mark's pass gives the cut key's
     entry. mark_unread counts the mark against its lane in the lane choice of
@@ -640,6 +643,7 @@ def finishing_times(stream, lanes, write_cycles=WRITE_CYCLES, seen_cycles=READ_S
     free = [0] * lanes
     kind = ["none"] * lanes
     ended = [None] * lanes
+    started = [None] * lanes
     passes = []
     last_pass = {}
     mark_pass = {}
@@ -661,7 +665,10 @@ def finishing_times(stream, lanes, write_cycles=WRITE_CYCLES, seen_cycles=READ_S
                 continue
             waiting = [queued for queued in queues[lane] if queued["issue"] is None]
             handoff = ended[lane]
-            if waiting and waiting[0]["edge"] + write_cycles <= time:
+            ready = waiting and waiting[0]["edge"] + write_cycles <= time
+            if kind[lane] == "repeat_due":
+                this = LanePass(lane, time, "repeat", None)
+            elif ready:
                 waiting[0]["issue"] = time
                 if waiting[0]["mark"]:
                     this = LanePass(lane, time, "mark", handoff)
@@ -676,9 +683,14 @@ def finishing_times(stream, lanes, write_cycles=WRITE_CYCLES, seen_cycles=READ_S
                 ended[lane] = None
             elif kind[lane] == "handoff" or (kind[lane] == "mark" and mark_flush):
                 this = LanePass(lane, time, "flush", None)
+            elif kind[lane] == "symbol" and started[lane] is not None:
+                kind[lane] = "repeat_due"
+                free[lane] = time + 1
+                continue
             else:
                 continue
             kind[lane] = this.kind
+            started[lane] = this.handoff if this.kind == "symbol" and ended[lane] is None else None
             free[lane] = time + PASS_CYCLES
             passes.append(this)
 

@@ -63,3 +63,11 @@ def test_a_burst_after_a_possible_wait_is_known_only_from_below():
     times = gc.finishing_times(stream, 2)
     assert times[0][2] and times[1][2]
     assert not all(times[key][2] for key in (2, 3))
+
+
+def test_a_first_pass_that_starts_a_hand_off_is_repeated_without_a_second_word():
+    stream = [("burst", 0, 5), ("gap", 100), ("cut", 1, 1), ("gap", 41), ("burst", 2, 3)]
+    times = gc.finishing_times(stream, 1)
+    first = times[0][1]
+    assert times[1][1] == first + 3 * gc.PASS_CYCLES + 1
+    assert times[2][1] == times[1][1] + 3 * gc.PASS_CYCLES
