@@ -166,6 +166,8 @@ lane still runs a filter pass for every symbol of a cut burst that it received
 before the cut, and then one pass of 24 cycles on the mark, which delays its
 later passes in the same way. An earlier burst of that lane that waits for its
 hand-off is handed off and sent normally.
+A set never waits for a symbol of a later burst, so a sender that stops in
+mid-burst delays no earlier set.
 The pass ends are not visible at the ports. They follow from the lane choice
 and the pass timing given in the Douala-PEQ block specification, sections 4.1
 and 4.2.

@@ -345,6 +345,21 @@ x(n) to be written to the buffer, and the pass in which a hand-off starts
 waits for the sequencer's grant of the post-processor's input buffer. While
 a lane waits, its filter, tap words and update point hold their state.
 
+A hand-off ends in cycle D-1 of the second pass after the burst's last pass,
+and it must not wait for a symbol, because the sender of the following burst
+may stop. When the following burst's first pass is the pass in which a
+hand-off starts and the cycle after that pass finds no further word, the
+lane therefore repeats the first pass, starting one cycle later. A word
+written in that cycle waits for the end of the repeat. The repeated pass
+reads the same words, gives the same filter sum and completes the hand-off in
+its first D cycles. It moves neither the read nor the keep pointer. Its error
+is idle, so it writes the unity taps back unchanged, and the burst's second
+pass applies the first error from the repeated pass's sum as usual. The set
+is therefore the same as without the repeat. A lane that has the next
+burst's second word by then never repeats a pass. The decision is held in
+``repeat_due`` and follows the buffer read to the pass registers in
+``address_repeat``, ``memory_repeat`` and ``ring_repeat``.
+
 A cut burst ends at its mark. The lane first runs a pass for each of the
 burst's words written before the mark, and then one pass on the mark word,
 which it issues as a symbol pass, since it learns of the mark only from the
