@@ -478,9 +478,8 @@ for bit 16, and ``ID`` reports version 2. A cut and a drop never reach the
 register file in one cycle, because a cutting symbol is decided a cycle after
 its cut.
 
-Release 1.5 makes the three drop counters stop at 0xFFFF and ``ID`` report
-version 3 by a metal-only ECO on release 1.4's layouts (section 13). The RTL
-in ``rtl/`` stays release 1.4's, and the change is a patch to it.
+The three drop counters stop at 0xFFFF, and ``ID`` reports version 3
+(section 13).
 
 4.7 Maintenance: initialization and memory BIST
 -----------------------------------------------
@@ -1416,6 +1415,10 @@ with the nets they drive.
 
 13 ECO 2: saturating drop counters (release 1.5)
 ================================================
+
+Release 1.6 holds this change in the RTL, testbench and cases, and builds
+both blocks from synthesis. The ECO stage below is that of release 1.5, which
+is rebuilt from its own commit (23027c9) with ``make signoff ECO=eco2``.
 
 Release 1.5 makes the drop counters ``DROPS_TAG``, ``DROPS_BUSY`` and
 ``DROPS_CUT`` stop at 0xFFFF instead of wrapping, and ``ID`` read version 3,

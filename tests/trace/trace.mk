@@ -1,12 +1,12 @@
 # ----------------------------------------------------------------------------
 # trace.mk  Port traces held to the baseline RTL
 # ----------------------------------------------------------------------------
-# Release 1.3 changes nothing at a port, cycle for cycle. Every bench run of
-# the block is traced at its ports and held to the traces of the baseline
-# commit's RTL, whose counts and digests stand in tests/trace/BLOCK/. The
-# baseline's rtl/ is taken from the git history with git archive, so the
-# baseline and reference targets need a clone with that commit in it.
-TRACE_BASELINE  := c336028
+# Every bench run of the block is traced at its ports and held to the traces
+# of the baseline commit's RTL, release 1.6's, whose counts and digests stand
+# in tests/trace/BLOCK/. The baseline's rtl/ is taken from the git history
+# with git archive, so the baseline and reference targets need a clone with
+# that commit in it.
+TRACE_BASELINE  := 5d27717
 TRACE_DIR       := $(CHECK_DIR)/trace
 TRACE_REFERENCE := tests/trace/$(DESIGN)
 TRACE_MONITOR   := tests/trace/peq_port_trace.sv
