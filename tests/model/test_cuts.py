@@ -31,11 +31,12 @@ def test_id_gives_the_version(lanes):
     assert pm.PeqModel(num_lanes=lanes, version=2).reg_read(pm.ADDR_ID) == 0x5045_5120 + lanes
     assert pm.PeqModel(num_lanes=lanes).reg_read(pm.ADDR_ID) == 0x5045_5110 + lanes
     assert pm.reset_values(lanes, version=2)["ID"] == 0x5045_5120 + lanes
+    assert pm.PeqModel(num_lanes=lanes, version=3).reg_read(pm.ADDR_ID) == 0x5045_5130 + lanes
 
 
 def test_unknown_version_is_refused():
     with pytest.raises(ValueError):
-        pm.PeqModel(version=3)
+        pm.PeqModel(version=4)
 
 
 def test_drops_cut_reads_only_in_version_2():
