@@ -6,19 +6,19 @@ douala_peq,bench_peak_to_ns,532351
 douala_peq,bench_post_cycles,466
 douala_peq,bench_post_duty_pct,97.08
 douala_peq,bench_short_cycles_per_symbol,24
-douala_peq,cell_area_um2,953520
+douala_peq,cell_area_um2,942938
 douala_peq,core_area_um2,6.08232e+06
 douala_peq,die_area_um2,6.12458e+06
-douala_peq,excepted_endpoints,17542
+douala_peq,excepted_endpoints,17394
 douala_peq,exceptions,25
-douala_peq,hold_slack_ns,0.07068
+douala_peq,hold_slack_ns,0.075332
 douala_peq,max_delays_ns,68.138
 douala_peq,period_ns,8.138
-douala_peq,power_mw,31.6053
-douala_peq,setup_slack_ns,0.493456
-douala_peq,synth_cells,37082
-douala_peq,timed_endpoints,71133
-douala_peq,wire_length_um,3.95653e+06
+douala_peq,power_mw,31.7089
+douala_peq,setup_slack_ns,0.457874
+douala_peq,synth_cells,37142
+douala_peq,timed_endpoints,71185
+douala_peq,wire_length_um,3.90511e+06
 douala_peq_2lane,bench_cycles_per_symbol,23.9172
 douala_peq_2lane,bench_peak_cycles_per_symbol,23.9992
 douala_peq_2lane,bench_peak_from_ns,16532.3
@@ -26,19 +26,19 @@ douala_peq_2lane,bench_peak_to_ns,519265
 douala_peq_2lane,bench_post_cycles,466
 douala_peq_2lane,bench_post_duty_pct,99.57
 douala_peq_2lane,bench_short_cycles_per_symbol,29.125
-douala_peq_2lane,cell_area_um2,1.18873e+06
+douala_peq_2lane,cell_area_um2,1.18549e+06
 douala_peq_2lane,core_area_um2,6.77089e+06
 douala_peq_2lane,die_area_um2,6.81532e+06
-douala_peq_2lane,excepted_endpoints,21730
+douala_peq_2lane,excepted_endpoints,21576
 douala_peq_2lane,exceptions,25
-douala_peq_2lane,hold_slack_ns,0.083165
+douala_peq_2lane,hold_slack_ns,0.082765
 douala_peq_2lane,max_delays_ns,68.138
 douala_peq_2lane,period_ns,8.138
-douala_peq_2lane,power_mw,50.492
-douala_peq_2lane,setup_slack_ns,0.62567
-douala_peq_2lane,synth_cells,49352
-douala_peq_2lane,timed_endpoints,86964
-douala_peq_2lane,wire_length_um,4.62246e+06
+douala_peq_2lane,power_mw,49.8286
+douala_peq_2lane,setup_slack_ns,0.48959
+douala_peq_2lane,synth_cells,49613
+douala_peq_2lane,timed_endpoints,87028
+douala_peq_2lane,wire_length_um,4.72594e+06
 douala_peq_2lane_eco1,bench_cycles_per_symbol,23.9172
 douala_peq_2lane_eco1,bench_peak_cycles_per_symbol,23.9992
 douala_peq_2lane_eco1,bench_peak_from_ns,16532.3
