@@ -98,6 +98,7 @@ module tb_peq_lane;
   logic [8:0]  ref_level = 9'd256;
   logic        maint_quiet = 1'b0;
   logic        handoff_req;
+  logic        handoff_waiting;
   logic        handoff_grant = 1'b0;
   logic        tap_valid;
   logic [4:0]  tap_index;
@@ -105,26 +106,27 @@ module tb_peq_lane;
   logic [8:0]  tap_tag;
 
   peq_lane u_lane (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (1'b0),
-    .buf_rd_en     (buf_rd_en),
-    .buf_rd_addr   (buf_rd_addr),
-    .buf_rd_data   (buf_rd_data),
-    .buf_wr_ptr    (buf_wr_ptr),
-    .lane_read_ptr (lane_read_ptr),
-    .lane_keep_ptr (lane_keep_ptr),
-    .lane_idle     (lane_idle),
-    .main_tap      (main_tap),
-    .mu_shift      (mu_shift),
-    .ref_level     (ref_level),
-    .maint_quiet   (maint_quiet),
-    .handoff_req   (handoff_req),
-    .handoff_grant (handoff_grant),
-    .tap_valid     (tap_valid),
-    .tap_index     (tap_index),
-    .tap_data      (tap_data),
-    .tap_tag       (tap_tag)
+    .clk             (clk),
+    .rst_n           (rst_n),
+    .scan_en         (1'b0),
+    .buf_rd_en       (buf_rd_en),
+    .buf_rd_addr     (buf_rd_addr),
+    .buf_rd_data     (buf_rd_data),
+    .buf_wr_ptr      (buf_wr_ptr),
+    .lane_read_ptr   (lane_read_ptr),
+    .lane_keep_ptr   (lane_keep_ptr),
+    .lane_idle       (lane_idle),
+    .main_tap        (main_tap),
+    .mu_shift        (mu_shift),
+    .ref_level       (ref_level),
+    .maint_quiet     (maint_quiet),
+    .handoff_req     (handoff_req),
+    .handoff_waiting (handoff_waiting),
+    .handoff_grant   (handoff_grant),
+    .tap_valid       (tap_valid),
+    .tap_index       (tap_index),
+    .tap_data        (tap_data),
+    .tap_tag         (tap_tag)
   );
 
   // --------------------------------------------------------------------------
@@ -236,22 +238,52 @@ module tb_peq_lane;
   // Sequencer
   // --------------------------------------------------------------------------
 
+  // The sequencer's rule for one lane. A request is queued unless it is the
+  // one just served and still high after its tap 23, and a lane that holds
+  // the grant is queued again by handoff_waiting. A queued lane is granted
+  // no sooner than five cycles after tap 23, and each burst's delay
+  // stands for a post-processor input buffer that is not yet free.
+  bit handoff_queued = 1'b0;
+  bit handoff_served = 1'b0;
+  int grant_blank = 0;
   int grant_wait = 0;
   int grant_burst = 0;
+  bit grant_last;
+  bit grant_push;
+  bit grant_pop;
 
   always @(posedge clk) begin
-    if (!handoff_grant) begin
-      if (handoff_req && grant_burst < burst_count) begin
-        if (grant_wait >= burst_grant_delay[grant_burst]) begin
-          handoff_grant <= 1'b1;
-          grant_wait <= 0;
-        end else begin
-          grant_wait <= grant_wait + 1;
-        end
-      end
-    end else if (tap_valid && tap_index == 5'd23) begin
+    grant_last = handoff_grant && tap_valid && tap_index == 5'd23;
+    grant_push = !handoff_queued && ((handoff_req && !handoff_served && !handoff_grant) || (handoff_grant && handoff_waiting));
+    grant_pop  = !handoff_grant && handoff_queued && grant_blank == 0 && grant_burst < burst_count &&
+                 grant_wait >= burst_grant_delay[grant_burst];
+
+    if (grant_push) begin
+      handoff_queued <= 1'b1;
+    end else if (grant_pop) begin
+      handoff_queued <= 1'b0;
+    end
+
+    if (grant_last) begin
+      handoff_served <= 1'b1;
+    end else if (!handoff_req) begin
+      handoff_served <= 1'b0;
+    end
+
+    if (grant_pop) begin
+      handoff_grant <= 1'b1;
+      grant_wait <= 0;
+    end else if (grant_last) begin
       handoff_grant <= 1'b0;
       grant_burst <= grant_burst + 1;
+    end else if (!handoff_grant && handoff_queued && grant_blank == 0) begin
+      grant_wait <= grant_wait + 1;
+    end
+
+    if (grant_last) begin
+      grant_blank <= 3;
+    end else if (grant_blank != 0) begin
+      grant_blank <= grant_blank - 1;
     end
   end
 
@@ -335,7 +367,7 @@ module tb_peq_lane;
 
   always @(posedge clk) begin
     if (rst_n && $isunknown({buf_rd_en, buf_rd_addr, lane_read_ptr, lane_keep_ptr, lane_idle, handoff_req,
-                             tap_valid, tap_index, tap_tag})) begin
+                             handoff_waiting, tap_valid, tap_index, tap_tag})) begin
       $display("ERROR: cycle %0d: unknown control output", cycle);
       errors++;
     end
@@ -353,6 +385,10 @@ module tb_peq_lane;
     end
     if (rst_n && tap_valid && tap_index == 5'd23 && handoff_req) begin
       $display("ERROR: cycle %0d: request still high with tap 23", cycle);
+      errors++;
+    end
+    if (rst_n && handoff_waiting && !handoff_grant) begin
+      $display("ERROR: cycle %0d: handoff_waiting without the grant", cycle);
       errors++;
     end
   end
