@@ -76,6 +76,7 @@ module douala_peq_tb;
   localparam int CALL_HELD_BUSY          = 17;
   localparam int CALL_DRAIN_STORE        = 18;
   localparam int CALL_HANDOFF_BOUND      = 19;
+  localparam int CALL_REPEAT_PASS        = 20;
 
   localparam int FIGURE_CYCLES = 1;
   localparam int FIGURE_POST   = 2;
@@ -212,6 +213,7 @@ module douala_peq_tb;
   realtime set_last_ns   [SCRIPT_WORDS];
   int     set_position   [SCRIPT_WORDS];
   longint first_accept   [SCRIPT_WORDS];
+  longint second_accept  [SCRIPT_WORDS];
   longint last_accept    [SCRIPT_WORDS];
   int     set_order[$];
   int     window_sets[$];
@@ -243,7 +245,9 @@ module douala_peq_tb;
   bit     drive_hold     = 1'b0;
   longint hold_until     = -1;
   int     next_pause     = -1;
+  int     next_pause_cycles  = 0;
   int     drive_pause    = -1;
+  int     drive_pause_cycles = 0;
   bit     drive_paused   = 1'b0;
   int     pause_length   = 0;
   longint pause_until    = -1;
@@ -413,7 +417,7 @@ module douala_peq_tb;
     // A gap entry leaves exactly that many idle cycles before the next
     // burst. A hold stops the driver until a call releases it or its cycle
     // comes, and a pause stops the next burst after the given number of
-    // symbols.
+    // symbols, for its own number of idle cycles or until a call.
     if (drive_hold && hold_until >= 0 && cycle >= hold_until) begin
       drive_hold = 1'b0;
       hold_until = -1;
@@ -425,7 +429,10 @@ module douala_peq_tb;
       case (op_of(entry))
         OP_GAP:  drive_gap = int'(script[entry][15:0]);
         OP_HOLD: drive_hold = 1'b1;
-        default: next_pause = int'(script[entry][11:0]);
+        default: begin
+          next_pause        = int'(script[entry][11:0]);
+          next_pause_cycles = int'(script[entry][27:12]);
+        end
       endcase
     end
 
@@ -439,7 +446,9 @@ module douala_peq_tb;
         drive_position = 0;
         drive_present  = 1'b0;
         drive_pause    = next_pause;
+        drive_pause_cycles = next_pause_cycles;
         next_pause     = -1;
+        next_pause_cycles  = 0;
       end
     end
 
@@ -453,6 +462,7 @@ module douala_peq_tb;
       if (!drive_paused) begin
         drive_paused = 1'b1;
         pause_until  = (pause_length > 0) ? cycle + pause_length : -1;
+        if (drive_pause_cycles > 0) pause_until = cycle + drive_pause_cycles;
       end
       if (pause_until >= 0 && cycle >= pause_until) begin
         drive_paused = 1'b0;
@@ -515,6 +525,7 @@ module douala_peq_tb;
     op  = op_of(entry);
     symbols_accepted++;
     if (position == 0) first_accept[entry] = cycle + 1;
+    if (position == 1) second_accept[entry] = cycle + 1;
     if (op == OP_DROP_RUN && tag < NUM_MODEMS && expect_entry[tag] < 0) begin
       fail($sformatf("scenario: burst %0d of drop run %0d, modem %0d, was to be dropped as busy, but no set is in flight",
                      position, entry, tag));
@@ -857,6 +868,8 @@ module douala_peq_tb;
     next_pause   = -1;
     drive_pause  = -1;
     drive_paused = 1'b0;
+    next_pause_cycles  = 0;
+    drive_pause_cycles = 0;
   endfunction
 
   task automatic core_reset(input real length_ns);
@@ -2196,6 +2209,50 @@ module douala_peq_tb;
     end
   endtask
 
+  // A burst whose first pass starts the hand-off of the burst before it on
+  // its lane, and whose sender pauses after the first symbol. Where the
+  // second word comes too late, the lane repeats that first pass, and the
+  // burst's set must still be the model's, which the beat monitor checks.
+  // The spacing of the two sets' first beats comes from the case's lane
+  // timing, in which a repeat delays both the earlier set's hand-off and
+  // the burst's later passes.
+  task automatic repeat_pass(input int base);
+    int     first;
+    int     paused;
+    longint start;
+    longint spacing;
+    string  repeated;
+
+    first    = int'(aux[base]);
+    paused   = int'(aux[base + 1]);
+    repeated = (aux[base + 5] != 0) ? "repeated" : "not repeated";
+
+    start = cycle;
+    while (!burst_sent[paused]) begin
+      @(negedge clk);
+      if (cycle - start > 20000) begin
+        fail($sformatf("burst %0d is not accepted after its pause", paused));
+        finish_run();
+      end
+    end
+    if (first_accept[paused] - first_accept[first] != longint'(aux[base + 2])
+        || second_accept[paused] - first_accept[first] != longint'(aux[base + 3])) begin
+      fail($sformatf("scenario: the first two symbols of burst %0d came %0d and %0d edges after the first symbol of burst %0d, not %0d and %0d",
+                     paused, first_accept[paused] - first_accept[first], second_accept[paused] - first_accept[first],
+                     first, aux[base + 2], aux[base + 3]));
+    end
+
+    wait_until_set(first);
+    wait_until_set(paused);
+    spacing = set_first_beat[paused] - set_first_beat[first];
+    $display("%s: burst %0d, symbols %0d and %0d edges after burst %0d, MAIN_TAP %0d, first pass %s: sets %0d cycles apart, %0d expected",
+             test_name, paused, aux[base + 2], aux[base + 3], first, main_tap, repeated, spacing, aux[base + 4]);
+    if (spacing != longint'(aux[base + 4])) begin
+      fail($sformatf("first beats of bursts %0d and %0d are %0d cycles apart, expected %0d with the second symbol %0d edges after burst %0d and the first pass %s",
+                     first, paused, spacing, aux[base + 4], aux[base + 3], first, repeated));
+    end
+  endtask
+
   // ==========================================================================
   // Calls from the scripts
   // ==========================================================================
@@ -2229,6 +2286,7 @@ module douala_peq_tb;
       CALL_HELD_BUSY:          held_busy(argument);
       CALL_DRAIN_STORE:        drain_store(argument);
       CALL_HANDOFF_BOUND:      handoff_bound(argument);
+      CALL_REPEAT_PASS:        repeat_pass(argument);
       default: begin
         fail($sformatf("unknown call %0d", code));
         finish_run();
@@ -2580,6 +2638,7 @@ module douala_peq_tb;
       set_last_ns[i]    = 0.0;
       set_position[i]   = -1;
       first_accept[i]   = -1;
+      second_accept[i]  = -1;
       last_accept[i]    = -1;
       refused_first[i]  = 0;
       refused_rest[i]   = 0;

@@ -6,6 +6,7 @@
 import argparse
 import copy
 import cmath
+import itertools
 import math
 import os
 import re
@@ -77,6 +78,7 @@ CALL_CUT_REG_RESET = 16
 CALL_HELD_BUSY = 17
 CALL_DRAIN_STORE = 18
 CALL_HANDOFF_BOUND = 19
+CALL_REPEAT_PASS = 20
 
 READY_HIGH = 0
 READY_RANDOM = 1
@@ -390,11 +392,11 @@ class Case:
         """The driver stops after the bursts before, until a call releases it."""
         return self._op(OP_HOLD)
 
-    def pause(self, position):
-        """The next burst stops after position symbols, until a call releases it."""
-        if not 0 < position < 1 << 12:
-            raise ValueError("pause at symbol %d" % position)
-        return self._op(OP_PAUSE, position)
+    def pause(self, position, cycles=0):
+        """The next burst stops after position symbols, for the given number of idle edges or until a call releases it."""
+        if not 0 < position < 1 << 12 or not 0 <= cycles < 1 << 16:
+            raise ValueError("pause of %d cycles at symbol %d" % (cycles, position))
+        return self._op(OP_PAUSE, (cycles << 12) | position)
 
     def ready_cost(self, first_entry, last_entry, most, least=0):
         """Symbols refused from the first transfer of one burst to the end of another."""
@@ -597,7 +599,7 @@ class LanePass:
 
 
 def finishing_times(stream, lanes, write_cycles=WRITE_CYCLES, seen_cycles=READ_SEEN_CYCLES,
-                    mark_unread=False, mark_flush=True):
+                    mark_unread=False, mark_flush=True, first_passes=None):
     """Lane and end of the last pass of each burst offered from an idle block.
 
     stream lists ("burst", key, length) and ("gap", cycles) as the bench
@@ -609,7 +611,13 @@ def finishing_times(stream, lanes, write_cycles=WRITE_CYCLES, seen_cycles=READ_S
     their ends are lower bounds and their lanes None.
 
     A first pass that starts a hand-off is repeated, from the cycle after the
-    one in which it finds no further word, as the lane does.
+    one in which it finds no further word, as the lane does. first_passes,
+    if given, receives for each burst key the key whose hand-off its first
+    pass starts (or None), whether that pass was repeated and the start of
+    the pass after it, in which that hand-off ends.
+
+    A burst item may carry a fourth field (position, cycles): the sender
+    then pauses for that many idle edges before the symbol at position.
 
     A ("cut", key, length) item stops before its sym_last, and the next first
     symbol writes its mark to its lane. The mark's pass gives the cut key's
@@ -624,12 +632,15 @@ def finishing_times(stream, lanes, write_cycles=WRITE_CYCLES, seen_cycles=READ_S
         if item[0] == "gap":
             edge += item[1]
             continue
-        kind, key, length = item
+        kind, key, length = item[:3]
+        pause = item[3] if len(item) > 3 else None
         if open_key is not None:
             symbols.append({"edge": edge, "key": open_key, "first": False, "last": False,
                             "mark": True, "issue": None})
         open_key = key if kind == "cut" else None
         for position in range(length):
+            if pause is not None and position == pause[0]:
+                edge += pause[1]
             symbols.append({"edge": edge, "key": key, "first": position == 0,
                             "last": kind == "burst" and position == length - 1, "mark": False,
                             "issue": None})
@@ -644,6 +655,8 @@ def finishing_times(stream, lanes, write_cycles=WRITE_CYCLES, seen_cycles=READ_S
     kind = ["none"] * lanes
     ended = [None] * lanes
     started = [None] * lanes
+    first_key = [None] * lanes
+    first_passes = {} if first_passes is None else first_passes
     passes = []
     last_pass = {}
     mark_pass = {}
@@ -668,6 +681,7 @@ def finishing_times(stream, lanes, write_cycles=WRITE_CYCLES, seen_cycles=READ_S
             ready = waiting and waiting[0]["edge"] + write_cycles <= time
             if kind[lane] == "repeat_due":
                 this = LanePass(lane, time, "repeat", None)
+                first_passes[first_key[lane]]["repeated"] = True
             elif ready:
                 waiting[0]["issue"] = time
                 if waiting[0]["mark"]:
@@ -689,6 +703,12 @@ def finishing_times(stream, lanes, write_cycles=WRITE_CYCLES, seen_cycles=READ_S
                 continue
             else:
                 continue
+            if first_key[lane] is not None:
+                first_passes[first_key[lane]]["next"] = time
+                first_key[lane] = None
+            if this.kind == "symbol" and waiting[0]["first"]:
+                first_key[lane] = waiting[0]["key"]
+                first_passes[first_key[lane]] = {"handoff": handoff, "repeated": False, "next": None}
             kind[lane] = this.kind
             started[lane] = this.handoff if this.kind == "symbol" and ended[lane] is None else None
             free[lane] = time + PASS_CYCLES
@@ -943,6 +963,9 @@ def lanes_run(pool, traffic, lanes):
 
     handoff_bound_cases(case, traffic.branch(28))
     case.counters()
+
+    repeat_pass_cases(case, traffic.branch(31))
+    case.counters()
     return case
 
 
@@ -1037,6 +1060,100 @@ def handoff_bound_cases(case, traffic):
         case.burst(next(tags), 5, traffic.window(1), expect="kept")
         case.drain()
         case.read(pm.ADDR_DROPS_CUT)
+
+
+# Burst B of the repeated first pass, long enough that its hand-off comes
+# after A's set has left
+REPEAT_LENGTH = 28
+
+# B's first symbol in edges after A's first, from right behind A, or behind
+# the filler with two lanes, to the end of A's last pass, taken in turn
+REPEAT_FIRSTS = (20, 80, 250, 430, 460, 478)
+
+# B's second symbol in edges after A's first, for each MAIN_TAP. In the
+# lane timing model B's first pass ends at edge 507, a second symbol from
+# edge 505 on is written too late, and the repeated pass runs to edge 532.
+# Only at MAIN_TAP 0 is B's first error not held at zero, so only there would
+# a repeat that applied it a second time change the set.
+REPEAT_SECONDS = (
+    (7, (480, 504, 505, 506, 530, 600)),
+    (0, (480, 503, 504, 505, 506, 520, 529, 530, 531, 600)),
+    (23, (504, 505, 531)),
+)
+
+
+def repeat_timing(stream, lanes):
+    """Whether B's first pass is repeated, and the spacing of A's and B's first beats, in every timing try of finishing_pairs.
+
+    B's first pass must start A's hand-off. A set's first beat follows the
+    end of its hand-off by a fixed time while the post-processor is idle.
+    A's hand-off ends in the pass after B's first pass, and B's in the
+    second pass after B's last pass."""
+    outcomes = set()
+    for write_cycles in (WRITE_CYCLES - 1, WRITE_CYCLES, WRITE_CYCLES + 1):
+        for seen_cycles in (READ_SEEN_CYCLES - 1, READ_SEEN_CYCLES, READ_SEEN_CYCLES + 1):
+            first_passes = {}
+            times = finishing_times(stream, lanes, write_cycles, seen_cycles, first_passes=first_passes)
+            if first_passes["B"]["handoff"] != "A":
+                raise AssertionError("lanes: B's first pass does not start A's hand-off: %s" % first_passes)
+            if not (times["A"][2] and times["B"][2] and times["B"][0] == times["A"][0]):
+                raise AssertionError("lanes: B is not known to follow A on its lane: %s" % times)
+            for key, (lane, end, _) in times.items():
+                if key.startswith("filler") and end < times["B"][1] + ORDER_MARGIN:
+                    raise AssertionError("lanes: filler %s ends before B: %s" % (key, times))
+            outcomes.add((first_passes["B"]["repeated"], times["B"][1] + PASS_CYCLES - first_passes["B"]["next"]))
+    if len(outcomes) != 1:
+        raise AssertionError("lanes: the timing tries disagree on B's repeat: %s" % outcomes)
+    return outcomes.pop()
+
+
+def repeat_pass_cases(case, traffic):
+    """A complete burst A, then a burst B on A's lane whose first pass starts A's hand-off.
+
+    B's sender pauses after B's first symbol, so that B's second word is
+    written before, around or after the end of that pass, which the lane
+    then repeats. B's set must match the model's, and its first beat must
+    follow A's as the lane timing model gives."""
+    count = sum(len(seconds) for _, seconds in REPEAT_SECONDS)
+    tags = iter(case.rng.sample(range(512), count * (case.lanes + 1)))
+    fillers = case.lanes - 1
+    earliest = BOUND_LENGTH + BOUND_FILLER * fillers
+    firsts = itertools.cycle(first for first in REPEAT_FIRSTS if first >= earliest)
+    for main_tap, seconds in REPEAT_SECONDS:
+        if main_tap != case.model.main_tap:
+            case.write(pm.ADDR_CONFIG, (pm.CONFIG_RESET & ~0x1F) | main_tap)
+            case.read(pm.ADDR_CONFIG)
+            case.write(pm.ADDR_CONTROL, 1)
+            case.poll(pm.ADDR_STATUS, 0x3, 0x1)
+        repeats = set()
+        for second in seconds:
+            first = next(firsts)
+            while first + 2 > second:
+                first = next(firsts)
+            gap = first - earliest
+            pause = (1, second - first - 1)
+            stream = [("burst", "A", BOUND_LENGTH)]
+            stream += [("burst", "filler%d" % lane, BOUND_FILLER) for lane in range(fillers)]
+            stream += [("gap", gap), ("burst", "B", REPEAT_LENGTH, pause)]
+            repeated, spacing = repeat_timing(stream, case.lanes)
+            if spacing <= merge_cycles(main_tap) + pm.NUM_BEATS:
+                raise AssertionError("lanes: B's set may wait for A's: %d cycles apart" % spacing)
+            repeats.add(repeated)
+
+            before = case.burst(next(tags), 1, traffic.window(BOUND_LENGTH), expect="kept")
+            for lane in range(fillers):
+                case.burst(next(tags), 2 + lane, traffic.window(BOUND_FILLER), expect="kept")
+            case.gap(gap)
+            case.pause(*pause)
+            paused = case.burst(next(tags), 4, traffic.window(REPEAT_LENGTH), expect="kept")
+            case.call(CALL_REPEAT_PASS, case._add_aux([before, paused, first, second, spacing, int(repeated)]))
+            case.drain()
+        if repeats != {False, True}:
+            raise AssertionError("lanes: B's first pass is repeated in %s of the cases at MAIN_TAP %d"
+                                 % ("all" if True in repeats else "none", main_tap))
+    case.write(pm.ADDR_CONFIG, pm.CONFIG_RESET)
+    case.write(pm.ADDR_CONTROL, 1)
+    case.poll(pm.ADDR_STATUS, 0x3, 0x1)
 
 
 def registers(pool, traffic, lanes):

@@ -71,3 +71,24 @@ def test_a_first_pass_that_starts_a_hand_off_is_repeated_without_a_second_word()
     first = times[0][1]
     assert times[1][1] == first + 3 * gc.PASS_CYCLES + 1
     assert times[2][1] == times[1][1] + 3 * gc.PASS_CYCLES
+
+
+@pytest.mark.parametrize("second, repeated", [(504, False), (505, True), (532, True)])
+def test_a_pause_after_the_first_symbol_decides_the_repeat(second, repeated):
+    stream = [("burst", "A", 20), ("gap", 60), ("burst", "B", 3, (1, second - 81))]
+    first_passes = {}
+    times = gc.finishing_times(stream, 1, first_passes=first_passes)
+    end = times["A"][1]
+    assert first_passes["B"]["handoff"] == "A"
+    assert first_passes["B"]["repeated"] == repeated
+    assert first_passes["B"]["next"] == end + gc.PASS_CYCLES + int(repeated)
+    second_pass = max(end + gc.PASS_CYCLES + 25 * int(repeated), second + gc.WRITE_CYCLES)
+    assert times["B"][1] == second_pass + 2 * gc.PASS_CYCLES
+
+
+def test_a_first_pass_after_the_idle_passes_is_not_repeated():
+    stream = [("burst", "A", 20), ("gap", 470), ("burst", "B", 2, (1, 100))]
+    first_passes = {}
+    gc.finishing_times(stream, 1, first_passes=first_passes)
+    assert first_passes["B"]["handoff"] is None
+    assert not first_passes["B"]["repeated"]
