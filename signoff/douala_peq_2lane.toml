@@ -106,6 +106,26 @@ defines  = ["PEQ_TOP=douala_peq_2lane"]
 plusargs = ["+test=bist_port_b"]
 
 # ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Each fault puts back one of release 1.5's faults in a copy of the RTL, and
+# the bench run that holds its cases must fail.
+[[fault]]
+name  = "held_symbol_decided_at_release"
+build = "sed -i 's/end else if (held_valid_q \\&\\& set_done \\&\\& set_done_tag/end else if (held_valid_q \\&\\& !stopped_q \\&\\& set_done \\&\\& set_done_tag/' rtl/peq_capture.sv"
+fails = "bench:run/test=busy"
+
+[[fault]]
+name  = "store_shut_while_draining"
+build = "sed -i 's/assign regs_store_shut = reset_init_q/assign regs_store_shut = (maint_state_q != MAINT_IDLE) | init_pending_q | bist_pending_q | reset_init_q/' rtl/peq_sequencer.sv"
+fails = "bench:run/test=store_access"
+
+[[fault]]
+name  = "handoff_waits_for_next_sender"
+build = "sed -i 's/repeat_due <= first_waiting \\& ~maint_quiet \\& ~symbol_ready \\& ~repeat_due;/repeat_due <= 1'\"'\"'b0;/' rtl/peq_lane.sv"
+fails = "bench:run/test=lanes"
+
+# ----------------------------------------------------------------------------
 # Allowed structures
 # ----------------------------------------------------------------------------
 [[allow]]
