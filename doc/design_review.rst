@@ -244,7 +244,7 @@ port and sequencer. The plan was changed as the table below gives.
      - high
      - Kept burst B is open and its sender stops. Software writes ``CONTROL.INIT``, and the drain waits for B's end. Software then reads ``STORE_DATA``, which waits for the drain, so ``reg_ack`` stays low and a register command to cut B could never be taken. The drain also waits for the MAC to take every beat, so with ``coef_ready`` held low the read waits as long as the MAC stalls, and no register can be read meanwhile.
      - No register command cuts a burst. A drain that waits for an open burst ends it after 256 consecutive edges with ``sym_valid`` low (interface section 2.1). A drain still waits for a stalled MAC, so the register port is granted the store while the block drains, between merges and ahead of the sequence, and a store access never waits for the drain (interface section 3.1, specification section 4.5).
-     - ``tags``: a stopped burst, then ``CONTROL.INIT`` and a ``STORE_DATA`` read answered with the stored set, and later bursts kept. The same with a stopped busy-dropped burst, and with BIST. A ``STORE_DATA`` read while a drain waits for a stalled MAC, answered within the bound of interface section 3.1 with the stored set. Neither has been run on the RTL that grants the store during the drain yet
+     - ``tags``: a stopped burst, then ``CONTROL.INIT`` and a ``STORE_DATA`` read answered with the stored set within 256 cycles of the ``CONTROL`` request, before the idle bound could end the burst (57 to 58 seen), and later bursts kept. The same with a stopped busy-dropped burst, and with BIST. ``store_access``: a set waits at the output with ``coef_ready`` low while an INIT drain waits for it. A ``STORE_DATA`` read is answered within 528 cycles with the stored tap (28 and 29 seen), and ``STATUS`` and ``CONTROL`` within 28 (20 and 21 seen). After ``reg_rst_n`` cuts such a read at ``reg_clk`` cycles 2 to 8, a ``STATUS`` read is answered within 538 cycles (28 and 29 seen). Sign-off's ``bench`` of both blocks, run r41
    * - E3
      - high
      - During a drain B (tag 17) has stopped and software writes a cut command. Before it reaches the core the demodulator sends C0 (tag 40), which cuts B and opens C. The command then cuts C at its tenth symbol, so modem 40's burst is lost.

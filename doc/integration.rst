@@ -567,13 +567,20 @@ throughout, so it shifts only and simulates no capture cycle. What
 ``test_mode`` and ``scan_en`` do inside the block is given in the Douala-PEQ
 block specification, section 5.4.
 
-Mode shift holds ``test_mode`` high and leaves ``scan_en`` free, so the
-sign-off of run r24 timed shift, the capture cycle between shifts and the
-distribution of ``scan_en`` to every scan flop and clock gate at the 40 ns
-test clock, setup at the slow corner and hold at the fast one. Its worst
-setup paths are those of ``scan_en`` in section 5.2, and its worst hold
-slack, 0.085 ns in ``douala_peq`` and 0.083 ns in ``douala_peq_2lane``, lies
-on the same path as in mode func.
+Mode shift holds ``test_mode`` high and leaves ``scan_en`` free. Its
+sign-off times shift, the capture cycle between shifts and the distribution
+of ``scan_en`` to every scan flop and clock gate at the 40 ns test clock,
+setup at the slow corner and hold at the fast one. A capture cycle may pulse
+``clk`` and ``reg_clk`` together, since both come from one tester waveform,
+so mode shift times the register port's paths between the two clocks as
+ordinary paths, and the flow repairs their hold. These are the 47 ``clk``
+flops that take ``reg_clk`` launches (``u_req_sync.stage_q[0]``,
+``u_port_ready_sync.stage_q[0]``, ``cmd_write_q``, ``cmd_addr_q`` and
+``cmd_wdata_q`` of ``u_regs``) and the 34 ``reg_clk`` flops that take
+``clk`` launches. In run r41 every path of mode shift met hold at the fast
+corner, with a worst slack of 0.075 ns in ``douala_peq`` and
+0.083 ns in ``douala_peq_2lane``. Section 15.2 gives what a chip
+with an earlier release must do in capture.
 
 8.2 Memory BIST
 ---------------
@@ -622,8 +629,8 @@ The following was not checked in the blocks and must be checked in the chip:
 - Chip wires over the blocks. Their spacing to the TopMetal2 straps and their
   coupling into the blocks' Metal5 signals were not checked (section 6).
 - The resets as asynchronous inputs at the chip level (section 5.4).
-- Scan capture as a function. Its timing was signed off (section 8.1), but
-  no capture cycle was simulated.
+- Scan capture as a function. Its timing was signed off in release 1.6
+  (section 8.1), but no capture cycle was simulated.
 
 The sign-off of run r24 also leaves these notes. Equivalence was proved with
 ``scan_en`` and ``test_mode`` low and without the scan outputs. Of the

@@ -649,8 +649,12 @@ The ``shift`` mode holds ``test_mode`` at 1 and leaves ``scan_en`` free, so
 that sign-off times the shift paths, the functional capture between shifts
 and the distribution of ``scan_en`` to every scan flop's SE pin and every
 clock gate's TE pin, all at the 40 ns test clock, setup at the slow corner
-and hold at the fast one. The ``func`` and ``bist`` modes hold both test
-controls at 0.
+and hold at the fast one. Both clocks come from one tester waveform in this
+mode, and a capture cycle may pulse them together, so the register port's
+paths between ``clk`` and ``reg_clk`` are timed there as ordinary paths. The
+``func`` and ``bist`` modes take them as crossings without a hold check and
+hold both test controls at 0. The flow's constraints keep the hold checks of
+these paths, so that their hold is repaired for capture.
 
 6 Unit boundaries
 =================
