@@ -459,14 +459,16 @@ views-fails: views
 # ----------------------------------------------------------------------------
 # The extra bench of BIST's port B is held to release 1.4's ID, version 2.
 # Sign-off runs a copy in build/ whose ID check takes version 3, and the copy
-# must differ from the bench in that one line alone.
+# must differ from the bench in that one line alone. Each make writes it
+# through a file of its own, since both blocks' sign-offs may make it at once.
 PORT_B_BENCH := build/bench/bist_port_b_tb.sv
 
 $(PORT_B_BENCH): tests/bist_fault/bist_port_b_tb.sv
 	@mkdir -p $(@D)
-	sed "s/id_value\[31:4\] !== 28'h5045512/id_value[31:4] !== 28'h5045513/" $< > $@.new
-	@test "$$(diff $< $@.new | grep -c '^[<>]')" -eq 2 || { echo "$@: the ID check was not found once"; exit 1; }
-	mv $@.new $@
+	copy=$@.$$$$.new; \
+	  sed "s/id_value\[31:4\] !== 28'h5045512/id_value[31:4] !== 28'h5045513/" $< > $$copy; \
+	  if [ "$$(diff $< $$copy | grep -c '^[<>]')" -ne 2 ]; then echo "$@: the ID check was not found once"; rm -f $$copy; exit 1; fi; \
+	  mv $$copy $@
 
 # Builds the GDS, runs every check of the sign-off command and then the
 # project's own checks of the final layout, each of them even when an earlier
