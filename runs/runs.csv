@@ -68,3 +68,5 @@ r39,signoff,1,,0.433,0.000,0.080,,,,0,37082,953445,55.9,ECO 2 SIGNOFF PASS 32 pa
 r39,signoff,2,,0.628,0.000,0.082,,,,0,49352,1188710,56.0,ECO 2 SIGNOFF PASS 32 passed (6431e66 tree); nets_rerouted 163 of 400; no held layer changed; faults caught by the tags run; 50.50 mW
 r40,release,1,,0.433,0.000,0.080,,,,0,37082,953445,55.9,release 1.5 (23027c9): start DEF = 1.4's (56b61eaf); ECO final DEF = r39's; SIGNOFF PASS 33 passed in 4654 s; every own check passes; masks Metal1-4 and Via1-3; 31.59 mW
 r40,release,2,,0.628,0.000,0.082,,,,0,49352,1188710,56.0,release 1.5 (23027c9): start DEF = 1.4's (51c339b2); ECO final DEF = r39's; SIGNOFF PASS 33 passed in 5578 s; every own check passes; masks Metal1-4 and Via1-3; 50.50 mW
+r41,signoff,1,,0.458,0.000,0.075,,,,0,37142,942938,55.7,release 1.6 layout from the mended RTL (da9614d tree); SIGNOFF PASS 30 passed; every own check passes; shift times the register port's crossings; 31.71 mW
+r41,signoff,2,,0.490,0.000,0.083,,,,0,49613,1185487,56.0,release 1.6 layout from the mended RTL (da9614d tree); SIGNOFF PASS 30 passed; every own check passes; shift times the register port's crossings; 49.83 mW
