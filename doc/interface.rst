@@ -250,7 +250,7 @@ writes, and unlisted bits read 0. Every register is reset by ``rst_n``.
    =======  ==============  ======  =============  ==========================================================
 
 ``ID`` reads 0x5045_5131 on ``douala_peq`` and 0x5045_5132 on
-``douala_peq_2lane``. Releases 1.2 to 1.4 read version 2 (0x5045_5121 and
+``douala_peq_2lane``, in releases 1.5 and 1.6. Releases 1.2 to 1.4 read version 2 (0x5045_5121 and
 0x5045_5122), and release 1.1 read version 1. ``BURSTS`` counts every kept
 burst when its first symbol is transferred, a burst that is cut later
 included. A first symbol that the block holds through a requested sequence
