@@ -2,11 +2,14 @@
 # ----------------------------------------------------------------------------
 # survivor_copy.py  Mutant and check copies of the RTL
 # ----------------------------------------------------------------------------
-"""Usage: survivor_copy.py mutant NAME SOURCE COPY
+"""Usage: survivor_copy.py mutant NAME SOURCE COPY [MODULE]
        survivor_copy.py push-check TERM SOURCE COPY
        survivor_copy.py beat-check BIT:VALUE SOURCE COPY
+       survivor_copy.py repeat-check NAME SOURCE COPY
 
-mutant      COPY is SOURCE with the edit NAME, one of the mutants below.
+mutant      COPY is SOURCE with the edit NAME, one of the mutants below,
+            which may replace several texts. With MODULE the module is
+            renamed too, so that the copy can sit beside SOURCE.
 push-check  COPY is rtl/peq_sequencer.sv with a second push vector, in
             which the term TERM (served or granted) of the request arm is
             stuck at 1, and an assertion that both vectors are equal while
@@ -15,6 +18,12 @@ push-check  COPY is rtl/peq_sequencer.sv with a second push vector, in
 beat-check  COPY is rtl/peq_post.sv with a second beat counter, whose hold
             arm has bit BIT stuck at VALUE, and assertions that every read
             of the beat counter sees the same value in both.
+repeat-check
+            COPY is rtl/peq_lane.sv with a second address_repeat, which
+            follows the mutant NAME, and an assertion that both flags are
+            equal while rst_n is high. memory_repeat must be the flag's only
+            reader. With REACH_REPEAT defined the second flag starts low, and
+            the assertion is instead that it is never high in reset.
 
 Every edit must match exactly once, or the script exits 1.
 """
@@ -39,6 +48,17 @@ MUTANTS = {
                            ".value   (stage2_data_q[31:16] ^ 16'h0008),"),
     "capture_data_bit21": (".value   (stage2_data_q[31:16]),",
                            ".value   (stage2_data_q[31:16] ^ 16'h0020),"),
+    # Survivor 103, address_repeat without its reset, loaded at every edge,
+    # and the flag stuck at 1 after a reset
+    "lane_repeat_unreset": (("      address_repeat <= 1'b0;\n", ""),
+                            ("      address_repeat <= start_repeat;\n", ""),
+                            ("  // Symbol word beside the buffer\n",
+                             "  always_ff @(posedge clk) begin\n"
+                             "    address_repeat <= start_repeat;\n"
+                             "  end\n\n"
+                             "  // Symbol word beside the buffer\n")),
+    "lane_repeat_stuck": ("      address_repeat <= start_repeat;\n",
+                          "      address_repeat <= 1'b1;\n"),
 }
 
 # Request terms of the push arm that push-check can stick at 1
@@ -78,8 +98,12 @@ def insert_before_end(text, block):
 def mutant_copy(source, name):
     if name not in MUTANTS:
         fail(f"no mutant {name}")
-    old, new = MUTANTS[name]
-    return replace_once(source, old, new, f"the text of {name}")
+    edits = MUTANTS[name]
+    if isinstance(edits[0], str):
+        edits = (edits,)
+    for old, new in edits:
+        source = replace_once(source, old, new, f"the text of {name}")
+    return source
 
 
 def push_check(source, term):
@@ -164,18 +188,70 @@ def beat_check(source, stuck):
     return insert_before_end(source, check)
 
 
+def repeat_check(source, name):
+    flag = re.compile(r"\baddress_repeat\b")
+    reads = [line.strip() for line in source.splitlines()
+             if flag.search(line) and not re.match(r"\s*(logic\s+)?address_repeat\b", line)]
+    if reads != ["memory_repeat  <= address_repeat;"]:
+        fail(f"address_repeat is read by {reads}, expected memory_repeat alone")
+
+    # The shadow is the one block of the mutant copy that writes the flag, with
+    # the other registers' lines taken out
+    mutant = mutant_copy(source, name)
+    blocks = re.findall(r"  always_ff @\(.*?\n  end\n", mutant, re.S)
+    blocks = [block for block in blocks if re.search(r"\baddress_repeat\s*<=", block)]
+    if len(blocks) != 1:
+        fail(f"the flag is written in {len(blocks)} blocks of {name}, expected one")
+    shadow = re.sub(r"\n\s*(?!address_repeat\b)\w+\s*<= [^;]*;", "", blocks[0])
+    shadow = flag.sub("address_repeat_shadow", shadow)
+    if re.findall(r"\w+(?=\s*<=)", shadow) != ["address_repeat_shadow"] * shadow.count("<="):
+        fail("the shadow block is not as expected")
+
+    # For the reach the flag starts low, so that it is high in a reset
+    # only after a repeated pass
+    check = ("  // Mutant shadow\n"
+             "`ifdef REACH_REPEAT\n"
+             "  logic address_repeat_shadow = 1'b0;\n"
+             "`else\n"
+             "  logic address_repeat_shadow;\n"
+             "`endif\n\n"
+             + shadow +
+             "\n  // Mutant check\n"
+             "  always @* begin\n"
+             "`ifdef REACH_REPEAT\n"
+             "    assert (rst_n || !address_repeat_shadow);\n"
+             "`else\n"
+             "    if (rst_n) begin\n"
+             "      assert (address_repeat_shadow == address_repeat);\n"
+             "    end\n"
+             "`endif\n"
+             "  end\n")
+    return insert_before_end(source, check)
+
+
+def rename(source, module):
+    header = re.compile(r"^module \w+", re.M)
+    if len(header.findall(source)) != 1:
+        fail("the module header was not found once")
+    return header.sub(f"module {module}", source)
+
+
 def main():
-    if len(sys.argv) != 5:
+    if len(sys.argv) not in (5, 6) or (len(sys.argv) == 6 and sys.argv[1] != "mutant"):
         sys.exit(__doc__)
-    kind, argument, source_name, copy_name = sys.argv[1:]
+    kind, argument, source_name, copy_name = sys.argv[1:5]
     with open(source_name) as source_file:
         source = source_file.read()
     if kind == "mutant":
         copy = mutant_copy(source, argument)
+        if len(sys.argv) == 6:
+            copy = rename(copy, sys.argv[5])
     elif kind == "push-check":
         copy = push_check(source, argument)
     elif kind == "beat-check":
         copy = beat_check(source, argument)
+    elif kind == "repeat-check":
+        copy = repeat_check(source, argument)
     else:
         sys.exit(__doc__)
     with open(copy_name, "w") as copy_file:
