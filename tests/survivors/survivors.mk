@@ -13,12 +13,12 @@ SURVIVOR_COPY  := $(PYTHON) tests/survivors/survivor_copy.py
 # ----------------------------------------------------------------------------
 # Survivors
 # ----------------------------------------------------------------------------
-# Numbers are those of sign-off's draw. None of the five can change a port
+# Numbers are those of sign-off's draw. None of the six can change a port
 # of the block under any input, so each gets a proof instead of a bench: 11,
 # 15 and 27 change no output of their own unit, 113 none of the
-# post-processor and 30 none of the lanes and sequencer together. Each also
-# has a neighbour, a mutant at the same place that does change the outputs,
-# which the same proof must refuse (survivor-tests-fails).
+# post-processor, 103 none of the lane and 30 none of the lanes and sequencer
+# together. Each also has a neighbour, a mutant at the same place that does
+# change the outputs, which the same proof must refuse (survivor-tests-fails).
 #
 # 11: sum_re_q[4] inverted ahead of rnd(v, 15). Adding 2^14 carries nothing
 # out of bits 13:0, so bits 41:15 of the sum never depend on bit 4.
@@ -87,6 +87,23 @@ BEAT_DIR   = $(SURVIVOR_WORK)/beat
 BEAT_FILES := tests/survivors/beat_check.sby tests/survivors/peq_beat_check.sv tests/lane/peq_clock_gate_formal.sv \
               rtl/peq_post_mac.sv rtl/peq_post_divider.sv
 
+# 103: address_repeat loses its reset and loads start_repeat at every edge.
+# start_repeat is low in reset, so the first edge of a reset clears the
+# flag, and memory_repeat, its only reader, is held at 0 until then. The
+# proof runs the lane as written beside a second flag with the mutant's
+# logic (repeat-check in survivor_copy.py), and shows by pdr that both flags
+# are equal while rst_n is high, from any start state, with every reset at
+# least 4 clk periods long (interface specification, section 5). The
+# mutant's lane therefore holds the same registers and outputs in every
+# cycle. A bounded run (reach) shows that the mutant's flag can be high as a
+# reset starts. A miter of the written and the mutant lane proves by pdr
+# that every output but tap_data, which pdr had not closed after 15 minutes,
+# is equal. Neighbour: the flag stuck at 1 after a reset, which masks the
+# error of every pass, so no tap is ever handed off.
+REPEAT_DIR   = $(SURVIVOR_WORK)/repeat
+REPEAT_FILES := tests/survivors/repeat_check.sby tests/survivors/peq_repeat_check.sv tests/lane/peq_clock_gate_formal.sv \
+                rtl/peq_lane_filter.sv rtl/peq_slicer.sv rtl/peq_tap_ring.sv rtl/peq_lane.sv
+
 # ----------------------------------------------------------------------------
 # Proof steps
 # ----------------------------------------------------------------------------
@@ -108,8 +125,9 @@ define survivor_equivalence
 	$(call survivor_proof,$(3)/edited)
 endef
 
-# $(call handoff_copies,FOLDER) and $(call beat_copies,FOLDER) copy the
-# fixed files of an open-tool proof and write its check copies
+# $(call handoff_copies,FOLDER), $(call beat_copies,FOLDER) and
+# $(call repeat_copies,FOLDER) copy the fixed files of an open-tool proof and
+# write its check copies
 define handoff_copies
 	rm -rf $(1) && mkdir -p $(1)
 	cp $(HANDOFF_FILES) $(1)/
@@ -122,6 +140,15 @@ define beat_copies
 	cp $(BEAT_FILES) $(1)/
 	$(SURVIVOR_COPY) beat-check 3:0 rtl/peq_post.sv $(1)/peq_post_bit3.sv
 	$(SURVIVOR_COPY) beat-check 0:1 rtl/peq_post.sv $(1)/peq_post_bit0.sv
+endef
+
+define repeat_copies
+	rm -rf $(1) && mkdir -p $(1)
+	cp $(REPEAT_FILES) $(1)/
+	$(SURVIVOR_COPY) repeat-check lane_repeat_unreset rtl/peq_lane.sv $(1)/peq_lane_unreset_check.sv
+	$(SURVIVOR_COPY) repeat-check lane_repeat_stuck rtl/peq_lane.sv $(1)/peq_lane_stuck_check.sv
+	$(SURVIVOR_COPY) mutant lane_repeat_unreset rtl/peq_lane.sv $(1)/peq_lane_unreset.sv peq_lane_edited
+	$(SURVIVOR_COPY) mutant lane_repeat_stuck rtl/peq_lane.sv $(1)/peq_lane_stuck.sv peq_lane_edited
 endef
 
 # $(call survivor_task,FOLDER,SBY,TASK) leaves the task's exit in
@@ -152,6 +179,10 @@ survivor-tests:
 	$(call beat_copies,$(BEAT_DIR))
 	$(call survivor_task,$(BEAT_DIR),beat_check.sby,base)
 	$(call survivor_task,$(BEAT_DIR),beat_check.sby,step)
+	$(call repeat_copies,$(REPEAT_DIR))
+	$(call survivor_task,$(REPEAT_DIR),repeat_check.sby,proof)
+	$(call survivor_task,$(REPEAT_DIR),repeat_check.sby,reach)
+	$(call survivor_task,$(REPEAT_DIR),repeat_check.sby,miter)
 	@status=0; for name in $(SURVIVOR_EQUIVALENCES); do \
 	  case $$name in mac) number=$(mac_NUMBER);; slicer) number=$(slicer_NUMBER);; capture) number=$(capture_NUMBER);; esac; \
 	  for proof in written edited; do \
@@ -176,6 +207,18 @@ survivor-tests:
 	  && grep -q "returned pass for induction" $(BEAT_DIR)/step.log; then \
 	  echo "$@: 113 (beat) base case passed ($(call survivor_fact,$(BEAT_DIR),base)), induction passed ($(call survivor_fact,$(BEAT_DIR),step))"; \
 	else echo "$@: 113 (beat) not proved, base $(call survivor_fact,$(BEAT_DIR),base), step $(call survivor_fact,$(BEAT_DIR),step)"; status=1; fi; \
+	log=$(REPEAT_DIR)/proof.log; \
+	if [ "$$(cat $(REPEAT_DIR)/proof.exit 2>/dev/null)" = 0 ] && grep -q "engine_0 (abc pdr) returned PASS" $$log; then \
+	  echo "$@: 103 (repeat) flag of the mutant equal wherever it is read ($(call survivor_fact,$(REPEAT_DIR),proof))"; \
+	else echo "$@: 103 (repeat) not proved ($(call survivor_fact,$(REPEAT_DIR),proof)), see $$log"; status=1; fi; \
+	log=$(REPEAT_DIR)/reach.log; \
+	if [ "$$(cat $(REPEAT_DIR)/reach.exit 2>/dev/null)" = 2 ] && grep -q "failed assertion" $$log; then \
+	  echo "$@: 103 (repeat) the mutant's flag is high as a reset starts at $$(grep -o 'failed assertion .* step [0-9]*' $$log | head -1 | grep -o 'step [0-9]*$$') ($(call survivor_fact,$(REPEAT_DIR),reach))"; \
+	else echo "$@: 103 (repeat) the mutant's flag was never high in a reset ($(call survivor_fact,$(REPEAT_DIR),reach)), see $$log"; status=1; fi; \
+	log=$(REPEAT_DIR)/miter.log; \
+	if [ "$$(cat $(REPEAT_DIR)/miter.exit 2>/dev/null)" = 0 ] && grep -q "engine_0 (abc pdr) returned PASS" $$log; then \
+	  echo "$@: 103 (repeat) lane outputs but tap_data equal in every reached state ($(call survivor_fact,$(REPEAT_DIR),miter))"; \
+	else echo "$@: 103 (repeat) lane outputs not proved equal ($(call survivor_fact,$(REPEAT_DIR),miter)), see $$log"; status=1; fi; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -195,6 +238,9 @@ survivor-tests-fails:
 	$(call survivor_task,$(SURVIVOR_FAILS)/handoff,handoff_check.sby,neighbour_$(HANDOFF_LANES))
 	$(call beat_copies,$(SURVIVOR_FAILS)/beat)
 	$(call survivor_task,$(SURVIVOR_FAILS)/beat,beat_check.sby,neighbour)
+	$(call repeat_copies,$(SURVIVOR_FAILS)/repeat)
+	$(call survivor_task,$(SURVIVOR_FAILS)/repeat,repeat_check.sby,neighbour)
+	$(call survivor_task,$(SURVIVOR_FAILS)/repeat,repeat_check.sby,miter_neighbour)
 	@status=0; for name in $(SURVIVOR_EQUIVALENCES); do \
 	  folder=$(SURVIVOR_FAILS)/$$name; \
 	  code=$$(cat $$folder/written/exit 2>/dev/null || echo none); seconds=$$(cat $$folder/written/seconds 2>/dev/null || echo none); \
@@ -210,6 +256,15 @@ survivor-tests-fails:
 	if [ "$$(cat $$folder/neighbour.exit 2>/dev/null)" = 2 ] && grep -q "engine_0 (abc bmc3) returned FAIL" $$log; then \
 	  echo "$@: beat neighbour refused, an assertion fails in $$(grep -o 'asserted in frame [0-9]*' $$log | head -1 | sed 's/asserted in //') ($(call survivor_fact,$$folder,neighbour))"; \
 	else echo "$@: beat neighbour not refused ($(call survivor_fact,$$folder,neighbour)), see $$log"; status=1; fi; \
+	folder=$(SURVIVOR_FAILS)/repeat; log=$$folder/neighbour.log; \
+	if [ "$$(cat $$folder/neighbour.exit 2>/dev/null)" = 2 ] && grep -q "engine_0 (abc pdr) returned FAIL" $$log && grep -q "failed assertion" $$log; then \
+	  echo "$@: repeat neighbour refused, failed assertion at $$(grep -o 'failed assertion .* step [0-9]*' $$log | head -1 | grep -o 'step [0-9]*$$') ($(call survivor_fact,$$folder,neighbour))"; \
+	else echo "$@: repeat neighbour not refused ($(call survivor_fact,$$folder,neighbour)), see $$log"; status=1; fi; \
+	log=$$folder/miter_neighbour.log; failed=$$(grep -o 'failed assertion .* step [0-9]*' $$log | head -1); \
+	if [ "$$(cat $$folder/miter_neighbour.exit 2>/dev/null)" = 2 ] && grep -q "engine_0 (abc pdr) returned FAIL" $$log && [ -n "$$failed" ]; then \
+	  line=$$(echo "$$failed" | grep -o 'peq_repeat_check.sv:[0-9]*' | cut -d: -f2); \
+	  echo "$@: repeat neighbour changes the lane outputs, $$(sed -n "$${line}p" $$folder/peq_repeat_check.sv | grep -o '(.*)') fails at $$(echo "$$failed" | grep -o 'step [0-9]*$$') ($(call survivor_fact,$$folder,miter_neighbour))"; \
+	else echo "$@: repeat neighbour does not change the lane outputs ($(call survivor_fact,$$folder,miter_neighbour)), see $$log"; status=1; fi; \
 	exit $$status
 
 .DEFAULT_GOAL := $(survivors_default_goal)
