@@ -43,7 +43,7 @@ MUTANTS = {
                           "end else if (shifted_i < -18'sd1022) begin"),
     "slicer_limit_bit9": ("end else if (shifted_i < -18'sd1024) begin",
                           "end else if (shifted_i < -18'sd512) begin"),
-    # Survivor 27, stage2_data_q[19] inverted where it is read, and bit 21
+    # Survivor 28, stage2_data_q[19] inverted where it is read, and bit 21
     "capture_data_bit19": (".value   (stage2_data_q[31:16]),",
                            ".value   (stage2_data_q[31:16] ^ 16'h0008),"),
     "capture_data_bit21": (".value   (stage2_data_q[31:16]),",

@@ -13,10 +13,11 @@ SURVIVOR_COPY  := $(PYTHON) tests/survivors/survivor_copy.py
 # ----------------------------------------------------------------------------
 # Survivors
 # ----------------------------------------------------------------------------
-# Numbers are those of sign-off's draw. None of the six can change a port
+# Numbers are those of sign-off's draw at release 1.6, and 113 that of
+# release 1.5's draw, where it survived. None of the six can change a port
 # of the block under any input, so each gets a proof instead of a bench: 11,
-# 15 and 27 change no output of their own unit, 113 none of the
-# post-processor, 103 none of the lane and 30 none of the lanes and sequencer
+# 15 and 28 change no output of their own unit, 113 none of the
+# post-processor, 103 none of the lane and 31 none of the lanes and sequencer
 # together. Each also has a neighbour, a mutant at the same place that does
 # change the outputs, which the same proof must refuse (survivor-tests-fails).
 #
@@ -44,10 +45,10 @@ slicer_PARAMETERS :=
 slicer_MUTANT     := slicer_limit_bit1
 slicer_NEIGHBOUR  := slicer_limit_bit9
 
-# 27: stage2_data_q[19], bit 3 of the I part, inverted. rnd(d, 6) adds 2^5,
+# 28: stage2_data_q[19], bit 3 of the I part, inverted. rnd(d, 6) adds 2^5,
 # which carries nothing out of bits 4:0, so the rounded symbol never depends
 # on them. Neighbour: bit 21, bit 5 of the I part.
-capture_NUMBER     := 27
+capture_NUMBER     := 28
 capture_TOP        := peq_capture
 capture_FILE       := rtl/peq_capture.sv
 capture_SOURCES    := rtl/peq_clock_gate.sv rtl/peq_sram_2p256x32.sv rtl/peq_capture_round.sv rtl/peq_capture.sv
@@ -57,7 +58,7 @@ capture_NEIGHBOUR  := capture_data_bit21
 
 SURVIVOR_EQUIVALENCES := mac slicer capture
 
-# 30: ~served_q[l] stuck at 1 in the sequencer's push. served_q is high only
+# 31: ~served_q[l] stuck at 1 in the sequencer's push. served_q is high only
 # in the cycle after the sequencer takes tap 23. The lane lowers handoff_req
 # with tap 23 and, because the grant is still high in that cycle, keeps it
 # low in the next one (grant_stale), so served_q never meets a request and
@@ -197,12 +198,12 @@ survivor-tests:
 	done; \
 	task=proof_$(HANDOFF_LANES); log=$(HANDOFF_DIR)/$$task.log; \
 	if [ "$$(cat $(HANDOFF_DIR)/$$task.exit 2>/dev/null)" = 0 ] && grep -q "engine_0 (abc pdr) returned PASS" $$log; then \
-	  echo "$@: 30 (handoff) push of the mutant equal in every reached state ($(call survivor_fact,$(HANDOFF_DIR),$$task))"; \
-	else echo "$@: 30 (handoff) not proved ($(call survivor_fact,$(HANDOFF_DIR),$$task)), see $$log"; status=1; fi; \
+	  echo "$@: 31 (handoff) push of the mutant equal in every reached state ($(call survivor_fact,$(HANDOFF_DIR),$$task))"; \
+	else echo "$@: 31 (handoff) not proved ($(call survivor_fact,$(HANDOFF_DIR),$$task)), see $$log"; status=1; fi; \
 	task=reach_$(HANDOFF_LANES); log=$(HANDOFF_DIR)/$$task.log; \
 	if [ "$$(cat $(HANDOFF_DIR)/$$task.exit 2>/dev/null)" = 2 ] && grep -q "failed assertion" $$log; then \
-	  echo "$@: 30 (handoff) a lane is marked served at $$(grep -o 'failed assertion .* step [0-9]*' $$log | head -1 | grep -o 'step [0-9]*$$') ($(call survivor_fact,$(HANDOFF_DIR),$$task))"; \
-	else echo "$@: 30 (handoff) no lane was marked served ($(call survivor_fact,$(HANDOFF_DIR),$$task)), see $$log"; status=1; fi; \
+	  echo "$@: 31 (handoff) a lane is marked served at $$(grep -o 'failed assertion .* step [0-9]*' $$log | head -1 | grep -o 'step [0-9]*$$') ($(call survivor_fact,$(HANDOFF_DIR),$$task))"; \
+	else echo "$@: 31 (handoff) no lane was marked served ($(call survivor_fact,$(HANDOFF_DIR),$$task)), see $$log"; status=1; fi; \
 	if [ "$$(cat $(BEAT_DIR)/base.exit 2>/dev/null)" = 0 ] && grep -q "DONE (PASS" $(BEAT_DIR)/base.log \
 	  && grep -q "returned pass for induction" $(BEAT_DIR)/step.log; then \
 	  echo "$@: 113 (beat) base case passed ($(call survivor_fact,$(BEAT_DIR),base)), induction passed ($(call survivor_fact,$(BEAT_DIR),step))"; \
