@@ -1048,3 +1048,96 @@ PASS for both ECO configurations, with every own check passing, in 78
 minutes for ``douala_peq`` and 93 for ``douala_peq_2lane``, run side by
 side (run r40). The kit's extra DRC rules found no marker on either ECO
 layout (run r39).
+
+15 Release 1.6
+==============
+
+Release 1.6 mends three faults of release 1.5's RTL, times scan capture
+between the two clocks, and builds both blocks again from synthesis with
+release 1.5's outline, pins, floorplan and power grid. The drop counters that
+stop at 0xFFFF are part of the RTL, and ``ID`` reads version 3 as in release
+1.5 (0x5045_5131 and 0x5045_5132).
+
+15.1 What changes at the ports
+------------------------------
+
+The table below gives the cases in which release 1.6 behaves differently
+from release 1.5. Every other transfer at the ports is release 1.5's. On the
+current bench, release 1.5's RTL gives the same port traces as release 1.6's
+in 8 of the 12 runs of each block, and the 4 others differ first at the
+cases below (run r41).
+
+.. table::
+
+   ==============================================  =============================  =============================
+   Case                                            Release 1.5                    Release 1.6
+   ==============================================  =============================  =============================
+   First symbol of a busy modem held through a     kept when the drain sent the   dropped and counted in
+   requested sequence                              modem's set, so the modem got  ``DROPS_BUSY``, as at its
+                                                   a second set                   transfer
+   Store access while a sequence drains and the    waits until the MAC takes      served between merges with
+   MAC holds ``coef_ready`` low                    every beat and the sequence    the stored set
+                                                   ends
+   A burst's set when the next burst on its lane   waits for that burst's second  leaves about one merge after
+   has sent one symbol and its sender stops        symbol                         the burst's last pass
+   ==============================================  =============================  =============================
+
+A register read after ``reg_rst_n`` no longer waits for a store access that
+the reset abandoned in a drain. The lane repeats a burst's first pass when a
+burst's sender is slower than the lane, which delays that burst's later
+passes by up to 25 cycles and changes nothing when the next burst's words
+are queued.
+
+15.2 Layout, scan and timing
+----------------------------
+
+Each block is built again from synthesis of the mended RTL, with release
+1.5's settings, outline, pin order, floorplan, power grid and supply taps.
+The committed pin-order views list the same pins in the same places as
+release 1.5's. Cells, their places, the clock tree, the scan chain order and
+the spare clusters are new. The spare view lists 124 clusters in
+``douala_peq`` and 135 in ``douala_peq_2lane``, all of them free.
+
+A capture cycle may pulse ``clk`` and ``reg_clk`` together, and mode shift
+now times the register port's paths between them, which the flow repairs
+for hold (section 8.1). In releases 1.1 to 1.5, mode shift left the hold of
+those paths untimed. A chip that holds one of those releases must pulse only
+one of ``clk`` and ``reg_clk`` in each capture cycle, or mask the 47 ``clk``
+flops that section 8.1 names when it compares the captured state.
+
+The table below compares the main figures with release 1.5's (run r39). The
+1.6 figures come from the sign-off of run r41.
+
+.. table::
+
+   ========================================  ==============  ==============  ==============  ==============
+   Figure                                    ``douala_peq``  ``douala_peq``  2-lane          2-lane
+                                             1.5 (r39)       1.6 (r41)       1.5 (r39)       1.6 (r41)
+   ========================================  ==============  ==============  ==============  ==============
+   Synthesized cells                         37,137          37,142          49,512          49,613
+   Setup slack, func and bist, slow          +0.433 ns       +0.458 ns       +0.628 ns       +0.490 ns
+   Setup slack, func and bist, typ, fast     +2.090, +2.666  +2.206, +2.755  +2.428, +2.899  +2.129, +2.701
+   Setup slack, shift, slow                  +12.452 ns      +20.165 ns      +21.042 ns      +21.752 ns
+   Hold slack, slow and typ                  +0.202, +0.168  +0.288, +0.169  +0.259, +0.147  +0.217, +0.139
+   Hold slack, fast                          +0.080 ns       +0.075 ns       +0.082 ns       +0.083 ns
+   Power, sustained peak run, typical        31.59 mW        31.71 mW        50.50 mW        49.83 mW
+   Worst drop at 1.25 times peak             0.252%          0.222%          0.447%          0.443%
+   Worst supply cut at 1.25 times peak       0.652           0.685           0.720           0.715
+   Register offset from the clock mean       0.343 ns        0.321 ns        0.240 ns        0.308 ns
+   Utilization of the L                      55.9%           55.7%           56.0%           56.0%
+   ========================================  ==============  ==============  ==============  ==============
+
+The timing models have the pins of release 1.5's and their values written
+again from the new layouts. The chip team takes the GDS, abstract, netlist,
+SPEF and timing models of release 1.6 and keeps the floorplan of release
+1.5.
+
+15.3 Release
+------------
+
+Release 1.6 is commit dcf22e8. ``make -j3 signoff RELEASE=--release`` built
+both blocks from a clean checkout and gave SIGNOFF PASS for both, with every
+own check passing, in 73 minutes for ``douala_peq`` and 89 for
+``douala_peq_2lane``, run side by side (run r42). Its final databases equal
+those of run r41, where the kit's extra DRC rules found no marker on either
+layout.

@@ -70,3 +70,5 @@ r40,release,1,,0.433,0.000,0.080,,,,0,37082,953445,55.9,release 1.5 (23027c9): s
 r40,release,2,,0.628,0.000,0.082,,,,0,49352,1188710,56.0,release 1.5 (23027c9): start DEF = 1.4's (51c339b2); ECO final DEF = r39's; SIGNOFF PASS 33 passed in 5578 s; every own check passes; masks Metal1-4 and Via1-3; 50.50 mW
 r41,signoff,1,,0.458,0.000,0.075,,,,0,37142,942938,55.7,release 1.6 layout from the mended RTL (da9614d tree); SIGNOFF PASS 30 passed; every own check passes; shift times the register port's crossings; 31.71 mW
 r41,signoff,2,,0.490,0.000,0.083,,,,0,49613,1185487,56.0,release 1.6 layout from the mended RTL (da9614d tree); SIGNOFF PASS 30 passed; every own check passes; shift times the register port's crossings; 49.83 mW
+r42,release,1,,0.458,0.000,0.075,,,,0,37142,942938,55.7,release 1.6 (dcf22e8) from a clean clone: final DEF = r41's (0943f692); SIGNOFF PASS 32 passed in 4355 s with the release bars; faults 3 of 3; every own check passes; 31.71 mW
+r42,release,2,,0.490,0.000,0.083,,,,0,49613,1185487,56.0,release 1.6 (dcf22e8) from a clean clone: final DEF = r41's (e685b502); SIGNOFF PASS 32 passed in 5365 s with the release bars; faults 3 of 3; every own check passes; 49.83 mW
